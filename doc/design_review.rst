@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again after the specification changed. Each
+finding below was worked as a concrete case, and the plan was fixed where it
+held. The test or run column names the bench run (``test=NAME``), the RTL
+assertion or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A load with two add-pipe consumers: both wake the cycle after the announcement, one is granted, the other misses its one-cycle window and, granted next cycle, reads its payload before the load data has arrived.
+     - serious
+     - Four source states (waiting, woken, late, in payload); a late source is grantable only from the cycle of its capture write; a granted entry is never captured.
+     - ``test=capture``; assertion that no payload read addresses an entry with a capture pending
+   * - R2
+     - A consumer of load tag T presented while T's data is on the pins is held in the dispatch register by a capture write, and is allocated after T has left the window, so it never wakes.
+     - serious
+     - The dispatch register compares its sources with the window and the broadcasts in every cycle it waits and loads a matching value itself.
+     - ``test=insertion``, with the watchdog for entries that never issue
+   * - R3
+     - X granted two cycles and Y one cycle before a hold: the read port reads Y during the hold and X leaves with Y's operands; timers and the load wakeup register run on through the hold.
+     - serious
+     - In a held cycle the read port re-reads the entry in S+2, and timers, delay lines and every input register stand still.
+     - ``test=capture``, holds with micro-ops in S+1 and S+2 and in each cycle from a load's announcement to its data
+   * - R4
+     - An entry freed at grant is reallocated and written at the edge at which its row is read.
+     - serious
+     - An entry is released only after its S+2.
+     - ``test=workload``; SRAM model fails on a read and a write of one address at one edge
+   * - R5
+     - One timer per entry cannot give the ages of two sources woken by different pipes.
+     - minor
+     - A timer, producer and state for each source.
+     - ``test=directed``, two sources whose producers broadcast one cycle apart, on both pipes
+   * - R6
+     - A latency written while micro-ops are in flight skips a pending broadcast, or makes two results collide on one port; a value outside 2 to 8 taps past the delay line.
+     - serious
+     - Grants to the pipe stop until it has drained; illegal values get SLVERR.
+     - ``test=latency``; assertion that every granted destination tag is broadcast exactly once
+   * - R7
+     - ``rst_n`` falls during an AXI4-Lite write: the handshake completes at the edge at which the logic enters reset and the write is lost while a response follows.
+     - serious
+     - Staged reset sequencers: ready outputs drop first, the logic is reset a full cycle of their clock later, release in reverse order.
+     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``; assertion that no ready output is high while its logic is stopping or in reset
+   * - R8
+     - At about 106 by 160 um the keep-out spans the rows that any stack of three 28 um SRAMs covers, so stacks placed next to the bypass band land on it.
+     - serious
+     - Both stacks and their pin channels end west of the keep-out; the payload read crosses over it on M6 and M7.
+     - floorplan check in CI; legal global placement
+   * - R9
+     - The SRAM Liberty charges 1.345 pJ per clock edge, about 5 mW a macro at 900 MHz, so power and drop would be judged at 6.8 mW a macro instead of 1.5.
+     - serious
+     - A committed script makes a run-time Liberty without power groups; 1.5 mW per SRAM stands in the limits; SRAM figures are estimates.
+     - sign-off power and drop groups
+   * - R10
+     - An old value with tag T is still in the window when a hold ends; rename has given T to a new producer N, and N's consumer, in the dispatch register two cycles later, matches the old value and issues with it.
+     - serious
+     - Every window and broadcast stage carries an insertion-valid bit, cleared when a micro-op with that destination tag is accepted.
+     - ``test=insertion``, tag reused across a hold
+   * - R11
+     - A consumer accepted in the cycle of its producer's broadcast, or the cycle after, is in the dispatch register when the broadcast is one or two cycles old and its value not yet in the window; it waits for a broadcast that has passed.
+     - serious
+     - The dispatch register also compares with the broadcasts of the previous two unheld cycles, for both pipes and loads, and starts the timer at that age.
+     - ``test=insertion``, consumers accepted at each broadcast age
+   * - R12
+     - The ``axi_clk`` phase was ambiguous by one core cycle: a registered ``axi_clk_en`` moves the AXI edge one cycle from where the chip's own gated logic has it, leaving no setup time on the port.
+     - serious
+     - ``axi_clk_en`` drives the clock gate through buffers only (the gate's latch is its register); enable high in cycle c gives the edge ending c; the integration notes state the rule.
+     - assertion on the enable's phase; ``test=axi`` at both phases
+   * - R13
+     - A pipe at latency 8 presents the result of a micro-op taken just before a core reset after the block is running again, and the insertion check loads it into a consumer of a new producer of that tag.
+     - serious
+     - The core reset sequencer keeps ``disp_ready`` low and ignores result and load inputs for eight cycles after the logic is released; the load unit cancels its loads on the same reset.
+     - ``test=reset_core``, latency 8 with results presented after the reset
+   * - R14
+     - A hold decided conservatively from registered state stays high in a cycle without a capture write; the throughput figure left hold cycles out, so the loss did not show.
+     - serious
+     - The capture pick and the hold for the next cycle are chosen together, counting the capture already chosen; the hold is high only with two or more urgent candidates; the figure leaves out only capture-write cycles.
+     - ``test=workload``; assertion that every held cycle makes a capture write

@@ -1,0 +1,640 @@
+FPRS specification
+==================
+
+FPRS is the x87 floating-point scheduler and bypass block of one server
+core. It holds renamed x87 micro-ops until their sources are ready, issues up
+to one micro-op per cycle to each of two execution pipes (add and multiply),
+and delivers each issued micro-op's two operands at the pipe's operand port,
+taken from the payload memory or forwarded from recent results. It never
+computes or rounds a value. It is one hard macro in ASAP7, placed once in each
+of the chip's 64 cores, and it closes at 900 MHz at the slow corner (SS,
+0.63 V, 100 C).
+
+The design is one level, ``fprs``. About 50,000 cells and six SRAMs do not
+call for partitions, and the two one-cycle loops (wakeup and select, result to
+operand) must not cross a partition boundary.
+
+Ports, operand format, operand classes and registers are listed in the
+interface description. This document defines the behaviour behind them, cycle
+by cycle, and is the reference for the model and the testbench.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - dispatch and allocation
+     - dispatch register, insertion check, free-entry pick, entry write, payload write
+   * - reservation station
+     - ``ENTRIES`` entries; for each source its tag, producer, timer and state; wakeup compare against three broadcasts a cycle
+   * - select
+     - age matrix, oldest-ready grant for each pipe
+   * - wakeup timing
+     - delay line for each pipe, load wakeup register, broadcast history
+   * - payload
+     - six 64-word by 64-bit two-port SRAMs with bit write mask, two copies of three
+   * - bypass
+     - result input registers, three-deep history for each pipe, load register, crossbar into four operand ports, class logic, operand output registers
+   * - capture and hold
+     - picks one late source a cycle and writes its operand into the payload; decides the hold
+   * - control port
+     - AXI4-Lite slave, configuration registers, event counters
+   * - clock and reset
+     - AXI clock gate, reset synchronizers, reset sequencers
+
+``ENTRIES`` is a parameter of the top level. It was set after the first
+synthesis (see `Sizes and margins`_). Peak throughput does not depend on it.
+
+Cycles and the hold
+-------------------
+
+Every register of the core domain is clocked by ``clk``. A cycle is one
+period of ``clk``. The hold is a single signal, driven out as ``pipe_hold``
+and ``ld_hold`` from two registers that always hold the same value. A cycle in
+which the hold is high is a held cycle; all other cycles are unheld.
+
+In a held cycle the following stand still, that is, keep their value at the
+end of the cycle: every source state and timer, the age matrix, the select
+and grant registers, the issue pipeline (read address, payload data registers,
+operand output registers), the delay lines and broadcast history, the result
+input registers, the history, the load wakeup register, the load register,
+the dispatch register and ``disp_ready`` (which is low). The add and
+multiply pipes and the load unit stand still in the same cycle, because they
+see the hold on their own ports. The only state that changes in a held cycle
+is that of the capture unit (one capture write and the next pick), the
+configuration and counters, and the control port.
+
+Wherever this document counts cycles between two events in the issue path,
+it counts unheld cycles only. A held cycle is invisible to every timing
+relation of the pipeline.
+
+Micro-op flow
+-------------
+
+Cycle names are relative to the grant, S, and count unheld cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - S
+     - broadcasts compared in every entry, grantable sources formed, age-matrix grant for each pipe, grant registered
+   * - S+1
+     - payload read address from the grant register, macro read at the end of the cycle
+   * - S+2
+     - read data crosses to the bypass band, payload data register loaded; the entry is released at the end of the cycle
+   * - S+3
+     - crossbar picks each operand, class formed, operand output register loaded
+   * - S+4
+     - micro-op, operands and classes at the operand port
+
+A pipe takes the micro-op at the end of S+4 and presents its result on its
+result port L unheld cycles later, in S+4+L, where L is that pipe's latency
+(2 to 8). The result input register holds it in S+5+L (age 0), and the history
+holds it at ages 1, 2 and 3 in the next three unheld cycles. The value is in
+the window in those four cycles.
+
+A granted micro-op that writes a destination (``dst_valid``) broadcasts its
+destination tag in cycle S+L+2. A dependent granted in the broadcast cycle B
+reaches S+3 in B+3 and meets the value at age 0; one granted in B+k meets it
+at age k, for k up to 3. A granted micro-op without a destination broadcasts
+nothing.
+
+A load is announced on ``ld_wake_valid`` and ``ld_wake_tag`` in cycle A and
+its data is presented on ``ld_valid``, ``ld_tag`` and ``ld_data`` in A+3. The
+load wakeup register broadcasts the tag in B = A+1 and the load register holds
+the data in A+4 = B+3, which is the load value's whole window. A dependent
+granted in B meets it; no later grant can.
+
+The age of a broadcast, written τ, is the number of unheld cycles since it:
+τ = 0 in B. A pipe value is in the window for τ = 3 to 6 (age τ−3), and a load
+value for τ = 3.
+
+Broadcasts
+----------
+
+Each unheld cycle carries up to three broadcasts, each a valid bit and a tag:
+the add delay line's output, the multiply delay line's output, and the load
+wakeup register. The grant of a micro-op to pipe p in S places its destination
+tag in p's delay line so that it leaves the line as p's broadcast in S+L+2,
+using the latency in effect in S. The load wakeup register is loaded from the
+``ld_wake_*`` inputs at the end of every unheld cycle.
+
+The broadcasts of the previous two unheld cycles (τ = 1 and τ = 2) are kept
+for each of the three sources, for the insertion check only.
+
+Dispatch
+--------
+
+The dispatch register holds at most one micro-op. ``disp_ready`` is a
+register, computed in the cycle before the one it applies to. In every cycle
+t:
+
+- accept(t) = ``disp_valid`` and ``disp_ready``;
+- write(t) = the dispatch register holds a micro-op, and t is unheld, and no
+  capture write is made in t, and at least one entry is free in t;
+- ``disp_ready`` in t+1 is high when the core domain is running (see
+  `Reset`_), t+1 is unheld, and either the dispatch register will be empty in
+  t+1 or write(t+1) will be true.
+
+The dispatch register is empty in t+1 unless accept(t), or it held a
+micro-op in t and write(t) was false. An accepted micro-op is loaded into the
+dispatch register at the end of t; a written one is moved into an entry at the
+end of t. Both can happen at the same edge. The free entries in t+1 are those
+free in t, less the one written in t, plus the one released in t.
+
+Note that a capture write blocks the entry write but not the acceptance of a
+micro-op into an empty dispatch register. The hold blocks both.
+
+Insertion check
+---------------
+
+In every unheld cycle in which the dispatch register holds a micro-op, each
+of its sources that is not ready is compared with the tags of the window and
+of the broadcasts.
+
+The window stages are, in priority order: add age 0, 1, 2, 3, multiply age
+0, 1, 2, 3, and the load register. A match with a valid window stage loads
+that stage's operand into the dispatch register's own operand field and marks
+the source ready, at the end of the cycle (or straight into the payload write
+if the micro-op is written in the same cycle). The value can then no longer
+leave the window before allocation.
+
+The broadcast stages are add τ = 0, 1, 2, multiply τ = 0, 1, 2 and load τ =
+0, 1, 2, in that priority order, below every window stage. A match with a
+broadcast stage changes nothing in the dispatch register, which compares
+again in every cycle that it waits. It only sets the source's state when the
+micro-op is written into an entry in that cycle (see `Allocation`_).
+
+Every window and broadcast stage carries an insertion-valid bit beside its
+tag. The bit is set when a tag enters the stage chain (a broadcast at τ = 0, a
+result or load entering its input register) and is cleared, as the stage
+moves on at the end of an unheld cycle t, if a micro-op accepted in t has
+``disp_dst_valid`` set and ``disp_dst_tag`` equal to the stage's tag. Only
+stages with the bit set can match. This keeps a dead value whose physical tag
+rename has already given to a new producer from being loaded into a consumer
+of that new producer.
+
+Allocation
+----------
+
+When write(t) is true, the micro-op in the dispatch register is written into
+the lowest-numbered free entry at the end of t. The entry is younger than
+every entry already in the station. The payload row of that entry is written
+in full, in both copies, with the control fields and both operands (see
+`Payload`_). Each source's state in t+1 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source in t
+     - state in t+1
+   * - ready, or matched a window stage in t
+     - in payload
+   * - matched add or multiply broadcast stage at τ = k
+     - woken, producer that pipe, timer k+1
+   * - matched load broadcast stage at τ = k
+     - late, producer load, timer k+1
+   * - no match
+     - waiting
+
+A micro-op thus never misses a value that arrives while it waits, whatever
+held it in the dispatch register.
+
+Source states
+-------------
+
+Each source of an entry is in one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - grantable
+   * - waiting
+     - the producer has not broadcast
+     - only in a cycle in which one of its broadcasts matches the tag
+   * - woken
+     - a pipe broadcast matched; timer τ from 1 to 3
+     - yes
+   * - late
+     - the grant window passed; timer τ from 4 (pipe) or 1 (load)
+     - no, except in the cycle of its capture write
+   * - in payload
+     - the operand is in the entry's payload row
+     - yes
+
+At the end of every unheld cycle, for an entry that is not granted, each
+source moves as follows: a waiting source matching a pipe broadcast becomes
+woken with τ = 1, and one matching the load broadcast becomes late with τ = 1;
+a woken source with τ = 3 becomes late with τ = 4; any other woken or late
+source adds one to its timer; a source captured in that cycle is in payload.
+In a held cycle only the captured source changes. Where two broadcasts match
+one tag in one cycle, add wins over multiply and multiply over load.
+
+A late source keeps counting. Its value is still in the window while τ is at
+most 6 (pipe) or equals 3 (load), and the hold makes sure it is captured by
+then.
+
+Select
+------
+
+An entry requests pipe p in an unheld cycle t when it is allocated and not
+granted, its opcode selects p, no latency change is pending for p, and both
+its sources are grantable in t. The age matrix grants the oldest requesting
+entry of each pipe. Both pipes can be granted in one cycle. A granted entry
+does not request again. It is released at the end of its S+2 and is free from
+S+3 on, so a new micro-op never writes a row in the cycle in which that row
+is read.
+
+The crossbar source of each operand is fixed at the grant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source in S
+     - operand taken in S+3 from
+   * - in payload, or captured in S
+     - the payload data register
+   * - waiting and matching pipe p's broadcast
+     - p's age 0
+   * - woken by pipe p with timer τ
+     - p's age τ
+   * - waiting and matching the load broadcast
+     - the load register
+
+Capture and hold
+----------------
+
+One capture write is made in a cycle at most. It writes one late source's
+operand, taken from the window, into that source's significand SRAM and its
+18-bit field of the third SRAM, in both copies, under the bit mask. The source
+is in payload from the end of that cycle, and is grantable in that cycle
+already, because its payload read in S+1 follows the write.
+
+The capture for cycle t+1 and the hold for t+1 are chosen in t, from the
+state at the start of t, and registered. A candidate for t+1 is a source that
+will be late in t+1 with its value in the window, and that is not captured in
+t:
+
+- when t is unheld: station sources late in t with a pipe producer and τ of 4
+  or 5, station sources late in t with the load producer and τ = 2, and the
+  sources of the micro-op written in t that enter as late with the load
+  producer and τ = 3;
+- when t is held: station sources late in t with a pipe producer and τ of 4,
+  5 or 6, and those with the load producer and τ = 3.
+
+A source woken with τ = 3 in t is never a candidate for t+1, since it can
+still be granted in t. Each candidate has its timer τ' for t+1 (τ+1, or τ
+when t is held). It is urgent when its value leaves the window at the end of
+t+1: a pipe producer with τ' = 6, or the load with τ' = 3.
+
+The capture for t+1 is the first candidate in this order: urgent candidates
+first, then pipe candidates with τ' = 5, then those with τ' = 4; within each
+group the lowest entry, and source 1 before source 2. The hold in t+1 is high
+when there are two or more urgent candidates. A held cycle therefore always
+makes a capture write, capture writes go on one a cycle while the hold lasts,
+and no value leaves the window with a late source still unwritten.
+
+The capture write's operand comes from pipe p's age τ'−3, or from the load
+register.
+
+Issue pipeline
+--------------
+
+The grant register of each pipe holds the granted entry in S+1. The payload
+read address of that pipe's copy is the entry in S+1, except in a held cycle,
+when it is the entry in S+2. The macro output then still holds the S+2
+entry's data when the hold ends. The payload data registers are loaded in S+2
+from the macro output. In S+3 the crossbar picks each operand as fixed at the
+grant, the class logic forms each operand's class from the picked operand,
+and the operand output registers are loaded, with the control fields taken
+from the payload row.
+
+When no micro-op reaches S+4, ``P_iss_valid`` is low and every other output
+of the operand port keeps the value of the last micro-op presented (zero
+after reset).
+
+Payload
+-------
+
+Each copy is three SRAMs of 64 words of 64 bits. Copy 0 is read only by the
+add pipe and copy 1 only by the multiply pipe. Every write goes to both copies
+at the same address, which is the entry number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - bits
+     - contents
+   * - P0
+     - 63:0
+     - source 1 operand bits 63:0
+   * - P1
+     - 63:0
+     - source 2 operand bits 63:0
+   * - P2
+     - 63:56
+     - opcode
+   * - P2
+     - 55
+     - destination valid
+   * - P2
+     - 54:48
+     - destination tag
+   * - P2
+     - 47:46
+     - precision control
+   * - P2
+     - 45:44
+     - rounding control
+   * - P2
+     - 43:36
+     - spare, written as zero
+   * - P2
+     - 35:18
+     - source 2 operand bits 81:64
+   * - P2
+     - 17:0
+     - source 1 operand bits 81:64
+
+The SRAM model of the project fails on a read and a write of one address at
+the same clock edge. The rules above never produce one: a row being read
+belongs to a granted entry, which is neither reallocated before S+3 nor
+captured.
+
+Configuration changes
+---------------------
+
+A write of a pipe's latency register makes the new value pending. While it is
+pending no micro-op is granted to that pipe. The new latency takes effect at
+the end of the first unheld cycle, after the write, in which at least L+8
+unheld cycles have passed since the last grant to the pipe, L being the
+latency in effect. Grants to the pipe resume in the next cycle with the new
+latency. By then every micro-op granted to the pipe has broadcast and its
+result has left the window, so neither the delay line nor the result port can
+see two latencies at once. A second write while one is pending replaces the
+pending value. A value outside 2 to 8 is answered with SLVERR and changes
+nothing.
+
+The pipes must be set to the same latency as the block. A pipe can change its
+own latency at the cycle the block's latency takes effect, since it is empty
+then. The status register tells when a change is pending.
+
+Control port
+------------
+
+The AXI4-Lite slave runs on ``axi_clk``; the registers and counters it reaches
+are in the core domain. The slave handles one request at a time and answers
+every request a fixed time after it is issued. Cycles in this section are
+``axi_clk`` cycles.
+
+- ``awready``, ``wready`` and ``arready`` are registers. Each is high when its
+  holding register is empty and neither domain is stopping or in reset (see
+  `Reset`_). A handshake loads the holding register.
+- A request is issued in cycle n when no request is in flight, no response is
+  waiting, and both domains are running. A write is issued when both the write
+  address and the write data are held; otherwise a read is issued when the
+  read address is held. A write is therefore issued before a read that was
+  held in the same cycle. Issuing empties the holding registers concerned.
+- An issued request is performed in the core domain in the first core cycle
+  of cycle n+1, and its response (``BVALID`` or ``RVALID`` with its data) is
+  presented from cycle n+2 until its handshake.
+
+A write and a read of one register handshaken in one cycle therefore read the
+value after the write. The core cycle in which a request is performed is the
+one in which the registered copy of ``axi_clk_en`` is high (see `Clocks`_). A
+read returns the register's value at the start of that core cycle. A write
+takes effect at its end, and only in the bytes whose ``WSTRB`` bit is set.
+
+A counter counts every cycle in which its event happens and counting is
+enabled. When a write to a counter is performed in a cycle in which it counts,
+the written value wins and that cycle's count is lost. A write of the clear
+bit sets every counter to zero at the end of that cycle, with that cycle's
+counts lost.
+
+Reset
+-----
+
+``rst_n`` resets the core domain: station, dispatch register, issue pipeline,
+delay lines, window, capture and hold, configuration and counters.
+``axi_rst_n`` resets the AXI4-Lite slave. Both are asynchronous and active
+low, and each is synchronized in its own domain by two flip-flops. After the
+synchronizer every reset is synchronous. No port accepts a transfer while the
+logic behind it is in reset, so each reset runs through a sequencer that
+first drops the ready outputs of the ports behind it, resets the logic only
+after those outputs have been low for a full cycle of their own clock, and
+releases in the reverse order.
+
+Core reset sequencer (core cycles; c0 is the first cycle in which the
+synchronizer's output is low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - cycles
+     - behaviour
+   * - stop
+     - c0+1 to c0+5
+     - ``disp_ready`` low from c0+1; the slave sees the stop at its next edge, drops its ready outputs and issues no new request; the logic runs on and performs any request already issued
+   * - reset
+     - c0+6, and on while the synchronized reset is low
+     - the core logic is reset; every register has its reset value from the next cycle
+   * - quiet
+     - 8 cycles
+     - the logic runs, result and load inputs are ignored (their input registers stay invalid), ``disp_ready`` and the slave's ready outputs stay low
+   * - run
+     - on
+     - normal operation
+
+The stop state runs to its end once entered. A synchronized reset seen low in
+the quiet state returns the sequencer to reset. The quiet state covers the
+longest pipe latency: a micro-op taken by a pipe in c0+5 at the latest
+presents its result by c0+14 at the latest, inside the quiet state, so no
+result issued before the reset is forwarded after it. Loads outstanding at the
+reset must be cancelled by the load unit, which is reset by the same
+``rst_n``.
+
+AXI reset sequencer (``axi_clk`` cycles; a0 is the first cycle in which its
+synchronizer's output is low): the ready outputs are low from a0+1, the slave
+logic is reset in a0+2 and on while the synchronized reset is low, and the
+ready outputs stay low for one more cycle after the logic is released. A
+request performed in the core domain before the slave's reset still takes
+effect; its response is discarded.
+
+Minimum lengths. ``rst_n`` must be low for at least 2 core cycles, so that
+its synchronizer samples it, and ``axi_rst_n`` for at least 2 ``axi_clk``
+cycles (4 core cycles). Once seen, each sequence runs to its end, so a
+minimum-length pulse still stops, resets and releases every pipeline and
+handshake behind it.
+
+A reset of one domain alone leaves the other running. During a core reset the
+slave holds any request it has received and issues it once the core domain
+runs again; during an AXI reset dispatch, issue and the counters go on.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+   * - ``clk``
+     - port, middle of the south edge
+     - 1.111 ns
+     - everything but the AXI4-Lite slave
+   * - ``axi_clk``
+     - ``clk`` through the AXI clock gate
+     - 2.222 ns
+     - AXI4-Lite slave and its reset synchronizer
+
+The chip's clock controller drives ``axi_clk_en`` high in every second core
+cycle. The enable goes to the clock gate's enable pin through buffers only;
+the gate's latch is its input register. When ``axi_clk_en`` is high in core
+cycle c, ``axi_clk`` rises at the edge that ends c. The chip must launch its
+AXI4-Lite signals from the same edges. The core domain keeps a registered
+copy of ``axi_clk_en``, which is high in the first core cycle after each
+``axi_clk`` edge. The constraints create ``axi_clk`` as a generated clock on
+the gate's output. Paths between the two domains are synchronous and timed
+like any other.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - held inputs
+   * - ``func``
+     - ``clk`` 1.111 ns, ``axi_clk`` 2.222 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``clk`` 5.0 ns
+     - ``scan_en`` = 1
+
+Scan inserts sixteen chains of equal length, swapped and stitched by the
+layout scripts. The clock gate's test enable is ``scan_en``, so in ``shift``
+every register sees ``clk``. No chain ends on a synchronizer's first stage,
+and the SRAMs are not scanned.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Setup
+uncertainty is 33 ps and hold uncertainty 8 ps at every corner, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget
+   * - ``disp_*`` inputs
+     - in
+     - 445 ps input delay
+   * - ``disp_ready``
+     - out
+     - 500 ps output delay
+   * - ``add_res_*``, ``mul_res_*``
+     - in
+     - 555 ps input delay
+   * - ``add_iss_*``, ``mul_iss_*``, ``pipe_hold``
+     - out
+     - 500 ps output delay
+   * - ``ld_*`` inputs
+     - in
+     - 610 ps input delay
+   * - ``ld_hold``
+     - out
+     - 500 ps output delay
+   * - ``s_axi_*``
+     - in, out
+     - 1,110 ps each way, against ``axi_clk``
+   * - ``axi_clk_en``
+     - in
+     - 555 ps input delay, checked at the clock gate
+   * - ``rst_n``, ``axi_rst_n``
+     - in
+     - asynchronous, at most one core period to the synchronizer
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
+     - in, out
+     - 2,000 ps of the 5,000 ps period each way
+
+Floorplan and clocking
+----------------------
+
+Data enters from the north (dispatch) and west (load return) and leaves at
+the east (operand ports), so the station sits in the west and centre, the
+payload between it and the east edge, and the bypass in a band along the east
+edge.
+
+The outline is a rectangle 1.5 times as tall as it is wide, sized for 50%
+utilization. The keep-out for the process and temperature monitor is 14 by
+14 um, centred 65% across from the west edge and 55% up from the south edge,
+blocked to cells and to M1 to M5. A stack of three SRAMs is 84 um tall and
+spans the keep-out's rows wherever it stands, so the two payload copies stand
+as two stacks of three west of the keep-out, mirrored so that their pin edges
+face east, and end with their pin channels at least 1 um west of it. The
+capture and crossbar control logic fill the region between the keep-out and
+the bypass band. The payload read crosses from the SRAM pins, over the
+keep-out on M6 and M7, to the payload data registers in the band in its own
+cycle (S+2).
+
+The bypass band holds bit-ordered slice columns for the result input
+registers, the history, the payload data registers and the operand output
+registers, with bit 0 at the south. The east pins are placed in the same bit
+order, each bit's result and operand pins together. The slice script places
+every slice register at its computed site and reports its displacement.
+
+The AXI4-Lite slave, configuration and counters sit in the south beside their
+pins, and the clock enters at the middle of the south edge.
+
+Power and layers
+----------------
+
+Signals and clocks route on M1 to M7. The block's grid ends on M7, whose
+straps are its supply pins, and M8 and M9 are left to the chip's grid. Static
+IR drop is at most 2% on each rail, with 1.5 mW for each SRAM and the sources
+at the crossings with the chip's M8 straps, which the integration notes
+place. The SRAM Liberty is a typical-only view whose clock-pin energy alone
+gives about 5 mW an SRAM at 900 MHz, so a committed script makes a run-time
+copy of it with its power groups removed and its timing kept, for the flow
+and sign-off. Every SRAM timing and power figure is an estimate.
+
+Timing and Vt
+-------------
+
+LVT is the base flavour. SLVT is kept to the wakeup and select loop and the
+result-to-operand path, at most 28% of cells, and RVT may be used where slack
+allows.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the runs named beside them and are
+updated as the layout moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - ``ENTRIES``
+     - 48 (planned)
+     - first synthesis
+   * - cells
+     - to be measured
+     - first synthesis
