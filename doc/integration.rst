@@ -20,8 +20,9 @@ cycles only:
 
 While ``disp_ready`` is low, rename keeps the presented micro-op's ready bits
 and values current under the same rule. A physical tag may be given to a new
-producer as soon as its old producer has presented its result; the block
-never loads the old value into a consumer of the new producer. Rename never
+producer accepted no earlier than the cycle after its old producer presented
+its result; the block never loads the old value into a consumer of the new
+producer. Rename never
 gives one tag to two producers whose results can be in flight together.
 
 Pipes and the load unit
@@ -35,9 +36,10 @@ unit must do the same for ``ld_wake_*`` and ``ld_*``. Every latency (the pipe
 latency, and the three cycles from a load's announcement to its data) counts
 unheld cycles.
 
-Each pipe must run at the latency in the block's latency register. A change
-takes effect when the register's pending bit clears; the pipe is empty then
-and can change its own latency in the same cycle.
+Each pipe must present every result at the latency shown on its
+``P_iss_latency`` port in the cycle in which it took the micro-op. The value
+changes only while the pipe is empty, after a write of the block's latency
+register has drained the pipe.
 
 The load unit is reset by ``rst_n`` with the block and cancels every load
 outstanding at the reset. A pipe may go on presenting results after a core
@@ -58,10 +60,9 @@ Resets
 ------
 
 ``rst_n`` must be low for at least 2 core cycles and ``axi_rst_n`` for at
-least 2 ``axi_clk`` cycles. Either can be asserted at any time, alone or with
-the other. The block is ready for dispatch 8 cycles after its core reset
-sequencer leaves the reset state, that is 11 core cycles after ``rst_n`` rises
-when it was held long enough.
+least 4 ``axi_clk`` cycles. Either can be asserted at any time, alone or with
+the other. Dispatch opens 8 cycles after the core reset
+sequencer leaves its reset state.
 
 Power grid
 ----------

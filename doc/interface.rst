@@ -164,9 +164,15 @@ Operand ports, on the east edge, one for each pipe (``add_`` and ``mul_``):
      - 3 each
      - out
      - operand classes
+   * - ``P_iss_latency``
+     - 4
+     - out
+     - the pipe's latency in effect, 2 to 8; changes only while the pipe is empty
 
 The pipe takes the micro-op at the end of a cycle in which ``P_iss_valid`` is
-high and ``pipe_hold`` is low. There is no ready signal.
+high and ``pipe_hold`` is low, and presents its result ``P_iss_latency``
+unheld cycles later. There is no ready signal. ``P_iss_latency`` is valid in
+every cycle, whatever ``P_iss_valid``.
 
 Result ports, on the east edge:
 
@@ -347,12 +353,18 @@ changes only the bytes whose ``WSTRB`` bit is set.
      - cycles in which the core logic is out of reset and ``disp_valid`` is high while ``disp_ready`` is low
 
 A latency write takes its value from ``WDATA`` bits 3:0 and needs ``WSTRB``
-bit 0; without it the write changes nothing and is answered with OKAY. A value
-outside 2 to 8 is answered with SLVERR and changes nothing. Bits 11:8 and 16
-of a latency register are not written by software.
+bit 0. Without that bit the write changes nothing and is answered with OKAY,
+whatever the data. With it, a value outside 2 to 8 is answered with SLVERR and
+changes nothing. Bits 11:8 and 16 of a latency register are not written by
+software. A write of ``CONTROL`` without ``WSTRB`` bit 0 changes nothing.
 
-The counters are free-running 32-bit counts that wrap. The four event counts
-of one cycle can all advance together.
+The counters are free-running 32-bit counts that wrap. All seven can advance
+in one cycle. ``CYCLES`` and ``DISPATCH_STALLS`` count in the stop, quiet and
+run states of the core reset sequencer, not in its reset state. A write to a
+counter with some ``WSTRB`` bits set replaces those bytes with the written
+ones; the other bytes keep the value the counter had before the write, and
+that cycle's count is lost. A write with ``WSTRB`` zero changes nothing, and
+the counter counts as usual.
 
 Where requests meet
 -------------------

@@ -57,15 +57,16 @@ and ``ld_hold`` from two registers that always hold the same value. A cycle in
 which the hold is high is a held cycle; all other cycles are unheld.
 
 In a held cycle the following stand still, that is, keep their value at the
-end of the cycle: every source state and timer, the age matrix, the select
-and grant registers, the issue pipeline (read address, payload data registers,
-operand output registers), the delay lines and broadcast history, the result
-input registers, the history, the load wakeup register, the load register,
-the dispatch register and ``disp_ready`` (which is low). The add and
-multiply pipes and the load unit stand still in the same cycle, because they
-see the hold on their own ports. The only state that changes in a held cycle
-is that of the capture unit (one capture write and the next pick), the
-configuration and counters, and the control port.
+end of the cycle: every source state and timer (but for the source
+captured in that cycle), the age matrix, the select and grant registers, the
+payload data registers and operand output registers, the delay lines and
+broadcast history, the result input registers, the history, the load wakeup
+register, the load register, the dispatch register and ``disp_ready`` (which
+is low). The add and multiply pipes and the load unit stand still in the same
+cycle, because they see the hold on their own ports. What changes in a held
+cycle is the capture unit (one capture write and the next pick), the
+payload read address (see `Issue pipeline`_), the configuration and
+counters, and the control port.
 
 Wherever this document counts cycles between two events in the issue path,
 it counts unheld cycles only. A held cycle is invisible to every timing
@@ -145,10 +146,21 @@ The dispatch register is empty in t+1 unless accept(t), or it held a
 micro-op in t and write(t) was false. An accepted micro-op is loaded into the
 dispatch register at the end of t; a written one is moved into an entry at the
 end of t. Both can happen at the same edge. The free entries in t+1 are those
-free in t, less the one written in t, plus the one released in t.
+free in t, less the one written in t, plus those released in t (one for each
+pipe at most).
 
 Note that a capture write blocks the entry write but not the acceptance of a
 micro-op into an empty dispatch register. The hold blocks both.
+
+Rename keeps its side of the port as follows, counting unheld cycles from the
+cycle a in which the micro-op is accepted. A source whose pipe result was on
+its result port three or more cycles before a, or whose load data was on the
+load return port before a, is presented as ready with its value. While
+``disp_valid`` is high and ``disp_ready`` low, rename keeps the presented
+ready bits and values current under that rule. A physical tag is given to a
+new producer no earlier than the cycle after its old producer's result was
+presented. Every other source may be presented as not ready; the insertion
+check then finds its value.
 
 Insertion check
 ---------------
@@ -172,12 +184,16 @@ micro-op is written into an entry in that cycle (see `Allocation`_).
 
 Every window and broadcast stage carries an insertion-valid bit beside its
 tag. The bit is set when a tag enters the stage chain (a broadcast at τ = 0, a
-result or load entering its input register) and is cleared, as the stage
-moves on at the end of an unheld cycle t, if a micro-op accepted in t has
-``disp_dst_valid`` set and ``disp_dst_tag`` equal to the stage's tag. Only
-stages with the bit set can match. This keeps a dead value whose physical tag
-rename has already given to a new producer from being loaded into a consumer
-of that new producer.
+result or load entering its input register). At the end of every unheld cycle
+in which the dispatch register holds a micro-op with a valid destination,
+every stage whose tag equals that destination, the stages being loaded at
+that edge included, has its bit cleared. Only stages with the bit set can
+match. This keeps a dead value whose physical tag rename has already given to
+a new producer from being loaded into a consumer of that new producer: the
+consumer is accepted after the producer, so it compares from the producer's
+second cycle in the dispatch register on, and by then the old value is
+marked. The clear uses the dispatch register and not the dispatch pins, so
+that no logic sits between a port and its register.
 
 Allocation
 ----------
@@ -310,7 +326,9 @@ Issue pipeline
 The grant register of each pipe holds the granted entry in S+1. The payload
 read address of that pipe's copy is the entry in S+1, except in a held cycle,
 when it is the entry in S+2. The macro output then still holds the S+2
-entry's data when the hold ends. The payload data registers are loaded in S+2
+entry's data when the hold ends. The read is enabled in an unheld cycle with
+a micro-op in S+1, and in a held cycle with a micro-op in S+2; otherwise the
+SRAM is not read. The payload data registers are loaded in S+2
 from the macro output. In S+3 the crossbar picks each operand as fixed at the
 grant, the class logic forms each operand's class from the picked operand,
 and the operand output registers are loaded, with the control fields taken
@@ -364,28 +382,31 @@ at the same address, which is the entry number.
      - 17:0
      - source 1 operand bits 81:64
 
-The SRAM model of the project fails on a read and a write of one address at
-the same clock edge. The rules above never produce one: a row being read
+The SRAM model of the project fails on an enabled read and a write of one
+address at the same clock edge. The rules above never produce one: a row being read
 belongs to a granted entry, which is neither reallocated before S+3 nor
 captured.
 
 Configuration changes
 ---------------------
 
-A write of a pipe's latency register makes the new value pending. While it is
-pending no micro-op is granted to that pipe. The new latency takes effect at
-the end of the first unheld cycle, after the write, in which at least L+8
-unheld cycles have passed since the last grant to the pipe, L being the
-latency in effect. Grants to the pipe resume in the next cycle with the new
-latency. By then every micro-op granted to the pipe has broadcast and its
+A write of a pipe's latency register, performed in core cycle w, makes the
+new value pending from w+1. While it is pending no micro-op is granted to that
+pipe. The new latency takes effect at the end of the first unheld cycle t
+after w in which t − g ≥ L+8, where g is the cycle of the last grant to the
+pipe and L the latency in effect (unheld cycles counted; with no grant since
+reset the condition holds). Grants to the pipe resume in t+1 with the new
+latency, and the pending bit reads 0 from t+1. By then every micro-op granted to the pipe has broadcast and its
 result has left the window, so neither the delay line nor the result port can
 see two latencies at once. A second write while one is pending replaces the
 pending value. A value outside 2 to 8 is answered with SLVERR and changes
 nothing.
 
-The pipes must be set to the same latency as the block. A pipe can change its
-own latency at the cycle the block's latency takes effect, since it is empty
-then. The status register tells when a change is pending.
+The latency in effect is driven to each pipe on ``P_iss_latency``, from a
+register loaded at the end of t. The pipe presents each result at the latency
+on that port in the cycle in which it takes the micro-op. The value changes
+only while the pipe is empty. The status register tells software when a
+change is pending.
 
 Control port
 ------------
@@ -432,8 +453,10 @@ first drops the ready outputs of the ports behind it, resets the logic only
 after those outputs have been low for a full cycle of their own clock, and
 releases in the reverse order.
 
-Core reset sequencer (core cycles; c0 is the first cycle in which the
-synchronizer's output is low):
+Each sequencer is a state register that moves at the end of every cycle of
+its clock, on its state and on the synchronizer's output in that cycle. Core
+reset sequencer (core cycles; c0 is the first cycle in which the
+synchronizer's output is low, and the sequencer is in run):
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +468,8 @@ synchronizer's output is low):
      - c0+1 to c0+5
      - ``disp_ready`` low from c0+1; the slave sees the stop at its next edge, drops its ready outputs and issues no new request; the logic runs on and performs any request already issued
    * - reset
-     - c0+6, and on while the synchronized reset is low
-     - the core logic is reset; every register has its reset value from the next cycle
+     - c0+6, then every cycle that follows one with the synchronizer's output low
+     - the core logic is reset at the end of each such cycle and has its reset values from the next
    * - quiet
      - 8 cycles
      - the logic runs, result and load inputs are ignored (their input registers stay invalid), ``disp_ready`` and the slave's ready outputs stay low
@@ -454,26 +477,49 @@ synchronizer's output is low):
      - on
      - normal operation
 
-The stop state runs to its end once entered. A synchronized reset seen low in
-the quiet state returns the sequencer to reset. The quiet state covers the
-longest pipe latency: a micro-op taken by a pipe in c0+5 at the latest
-presents its result by c0+14 at the latest, inside the quiet state, so no
-result issued before the reset is forwarded after it. Loads outstanding at the
-reset must be cancelled by the load unit, which is reset by the same
-``rst_n``.
+The stop state runs to its end once entered. A synchronizer output seen low
+in the quiet state returns the sequencer to reset. The quiet state covers the
+longest pipe latency: the operand output registers are reset at the end of
+c0+6, so a pipe takes its last micro-op in c0+6 at the latest and presents its
+result by c0+14 at the latest, inside the quiet state, so no result issued
+before the reset is forwarded after it. Loads outstanding at the reset must be
+cancelled by the load unit, which is reset by the same ``rst_n``: no
+announcement or data of a load from before the reset may be presented in the
+run state.
 
 AXI reset sequencer (``axi_clk`` cycles; a0 is the first cycle in which its
-synchronizer's output is low): the ready outputs are low from a0+1, the slave
-logic is reset in a0+2 and on while the synchronized reset is low, and the
-ready outputs stay low for one more cycle after the logic is released. A
-request performed in the core domain before the slave's reset still takes
-effect; its response is discarded.
+synchronizer's output is low, and the sequencer is in run):
 
-Minimum lengths. ``rst_n`` must be low for at least 2 core cycles, so that
-its synchronizer samples it, and ``axi_rst_n`` for at least 2 ``axi_clk``
-cycles (4 core cycles). Once seen, each sequence runs to its end, so a
-minimum-length pulse still stops, resets and releases every pipeline and
-handshake behind it.
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - cycles
+     - behaviour
+   * - stop
+     - a0+1
+     - ready, ``BVALID`` and ``RVALID`` outputs low; no request is issued
+   * - reset
+     - a0+2, then every cycle that follows one with the synchronizer's output low
+     - the slave logic is reset at the end of each such cycle; outputs low
+   * - quiet
+     - 1 cycle
+     - the logic runs; outputs low, no request is issued
+   * - run
+     - on
+     - normal operation
+
+A request issued in a0 or earlier is performed in the core domain and takes
+effect; its response is discarded. The AXI4 rule that a slave drives
+``BVALID`` and ``RVALID`` low in reset is met from a0+1, the fourth
+``axi_clk`` edge after ``axi_rst_n`` falls at the latest; the master, reset
+by the same signal, ignores them until then.
+
+Minimum lengths. ``rst_n`` must be low for at least 2 core cycles, so that its
+synchronizer samples it. ``axi_rst_n`` must be low for at least 4 ``axi_clk``
+cycles (8 core cycles), so that the slave's outputs are low before it rises.
+Once seen, each sequence runs to its end, so a minimum-length pulse still
+stops, resets and releases every pipeline and handshake behind it.
 
 A reset of one domain alone leaves the other running. During a core reset the
 slave holds any request it has received and issues it once the core domain
@@ -504,8 +550,9 @@ the gate's latch is its input register. When ``axi_clk_en`` is high in core
 cycle c, ``axi_clk`` rises at the edge that ends c. The chip must launch its
 AXI4-Lite signals from the same edges. The core domain keeps a registered
 copy of ``axi_clk_en``, which is high in the first core cycle after each
-``axi_clk`` edge. The constraints create ``axi_clk`` as a generated clock on
-the gate's output. Paths between the two domains are synchronous and timed
+``axi_clk`` edge. ``axi_clk`` is high for the first half of that core cycle
+and low for the next one and a half, so the constraints create it as a
+generated clock on the gate's output with edges 1, 2 and 5 of ``clk``. Paths between the two domains are synchronous and timed
 like any other.
 
 Modes
