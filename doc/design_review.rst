@@ -86,3 +86,28 @@ assertion or the flow run that covers the finding.
      - serious
      - The capture pick and the hold for the next cycle are chosen together, counting the capture already chosen; the hold is high only with two or more urgent candidates; the figure leaves out only capture-write cycles.
      - ``test=workload``; assertion that every held cycle makes a capture write
+   * - R15
+     - With the payload read enable tied high, an idle pipe's read port shows its last grant's row while that row is reallocated and written, so the SRAM sees a read and a write of one address at one edge.
+     - serious
+     - The read is enabled only with a micro-op in S+1 (unheld) or S+2 (held).
+     - ``test=workload`` and ``test=random``; SRAM model fails on an enabled read and a write of one address
+   * - R16
+     - After a latency change has drained a pipe, the block grants at the new latency but nothing tells the pipe, so its results reach the window at the old latency and dependents take the wrong history age.
+     - serious
+     - The latency in effect is driven on ``P_iss_latency``, which changes only while the pipe is empty.
+     - ``test=latency``, the bench's pipes follow the port
+   * - R17
+     - ``BVALID`` or ``RVALID`` stays high for several ``axi_clk`` cycles after ``axi_rst_n`` falls, while the AXI4 rule wants them low in reset.
+     - minor
+     - The AXI sequencer's stop state drops the valid outputs with the ready outputs; ``axi_rst_n`` is at least 4 ``axi_clk`` cycles long, so they are low before it rises.
+     - ``test=reset_axi`` with a response waiting
+   * - R18
+     - The insertion-valid clear compared the dispatch pins with the window tags, which puts logic between a port and its register, and left open whether a value entering a stage at the clearing edge is marked.
+     - minor
+     - The clear comes from the dispatch register and covers the stages loaded at that edge; the rename contract bounds tag reuse.
+     - ``test=insertion``, tag reused at each cycle after its result
+   * - R19
+     - Both pipes can release an entry in one cycle; a free count that adds one a cycle leaks an entry.
+     - minor
+     - The free entries are counted per entry, with both releases.
+     - ``test=drain``
