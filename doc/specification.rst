@@ -143,7 +143,11 @@ t:
   t+1 or write(t+1) will be true.
 
 The dispatch register is empty in t+1 unless accept(t), or it held a
-micro-op in t and write(t) was false. An accepted micro-op is loaded into the
+micro-op in t and write(t) was false. Because ``disp_ready`` in t+1 depends on
+accept(t), ``disp_valid`` reaches the ``disp_ready`` register, and the two
+dispatch counters, through one gate; every other dispatch input goes straight
+to a register loaded in every cycle, and the dispatch register in the cycle
+after an accept is that port register. An accepted micro-op is loaded into the
 dispatch register at the end of t; a written one is moved into an entry at the
 end of t. Both can happen at the same edge. The free entries in t+1 are those
 free in t, less the one written in t, plus those released in t (one for each
@@ -396,7 +400,9 @@ pipe. The new latency takes effect at the end of the first unheld cycle t
 after w in which t − g ≥ L+8, where g is the cycle of the last grant to the
 pipe and L the latency in effect (unheld cycles counted; with no grant since
 reset the condition holds). Grants to the pipe resume in t+1 with the new
-latency, and the pending bit reads 0 from t+1. By then every micro-op granted to the pipe has broadcast and its
+latency, and the pending bit reads 0 from t+1. A write performed in the
+switch cycle t itself leaves that switch to the old pending value and makes
+the new one pending from t+1. By then every micro-op granted to the pipe has broadcast and its
 result has left the window, so neither the delay line nor the result port can
 see two latencies at once. A second write while one is pending replaces the
 pending value. A value outside 2 to 8 is answered with SLVERR and changes
@@ -472,7 +478,7 @@ synchronizer's output is low, and the sequencer is in run):
      - the core logic is reset at the end of each such cycle and has its reset values from the next
    * - quiet
      - 8 cycles
-     - the logic runs, result and load inputs are ignored (their input registers stay invalid), ``disp_ready`` and the slave's ready outputs stay low
+     - the logic runs, result, load and load-announcement inputs are ignored (their input registers stay invalid), ``disp_ready`` and the slave's ready outputs stay low
    * - run
      - on
      - normal operation
