@@ -111,3 +111,8 @@ assertion or the flow run that covers the finding.
      - minor
      - The free entries are counted per entry, with both releases.
      - ``test=drain``
+   * - R20
+     - A load takes a physical tag one cycle after the tag's old result was presented; the load's consumer, accepted at once, matches the dead value in the window, because a load never passes the dispatch register that clears the insertion-valid bits.
+     - serious
+     - The rename contract gives a tag to a load only five unheld cycles after its old result, when the old value has left the window.
+     - ``test=insertion``, the bench's rename keeps the rule; a run with the rule broken fails

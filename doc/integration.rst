@@ -21,7 +21,8 @@ cycles only:
 While ``disp_ready`` is low, rename keeps the presented micro-op's ready bits
 and values current under the same rule. A physical tag may be given to a new
 producer accepted no earlier than the cycle after its old producer presented
-its result; the block never loads the old value into a consumer of the new
+its result, and to a load no earlier than five unheld cycles after that
+result; the block then never loads the old value into a consumer of the new
 producer. Rename never
 gives one tag to two producers whose results can be in flight together.
 

@@ -163,8 +163,10 @@ load return port before a, is presented as ready with its value. While
 ``disp_valid`` is high and ``disp_ready`` low, rename keeps the presented
 ready bits and values current under that rule. A physical tag is given to a
 new producer no earlier than the cycle after its old producer's result was
-presented. Every other source may be presented as not ready; the insertion
-check then finds its value.
+presented, and to a load no earlier than five unheld cycles after it, once
+the old value has left the window: a load does not pass the dispatch register,
+so nothing marks the old value for it. Every other source may be presented as
+not ready; the insertion check then finds its value.
 
 Insertion check
 ---------------
