@@ -1,0 +1,39 @@
+SYNTH_EXE = gatesyn
+LAYOUT_EXE = laypnr
+
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/fprs.v
+EQUIV_DIR = $(BUILD_DIR)/equiv
+
+# flavours that synthesis may map to, the base one first
+SYNTH_VTS ?= L SL
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# slow-corner Liberty of every flavour, for the reference and the proofs
+SS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+              $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl design.json
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) constraints/fprs_func.sdc "$(SYNTH_VTS)" $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(EQUIV_DIR)/reference.v: $(RTL_FILES) design.json
+	mkdir -p $(EQUIV_DIR)
+	$(SYNTH_EXE) ref --top fprs $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
+	  --findings $@.findings -o $@ $(RTL_FILES)
+
+# EQUIV_NETLIST is the netlist under proof, by default the last one of the placement
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/reference.v $(SYNTH_NETLIST) $(EQUIV_NETLIST)
+	tclsh tools/equiv.tcl $(EQUIV_DIR)/run $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+	  $(SS_LIBERTY) > $(EQUIV_DIR)/equiv.log 2>&1 || (tail -20 $(EQUIV_DIR)/equiv.log; false)
+	grep "Verdict" $(EQUIV_DIR)/equiv.log
