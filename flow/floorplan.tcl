@@ -1,0 +1,152 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+source $flow_dir/libraries.tcl
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+
+# die height is aspect_ratio times its width, and the core sits core_margin inside it
+foreach lib [$db getLibs] {
+  if {[set site [$lib findSite $site_name]] ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width [expr {(sqrt(($core_margin * ($aspect_ratio - 1)) ** 2 + $aspect_ratio * $core_target)
+                       - $core_margin * ($aspect_ratio - 1)) / $aspect_ratio}]
+
+# whole sites and rows; of the sizes near the ideal, the one closest to the aspect ratio
+set best_error 1.0
+set ideal_sites [expr {round($core_width / $site_width)}]
+for {set try [expr {$ideal_sites - 20}]} {$try <= $ideal_sites + 20} {incr try} {
+  set try_width [expr {$try * $site_width}]
+  set try_rows [expr {round(($core_target / $try_width) / $row_height)}]
+  set try_height [expr {$try_rows * $row_height}]
+  set aspect_error [expr {abs(($try_height + 2 * $core_margin) / ($try_width + 2 * $core_margin) - $aspect_ratio)}]
+  if {abs($try_width * $try_height / $core_target - 1) < 0.002 && $aspect_error < $best_error} {
+    set best_error $aspect_error
+    set sites $try
+    set rows $try_rows
+  }
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_area [expr {$core_width * $core_height}]
+
+puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites), %.1f um2" \
+        $core_width $core_height $rows $sites $core_area]
+puts [format "floorplan: die %.3f x %.3f um, height over width %.3f" \
+        $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "floorplan: starting utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# monitor keep-out
+set keepout_x [expr {[lindex $keepout_centre 0] * $die_width}]
+set keepout_y [expr {[lindex $keepout_centre 1] * $die_height}]
+set keepout_box [list \
+  [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
+  [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
+lassign [lmap value $keepout_box {expr {round($value * $dbu)}}] keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set blockage [odb::dbBlockage_create $block $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+foreach layer_name $keepout_layers {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer_name] \
+    $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
+}
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout_box]
+
+# rows stop at the keep-out, so that no rail, tap or filler lands in it
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2} continue
+  lassign [$row getOrigin] row_x row_y
+  set spacing [$row getSpacing]
+  set west_sites [expr {($keepout_x1 - $row_x) / $spacing}]
+  set east_start [expr {($keepout_x2 - $row_x + $spacing - 1) / $spacing}]
+  set row_sites [$row getSiteCount]
+  set row_name [$row getName]
+  set row_site [$row getSite]
+  set row_orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${row_name}_west $row_site $row_x $row_y $row_orient HORIZONTAL $west_sites $spacing
+  }
+  if {$east_start < $row_sites} {
+    odb::dbRow_create $block ${row_name}_east $row_site [expr {$row_x + $east_start * $spacing}] $row_y \
+      $row_orient HORIZONTAL [expr {$row_sites - $east_start}] $spacing
+  }
+}
+
+# payload stacks west of the keep-out, copy 1 nearer to it
+set macro_width 0.0
+set macro_height 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $macro_cell} {
+    set macro_width [expr {double([$master getWidth]) / $dbu}]
+    set macro_height [expr {double([$master getHeight]) / $dbu}]
+    if {![regexp {u_ram_c([01])_p([012])} [$inst getName] -> copy part]} {
+      error "floorplan: macro [$inst getName] is not a payload copy and part"
+    }
+    set payload($copy,$part) $inst
+  }
+}
+if {[array size payload] != 6} {
+  error "floorplan: found [array size payload] payload macros, expected 6"
+}
+# macro pins land on M4 tracks, so the stack steps by whole M4 pitches
+set pin_pitch [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
+set macro_step [expr {ceil($macro_height / $pin_pitch - 1e-6) * $pin_pitch}]
+set stack_height [expr {2 * $macro_step + $macro_height}]
+set stack_bottom [expr {$core_margin + round(($core_height - $stack_height) / 2 / $row_height) * $row_height}]
+set stack_east [expr {[lindex $keepout_box 0] - $macro_clearance - $macro_channel}]
+foreach copy {1 0} {
+  set x [expr {$stack_east - $macro_width}]
+  foreach part {0 1 2} {
+    set y [expr {$stack_bottom + $part * $macro_step}]
+    place_macro -macro_name [$payload($copy,$part) getName] -location [list $x $y] -orientation $macro_orient
+    $payload($copy,$part) setPlacementStatus FIRM
+  }
+  set stack_east [expr {$x - $macro_channel}]
+}
+
+# rows, taps and power
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+source $flow_dir/pdn.tcl
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+source $flow_dir/pins.tcl
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
