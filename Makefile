@@ -1,0 +1,34 @@
+BUILD_DIR = build/fprs
+MACRO_LIB = $(BUILD_DIR)/lib/fakeregfile_64x64.lib
+FINAL_DEF = $(BUILD_DIR)/final.def
+
+include flow/flow.mk
+include tools/tools.mk
+
+.PHONY: all early check-vt signoff clean
+all: place
+
+$(MACRO_LIB): signoff/macro_liberty.tcl
+	mkdir -p $(@D)
+	tclsh signoff/macro_liberty.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $@
+
+early: $(PLACED_DEF)
+	signoff run signoff/fprs.toml --early $(PLACED_DEF)
+
+check-vt: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) openroad -exit -no_init signoff/check_vt.tcl > $(BUILD_DIR)/check_vt.log 2>&1; \
+	  status=$$?; grep -E "^(pass|FAIL) vt" $(BUILD_DIR)/check_vt.log; exit $$status
+
+$(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
+	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
+
+# the project's own checks first, then the sign-off command on the whole block
+signoff: $(FINAL_DEF) $(BUILD_DIR)/fprs.sources.toml
+	status=0; \
+	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) check-vt || status=1; \
+	signoff run signoff/fprs.toml || status=1; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD_DIR)
