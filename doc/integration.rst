@@ -70,8 +70,9 @@ Power grid
 
 The block's grid ends on M7, whose vertical straps are its supply pins. The
 chip's grid is assumed to cross the block with horizontal M8 straps every
-20 um for each rail, VDD and VSS alternating 10 um apart, connected by vias at
-every crossing with the block's M7 straps. Static IR drop is signed off with
+20 um for each rail, VDD 5 um and VSS 15 um above the block's south edge and
+every 20 um from there, connected by vias at every crossing with the block's
+M7 straps. Static IR drop is signed off with
 the supply sources at those crossings. A chip grid with a wider pitch must be
 checked again.
 
