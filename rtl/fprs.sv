@@ -1,7 +1,7 @@
 module fprs
     import fprs_pkg::*;
 #(
-    parameter int ENTRIES = 48
+    parameter int ENTRIES = 64
 ) (
     // dispatch
     input  logic        disp_valid,

@@ -155,11 +155,11 @@ module fprs_capture
     assign ld_hold = ld_hold_q;
 
     held_cycle_captures: assert property (@(posedge clk)
-        reset || !hold_q || capture_valid_q)
+        (reset !== 1'b0) || !hold_q || capture_valid_q)
         else $error("held cycle without a capture write");
 
     one_capture: assert property (@(posedge clk)
-        reset || ((capture_q & (capture_q - 1'b1)) == '0 && capture_valid_q == |capture_q))
+        (reset !== 1'b0) || ((capture_q & (capture_q - 1'b1)) == '0 && capture_valid_q == |capture_q))
         else $error("more than one capture write in a cycle");
 
 endmodule

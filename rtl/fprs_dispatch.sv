@@ -285,7 +285,7 @@ module fprs_dispatch
     assign kill_tag = dst_tag;
 
     accept_into_empty: assert property (@(posedge clk)
-        reset || !accept || !holding || write)
+        (reset !== 1'b0) || !accept || !holding || write)
         else $error("micro-op accepted into a full dispatch register");
 
 endmodule

@@ -85,7 +85,7 @@ module fprs_issue
         end
 
         operand_available: assert property (@(posedge clk)
-            reset || hold || !stage1_valid
+            (reset !== 1'b0) || hold || !stage1_valid
             || (stage1_state[s] == IN_PAYLOAD)
             || (stage1_state[s] == WOKEN && stage1_producer[s] != FROM_LOAD && stage1_timer[s] >= 3'd1 && stage1_timer[s] <= 3'd3)
             || (stage1_state[s] == LATE && stage1_producer[s] != FROM_LOAD && stage1_timer[s] == 3'd4)

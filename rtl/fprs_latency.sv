@@ -63,7 +63,7 @@ module fprs_latency (
         end
 
         grant_while_pending: assert property (@(posedge clk)
-            reset || !pending_q[p] || !granted[p])
+            (reset !== 1'b0) || !pending_q[p] || !granted[p])
             else $error("pipe %0d granted while a latency change is pending", p);
     end
 

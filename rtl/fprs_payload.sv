@@ -118,15 +118,15 @@ module fprs_payload (
     );
 
     one_write: assert property (@(posedge clk)
-        reset || !entry_write || !capture_write)
+        (reset !== 1'b0) || !entry_write || !capture_write)
         else $error("entry write and capture write in one cycle");
 
     add_read_not_captured: assert property (@(posedge clk)
-        reset || !add_read_enable || !capture_write || add_read_address != capture_address)
+        (reset !== 1'b0) || !add_read_enable || !capture_write || add_read_address != capture_address)
         else $error("add pipe reads an entry with a capture write pending");
 
     mul_read_not_captured: assert property (@(posedge clk)
-        reset || !mul_read_enable || !capture_write || mul_read_address != capture_address)
+        (reset !== 1'b0) || !mul_read_enable || !capture_write || mul_read_address != capture_address)
         else $error("multiply pipe reads an entry with a capture write pending");
 
 endmodule

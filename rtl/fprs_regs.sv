@@ -133,7 +133,7 @@ module fprs_regs #(
     // and dispatch nets light. reads and writes see the count already added, as if counted at once.
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
         assign counter_value[k] = count_pending_q[k] ? counter_q[k] + 32'd1 : counter_q[k];
-        assign counter_write[k] = perform_write && select_counter && counter_index == 3'(k);
+        assign counter_write[k] = perform_write && select_counter && counter_index == 3'(k) && |req_wstrb;
 
         for (genvar b = 0; b < 4; b++) begin : g_byte
             assign counter_merged[k][8*b +: 8] = req_wstrb[b] ? req_wdata[8*b +: 8] : counter_value[k][8*b +: 8];

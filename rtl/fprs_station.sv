@@ -209,7 +209,7 @@ module fprs_station
         assign candidate_load[i] = candidate_urgent[i] & load_producer;
 
         late_value_captured: assert property (@(posedge clk)
-            reset || hold || !valid_q[E] || granted_q[E] || state_q[i] != LATE || capture_now[i]
+            (reset !== 1'b0) || hold || !valid_q[E] || granted_q[E] || state_q[i] != LATE || capture_now[i]
             || !((pipe_producer && timer_q[i] == 3'd6) || (load_producer && timer_q[i] == 3'd3)))
             else $error("late source %0d leaves the window without a capture write", i);
     end

@@ -99,7 +99,7 @@ module fprs_wakeup
             end
 
             line_no_overwrite: assert property (@(posedge clk)
-                reset || hold || !inject_here || !shift_valid)
+                (reset !== 1'b0) || hold || !inject_here || !shift_valid)
                 else $error("pipe %0d delay line overwrites a tag in flight at stage %0d", p, k);
         end
     end
@@ -171,11 +171,11 @@ module fprs_wakeup
     // Every granted tag reaches the broadcast register exactly once when no tag is
     // overwritten in the line and the line is empty whenever a latency changes.
     add_latency_drained: assert property (@(posedge clk)
-        reset || $past(reset) || add_latency == $past(add_latency) || line_valid_q[0] == '0)
+        (reset !== 1'b0) || ($past(reset) !== 1'b0) || add_latency == $past(add_latency) || line_valid_q[0] == '0)
         else $error("add latency changed with a tag in the delay line");
 
     mul_latency_drained: assert property (@(posedge clk)
-        reset || $past(reset) || mul_latency == $past(mul_latency) || line_valid_q[1] == '0)
+        (reset !== 1'b0) || ($past(reset) !== 1'b0) || mul_latency == $past(mul_latency) || line_valid_q[1] == '0)
         else $error("multiply latency changed with a tag in the delay line");
 
 endmodule

@@ -14,11 +14,13 @@ module fakeregfile_64x64 (
     logic [63:0] read_q;
     logic [63:0] unread;
     logic        unknown;
+    logic        armed;
 
     // a four-state simulator keeps the x, a two-state one reads all ones instead
     initial begin
         unknown = 1'bx;
         unread = $isunknown(unknown) ? 64'hx : {64{1'b1}};
+        armed = 1'b0;
     end
 
     always @(posedge wclk) begin
@@ -31,8 +33,12 @@ module fakeregfile_64x64 (
     end
 
     // rclk and wclk are one net in the design, so both ports act at this edge
+    // From a random start the ports carry junk until the block's reset has acted, and a
+    // reset block neither reads nor writes, so the check waits for such an edge.
     always @(posedge rclk) begin
-        if (ren_in && wen_in && raddr_in == waddr_in)
+        if (ren_in === 1'b0 && wen_in === 1'b0)
+            armed <= 1'b1;
+        if (armed && ren_in && wen_in && raddr_in == waddr_in)
             $error("read and write of address %0d at one edge", raddr_in);
         if (ren_in === 1'b1 && !$isunknown(raddr_in))
             read_q <= memory[raddr_in];
