@@ -22,7 +22,7 @@ beside this table.
      - cell area (um2)
      - record
    * - r01
-     - 05aaf4f
+     - 5fb036e
      - synthesis
      - 32 to 64
      - 26,591 to 49,572

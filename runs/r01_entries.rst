@@ -2,7 +2,7 @@ r01: cell count against ENTRIES
 ===============================
 
 Synthesis at 1.111 ns and the slow corner, LVT and SLVT, with registers kept
-by name, was run on the RTL of commit 05aaf4f for four station sizes, by
+by name, was run on the RTL of commit 5fb036e for four station sizes, by
 overriding the top-level parameter in a copy of the synthesis script.
 
 .. list-table::
@@ -38,6 +38,6 @@ fanout alone, before buffering, and was not used to judge timing; its layout
 estimate at 64 entries meets 1.111 ns with 1 ps to spare.
 
 Two earlier runs at 56 and 64 entries, started side by side on a busy
-machine on the RTL just before commit 05aaf4f, gave 41,244 and 45,347 cells; the
+machine on the RTL just before commit 5fb036e, gave 41,244 and 45,347 cells; the
 rerun above, one size at a time, gave the figures in the table, and those
 are the ones recorded. The difference was not explained.
