@@ -170,8 +170,6 @@ module fprs
     logic [2*ENTRIES-1:0]                 candidate_urgent;
     logic [2*ENTRIES-1:0]                 candidate_five;
     logic [2*ENTRIES-1:0]                 candidate_four;
-    logic [2*ENTRIES-1:0]                 candidate_multiply;
-    logic [2*ENTRIES-1:0]                 candidate_load;
 
     logic [3:0]                           add_latency;
     logic [3:0]                           add_requested;
@@ -423,9 +421,7 @@ module fprs
         .source_timer          (source_timer),
         .candidate_urgent      (candidate_urgent),
         .candidate_five        (candidate_five),
-        .candidate_four        (candidate_four),
-        .candidate_multiply    (candidate_multiply),
-        .candidate_load        (candidate_load)
+        .candidate_four        (candidate_four)
     );
 
     fprs_select #(
@@ -478,8 +474,7 @@ module fprs
         .candidate_urgent   (candidate_urgent),
         .candidate_five     (candidate_five),
         .candidate_four     (candidate_four),
-        .candidate_multiply (candidate_multiply),
-        .candidate_load     (candidate_load),
+        .source_producer    (source_producer),
         .write              (write),
         .alloc_select       (alloc_select),
         .alloc_late         (alloc_late),

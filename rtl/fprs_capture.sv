@@ -9,8 +9,7 @@ module fprs_capture
     input  logic [2*ENTRIES-1:0]                 candidate_urgent,
     input  logic [2*ENTRIES-1:0]                 candidate_five,
     input  logic [2*ENTRIES-1:0]                 candidate_four,
-    input  logic [2*ENTRIES-1:0]                 candidate_multiply,
-    input  logic [2*ENTRIES-1:0]                 candidate_load,
+    input  logic [2*ENTRIES-1:0][1:0]            source_producer,
 
     // sources of the micro-op written now that enter late with the load at age 3
     input  logic                                 write,
@@ -37,14 +36,14 @@ module fprs_capture
 
     logic [SOURCES-1:0]       capture_q;
     logic                     capture_valid_q;
-    logic [WINDOW_STAGES-1:0] capture_stage_q;
+    logic                     capture_urgent_q;
+    logic                     capture_five_q;
     logic                     hold_q;
     logic                     pipe_hold_q;
     logic                     ld_hold_q;
 
     logic [SOURCES-1:0]       dispatch_urgent;
     logic [SOURCES-1:0]       urgent;
-    logic [SOURCES-1:0]       from_load;
     logic [SOURCES-1:0]       urgent_below;
     logic [SOURCES-1:0]       five_below;
     logic [SOURCES-1:0]       four_below;
@@ -53,9 +52,11 @@ module fprs_capture
     logic                     any_four;
     logic                     two_urgent;
     logic [SOURCES-1:0]       pick;
-    logic                     pick_multiply;
-    logic                     pick_load;
-    logic [WINDOW_STAGES-1:0] stage_next;
+    logic [SOURCES-1:0]       from_multiply;
+    logic [SOURCES-1:0]       from_load;
+    logic                     capture_multiply;
+    logic                     capture_load;
+    logic [WINDOW_STAGES-1:0] capture_stage;
     logic [ENTRIES-1:0]       capture_entry;
 
     // below[i] is set when any lower source is set, in log depth
@@ -67,13 +68,32 @@ module fprs_capture
         return below;
     endfunction
 
+    // two or more bits set, by a tree of (any, two) pairs
+    function automatic logic two_or_more(input logic [SOURCES-1:0] vector);
+        logic [SOURCES-1:0] any;
+        logic [SOURCES-1:0] two;
+        any = vector;
+        two = '0;
+        for (int width = SOURCES; width > 1; width = (width + 1) / 2) begin
+            for (int k = 0; k < (width + 1) / 2; k++) begin
+                if (2 * k + 1 < width) begin
+                    two[k] = two[2*k] | two[2*k+1] | (any[2*k] & any[2*k+1]);
+                    any[k] = any[2*k] | any[2*k+1];
+                end else begin
+                    two[k] = two[2*k];
+                    any[k] = any[2*k];
+                end
+            end
+        end
+        return two[0];
+    endfunction
+
     for (genvar e = 0; e < ENTRIES; e++) begin : g_dispatch
         assign dispatch_urgent[2*e] = write & alloc_select[e] & alloc_late[0];
         assign dispatch_urgent[2*e+1] = write & alloc_select[e] & alloc_late[1];
     end
 
     assign urgent = candidate_urgent | dispatch_urgent;
-    assign from_load = candidate_load | dispatch_urgent;
 
     // pick: urgent first, then age 5, then age 4, lowest source in each group
     assign urgent_below = lower_set(urgent);
@@ -82,7 +102,7 @@ module fprs_capture
     assign any_urgent = |urgent;
     assign any_five = |candidate_five;
     assign any_four = |candidate_four;
-    assign two_urgent = |(urgent & urgent_below);
+    assign two_urgent = two_or_more(urgent);
 
     always_comb begin
         if (any_urgent)
@@ -93,21 +113,6 @@ module fprs_capture
             pick = candidate_four & ~four_below;
     end
 
-    assign pick_multiply = |(pick & candidate_multiply);
-    assign pick_load = |(pick & from_load);
-
-    // window stage of the picked operand in the next cycle
-    always_comb begin
-        stage_next = '0;
-        if (any_urgent && pick_load)
-            stage_next[WINDOW_LOAD] = 1'b1;
-        else if (any_urgent)
-            stage_next[pick_multiply ? WINDOW_MUL + 3 : WINDOW_ADD + 3] = 1'b1;
-        else if (any_five)
-            stage_next[pick_multiply ? WINDOW_MUL + 2 : WINDOW_ADD + 2] = 1'b1;
-        else if (any_four)
-            stage_next[pick_multiply ? WINDOW_MUL + 1 : WINDOW_ADD + 1] = 1'b1;
-    end
 
     assign capture_valid_next = any_urgent | any_five | any_four;
     assign hold_next = two_urgent;
@@ -117,14 +122,16 @@ module fprs_capture
         if (reset) begin
             capture_q <= '0;
             capture_valid_q <= 1'b0;
-            capture_stage_q <= '0;
+            capture_urgent_q <= 1'b0;
+            capture_five_q <= 1'b0;
             hold_q <= 1'b0;
             pipe_hold_q <= 1'b0;
             ld_hold_q <= 1'b0;
         end else begin
             capture_q <= pick;
             capture_valid_q <= capture_valid_next;
-            capture_stage_q <= stage_next;
+            capture_urgent_q <= any_urgent;
+            capture_five_q <= ~any_urgent & any_five;
             hold_q <= hold_next;
             pipe_hold_q <= hold_next;
             ld_hold_q <= hold_next;
@@ -132,8 +139,30 @@ module fprs_capture
     end
 
     // capture write
+    // The window stage is found from the captured source's producer in the write cycle
+    // rather than at the pick, which keeps a wide reduction off the pick's path.
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         assign capture_entry[e] = capture_q[2*e] | capture_q[2*e+1];
+    end
+
+    for (genvar i = 0; i < SOURCES; i++) begin : g_producer
+        assign from_multiply[i] = source_producer[i] == FROM_MUL;
+        assign from_load[i] = source_producer[i] == FROM_LOAD;
+    end
+
+    assign capture_multiply = |(capture_q & from_multiply);
+    assign capture_load = |(capture_q & from_load);
+
+    always_comb begin
+        capture_stage = '0;
+        if (capture_urgent_q && capture_load)
+            capture_stage[WINDOW_LOAD] = 1'b1;
+        else if (capture_urgent_q)
+            capture_stage[capture_multiply ? WINDOW_MUL + 3 : WINDOW_ADD + 3] = 1'b1;
+        else if (capture_five_q)
+            capture_stage[capture_multiply ? WINDOW_MUL + 2 : WINDOW_ADD + 2] = 1'b1;
+        else if (capture_valid_q)
+            capture_stage[capture_multiply ? WINDOW_MUL + 1 : WINDOW_ADD + 1] = 1'b1;
     end
 
     always_comb begin
@@ -145,7 +174,7 @@ module fprs_capture
             capture_second = capture_second | capture_q[2*e+1];
         end
         for (int k = 0; k < WINDOW_STAGES; k++)
-            capture_operand = capture_operand | ({82{capture_stage_q[k]}} & window_operand[k]);
+            capture_operand = capture_operand | ({82{capture_stage[k]}} & window_operand[k]);
     end
 
     assign capture_now = capture_q;

@@ -49,9 +49,7 @@ module fprs_station
     // capture candidates for the next cycle
     output logic [2*ENTRIES-1:0]             candidate_urgent,
     output logic [2*ENTRIES-1:0]             candidate_five,
-    output logic [2*ENTRIES-1:0]             candidate_four,
-    output logic [2*ENTRIES-1:0]             candidate_multiply,
-    output logic [2*ENTRIES-1:0]             candidate_load
+    output logic [2*ENTRIES-1:0]             candidate_four
 );
 
     logic [ENTRIES-1:0]        valid_q;
@@ -205,8 +203,6 @@ module fprs_station
             end
         end
 
-        assign candidate_multiply[i] = (candidate_urgent[i] | candidate_five[i] | candidate_four[i]) & (producer_q[i] == FROM_MUL);
-        assign candidate_load[i] = candidate_urgent[i] & load_producer;
 
         late_value_captured: assert property (@(posedge clk)
             (reset !== 1'b0) || hold || !valid_q[E] || granted_q[E] || state_q[i] != LATE || capture_now[i]
