@@ -46,5 +46,31 @@ beside this table.
      - 6,159 (synthesis)
      - `r02_first_placement`_
 
+   * - r03
+     - 5fb036e
+     - global placement
+     - 64
+     - 55,109
+     - −0.084
+     - −0.460
+     - not run
+     - not run
+     - not run
+     - 6,410 (synthesis)
+     - `r03_capture_pick`_
+   * - r04
+     - 90d0faa
+     - global placement
+     - 64
+     - 49,816
+     - +0.017
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,123 (synthesis)
+     - `r03_capture_pick`_
+
 .. _r01_entries: r01_entries.rst
+.. _r03_capture_pick: r03_capture_pick.rst
 .. _r02_first_placement: r02_first_placement.rst
