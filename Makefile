@@ -5,12 +5,16 @@ FINAL_DEF = $(BUILD_DIR)/final.def
 include flow/flow.mk
 include tools/tools.mk
 
-.PHONY: all early check-vt signoff clean
+.PHONY: all ci early check-vt signoff clean
 all: place
 
 $(MACRO_LIB): signoff/macro_liberty.tcl
 	mkdir -p $(@D)
 	tclsh signoff/macro_liberty.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $@
+
+# the test command of CI
+ci:
+	bash scripts/ci.sh
 
 early: $(PLACED_DEF)
 	signoff run signoff/fprs.toml --early $(PLACED_DEF)

@@ -1,0 +1,45 @@
+#!/bin/bash
+# Every step runs, but one whose input failed counts as failed without running.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+declare -A result
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        result[$name]=pass
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        result[$name]=fail
+        failed=$((failed + 1))
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+after() {
+    local name=$1
+    shift
+    if [ "${result[$name]:-}" != pass ]; then
+        echo "not run, because $name did not pass"
+        return 1
+    fi
+    "$@"
+}
+
+step function signoff run signoff/fprs.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step synthesis make synth
+step placement after synthesis make place
+step equivalence after placement make equiv
+step early after placement make early
+step floorplan after placement make floorplan-check
+step floorplan-bad after placement make floorplan-check-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
