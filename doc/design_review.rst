@@ -45,12 +45,12 @@ assertion or the flow run that covers the finding.
      - A latency written while micro-ops are in flight skips a pending broadcast, or makes two results collide on one port; a value outside 2 to 8 taps past the delay line.
      - serious
      - Grants to the pipe stop until it has drained; illegal values get SLVERR.
-     - ``test=latency``; assertion that every granted destination tag is broadcast exactly once
+     - ``test=latency``; assertions that no grant is made while a change is pending, that no tag is overwritten in a delay line, and that a delay line is empty whenever its latency changes
    * - R7
      - ``rst_n`` falls during an AXI4-Lite write: the handshake completes at the edge at which the logic enters reset and the write is lost while a response follows.
      - serious
      - Staged reset sequencers: ready outputs drop first, the logic is reset a full cycle of their clock later, release in reverse order.
-     - ``test=reset_core``, ``test=reset_axi``, ``test=reset_both``; assertion that no ready output is high while its logic is stopping or in reset
+     - ``test=reset`` (both seeds), each reset alone and both together at each phase; assertion that no ready output is high while its logic is stopping or in reset
    * - R8
      - At about 106 by 160 um the keep-out spans the rows that any stack of three 28 um SRAMs covers, so stacks placed next to the bypass band land on it.
      - serious
@@ -80,7 +80,7 @@ assertion or the flow run that covers the finding.
      - A pipe at latency 8 presents the result of a micro-op taken just before a core reset after the block is running again, and the insertion check loads it into a consumer of a new producer of that tag.
      - serious
      - The core reset sequencer keeps ``disp_ready`` low and ignores result and load inputs for eight cycles after the logic is released; the load unit cancels its loads on the same reset.
-     - ``test=reset_core``, latency 8 with results presented after the reset
+     - ``test=reset``, latency 8 with results presented after the reset
    * - R14
      - A hold decided conservatively from registered state stays high in a cycle without a capture write; the throughput figure left hold cycles out, so the loss did not show.
      - serious
@@ -100,12 +100,12 @@ assertion or the flow run that covers the finding.
      - ``BVALID`` or ``RVALID`` stays high for several ``axi_clk`` cycles after ``axi_rst_n`` falls, while the AXI4 rule wants them low in reset.
      - minor
      - The AXI sequencer's stop state drops the valid outputs with the ready outputs; ``axi_rst_n`` is at least 4 ``axi_clk`` cycles long, so they are low before it rises.
-     - ``test=reset_axi`` with a response waiting
+     - ``test=reset`` with a response waiting
    * - R18
      - The insertion-valid clear compared the dispatch pins with the window tags, which puts logic between a port and its register, and left open whether a value entering a stage at the clearing edge is marked.
      - minor
      - The clear comes from the dispatch register and covers the stages loaded at that edge; the rename contract bounds tag reuse.
-     - ``test=insertion``, tag reused at each cycle after its result
+     - ``test=insertion``, tags reused as soon as the contract allows
    * - R19
      - Both pipes can release an entry in one cycle; a free count that adds one a cycle leaks an entry.
      - minor
@@ -115,4 +115,4 @@ assertion or the flow run that covers the finding.
      - A load takes a physical tag one cycle after the tag's old result was presented; the load's consumer, accepted at once, matches the dead value in the window, because a load never passes the dispatch register that clears the insertion-valid bits.
      - serious
      - The rename contract gives a tag to a load only five unheld cycles after its old result, when the old value has left the window.
-     - ``test=insertion``, the bench's rename keeps the rule; a run with the rule broken fails
+     - ``test=insertion`` and ``test=random``, whose rename keeps the rule
