@@ -261,6 +261,7 @@ module fprs_model (
   int cov_latency_apply;
   int cov_in_payload_grant;
   int cov_captured_grant;
+  int cov_capture_upper [3];
   int model_errors;
   logic trace;
   int trace_cycle;
@@ -695,6 +696,7 @@ module fprs_model (
           if (read_valid_q[ADD] || read_valid_q[MUL]) cov_hold_in_flight++;
       end
       if (capture_valid && next_capture_valid) cov_two_captures++;
+      if (capture_valid && int'(capture_entry) >= ENTRIES / 2) cov_capture_upper[capture_producer]++;
       if (unheld) begin
         for (int source = 0; source < 3; source++)
           if (broadcast_valid[source]) begin
@@ -1181,6 +1183,7 @@ module fprs_model (
     cov_latency_apply = 0;
     cov_in_payload_grant = 0;
     cov_captured_grant = 0;
+    for (int k = 0; k < 3; k++) cov_capture_upper[k] = 0;
     for (int k = 0; k < 9; k++) begin
       cov_insert_window[k] = 0;
       cov_insert_broadcast[k] = 0;

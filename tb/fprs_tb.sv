@@ -317,6 +317,10 @@ module fprs_tb;
     outstanding = 0;
     present = 1'b0;
     present_wait_tag = -1;
+    for (int i = 0; i < 2; i++) begin
+      present_used[i] = 1'b0;
+      present_tag[i] = 7'd0;
+    end
     last_dst_arch = 0;
     recent_dst_arch = 0;
     fanout_left = 0;
@@ -350,7 +354,8 @@ module fprs_tb;
       end
     end
     if (index < 0) return;
-    arch = into >= 0 ? into : int'(random32() % arch_count);
+    if (into >= 0) arch = into;
+    else arch = int'(random32() % arch_count);
     tag = free_tags[index];
     free_tags.delete(index);
     unmap(int'(arch_map[arch]));
@@ -365,8 +370,12 @@ module fprs_tb;
     last_dst_arch = arch;
   endtask
 
-  // scripted micro-ops: a slow load into arch 15, its consumers, a producer into arch 14 from
-  // arch 13, and consumers of arch 14
+  // scripted micro-ops: a slow load into arch 15 (L, or l for a shorter one), its consumers (C), a
+  // producer into arch 14 from arch 13 on the add or multiply pipe (P, M) or from arch 15 (p, m),
+  // consumers of arch 14 on either pipe (Y), on the add pipe (A) or on the multiply pipe (B), and
+  // consumers of both arch 15 and arch 14 (D), the same presented just as arch 14 is broadcast (E),
+  // the same after a load into arch 14 (F), and a load into arch 14 read by both sources of a
+  // consumer that is presented as the load is broadcast (G)
   byte script [$];
 
   task automatic create_slow_load(input int delay);
@@ -377,6 +386,7 @@ module fprs_tb;
   // the next micro-op for the dispatch port
   task automatic generate_uop();
     int id, arch, tag;
+    logic start_fanout, start_load, late_dispatch, producer, two_sources;
     logic pipe;
     logic [81:0] value [2];
     byte step;
@@ -384,25 +394,34 @@ module fprs_tb;
     id = next_id;
     if (rec_valid[id]) return;
     step = script.size() > 0 ? script[0] : 8'd0;
-    if (step == "L") begin
+    if (step == "L" || step == "l") begin
       void'(script.pop_front());
-      create_slow_load(150);
+      create_slow_load(step == "L" ? 150 : 40);
       step = script.size() > 0 ? script[0] : 8'd0;
+    end
+    if (step == "F" || step == "G") begin
+      create_load(14);
+      step = step == "F" ? "E" : "G";
     end
     if (step != 0) begin
       int source_arch;
       void'(script.pop_front());
-      source_arch = step == "C" ? 15 : step == "P" ? 13 : 14;
-      present_pipe = step == "P" ? 1'b0 : chance(50);
+      producer = step == "P" || step == "M" || step == "p" || step == "m";
+      two_sources = step == "D" || step == "E" || step == "G";
+      source_arch = step == "C" || step == "D" || step == "E" || step == "p" || step == "m" ? 15 : step == "P" || step == "M" ? 13 : 14;
+      if (producer || step == "A" || step == "B") present_pipe = step == "M" || step == "m" || step == "B";
+      else present_pipe = chance(50);
       present_opcode = {present_pipe, 7'(id >> 4)};
       present_used[0] = 1'b1;
-      present_used[1] = 1'b0;
+      present_used[1] = two_sources;
       present_tag[0] = arch_map[source_arch];
-      present_tag[1] = 7'd0;
+      present_tag[1] = two_sources ? arch_map[14] : 7'd0;
       present_operand[0] = tag_value[present_tag[0]];
-      present_operand[1] = 82'd0;
+      present_operand[1] = two_sources ? tag_value[present_tag[1]] : 82'd0;
       present_wait_tag = -1;
-      present_dst_valid = step == "P" && free_tags.size() > 0;
+      present_wait_age = random_range(-2, 0);
+      if ((step == "E" || step == "G") && !tag_known[present_tag[1]]) present_wait_tag = int'(present_tag[1]);
+      present_dst_valid = producer && free_tags.size() > 0;
       present_dst_tag = 7'd0;
       if (present_dst_valid) begin
         tag = lifo ? free_tags.pop_back() : free_tags.pop_front();
@@ -419,7 +438,11 @@ module fprs_tb;
       present = 1'b1;
       return;
     end
-    if (fanout_left == 0 && p_fanout > 0 && chance(p_fanout)) begin
+    start_fanout = 1'b0;
+    start_load = 1'b0;
+    if (fanout_left == 0 && p_fanout > 0) start_fanout = chance(p_fanout);
+    if (fanout_left == 0 && !start_fanout) start_load = chance(p_load);
+    if (start_fanout) begin
       fanout_left = random_range(fanout_min, fanout_max);
       fanout_arch = recent_dst_arch;
       if (chance(50)) begin
@@ -427,16 +450,19 @@ module fprs_tb;
         load_ready_at[int'(arch_map[last_dst_arch])] += random_range(4, 10);
         fanout_arch = last_dst_arch;
       end
-    end else if (fanout_left == 0 && chance(p_load))
+    end else if (start_load)
       create_load();
-    pipe = fanout_left > 0 && fanout_pipe >= 0 ? fanout_pipe[0] : chance(p_mul);
+    if (fanout_left > 0 && fanout_pipe >= 0) pipe = fanout_pipe[0];
+    else pipe = chance(p_mul);
     present_pipe = pipe;
     present_opcode = {pipe, 7'(id >> 4)};
     for (int i = 0; i < 2; i++) begin
-      present_used[i] = i == 0 || !chance(p_one_source);
+      present_used[i] = 1'b1;
+      if (i == 1) present_used[i] = !chance(p_one_source);
       if (present_used[i]) begin
         arch = pick_arch();
-        if (i == 1 && fanout_left > 0 && chance(50)) arch = int'(random32() % arch_count);
+        if (i == 1 && fanout_left > 0)
+          if (chance(50)) arch = int'(random32() % arch_count);
         present_tag[i] = arch_map[arch];
         value[i] = tag_value[present_tag[i]];
       end else begin
@@ -446,11 +472,14 @@ module fprs_tb;
       present_operand[i] = value[i];
     end
     present_wait_tag = -1;
-    if (p_late_dispatch > 0 && chance(p_late_dispatch))
+    late_dispatch = 1'b0;
+    if (p_late_dispatch > 0) late_dispatch = chance(p_late_dispatch);
+    if (late_dispatch)
       for (int i = 0; i < 2; i++)
         if (present_used[i] && !tag_known[present_tag[i]]) begin
           present_wait_tag = int'(present_tag[i]);
-          present_wait_age = tag_is_load[present_wait_tag] ? random_range(-2, 0) : random_range(-2, 2);
+          if (tag_is_load[present_wait_tag]) present_wait_age = random_range(-2, 0);
+          else present_wait_age = random_range(-2, 2);
         end
     present_dst_valid = chance(p_dst) && free_tags.size() > 0;
     present_dst_tag = 7'(random32());
@@ -617,6 +646,7 @@ module fprs_tb;
 
   // one axi_clk cycle of the master, at the edge that ends it
   task automatic axi_master_edge();
+    logic background;
     logic [11:0] addresses [16];
     addresses = '{12'h000, 12'h004, 12'h008, 12'h010, 12'h014, 12'h018, 12'h020, 12'h024,
                   12'h028, 12'h02c, 12'h030, 12'h034, 12'h038, 12'h00c, 12'h03c, 12'hffc};
@@ -659,7 +689,9 @@ module fprs_tb;
     end
 
     // background accesses
-    if (p_axi_random > 0 && chance(p_axi_random)) begin
+    background = 1'b0;
+    if (p_axi_random > 0) background = chance(p_axi_random);
+    if (background) begin
       int pick;
       pick = int'(random32() % 16);
       if (chance(70)) begin
@@ -681,8 +713,12 @@ module fprs_tb;
       write_wait.push_back(current_write);
       aw_busy = 1'b1;
       w_busy = 1'b1;
-      aw_delay = current_write.together ? 0 : random_range(0, axi_delay_max);
-      w_delay = current_write.together ? 0 : random_range(0, axi_delay_max);
+      aw_delay = 0;
+      w_delay = 0;
+      if (!current_write.together) begin
+        aw_delay = random_range(0, axi_delay_max);
+        w_delay = random_range(0, axi_delay_max);
+      end
       axi_address_w = current_write.address;
       axi_data_w = current_write.data;
       axi_strobe_w = current_write.strobe;
@@ -820,7 +856,8 @@ module fprs_tb;
 
   // the cycle process: sample the outputs of the ending cycle, move the emulated units, drive the next inputs
   always @(posedge clk) begin : bench_cycle
-    logic hold, taken;
+    logic hold, taken, announce, offer;
+    int ready_load;
     logic [1:0] core_state, axi_state;
     logic axi_edge;
     logic [81:0] data [2];
@@ -887,7 +924,7 @@ module fprs_tb;
         drain_issued += int'(add_iss_valid) + int'(mul_iss_valid);
       end
       hold_previous = hold;
-      if (!hold) unheld_count++;
+      if (compare_core && !hold) unheld_count++;
 
       // pipes take micro-ops and present results
       if (compare_core && !hold) begin
@@ -900,7 +937,8 @@ module fprs_tb;
             tag_known[tag] = 1'b1;
             tag_taken[tag] = cycle;
             tag_taken_unheld[tag] = unheld_count - 1;
-            tag_offset[tag] = early_ready ? random_range(1, 3) : 3;
+            tag_offset[tag] = 3;
+            if (early_ready) tag_offset[tag] = random_range(1, 3);
             if (!tag_mapped[tag]) free_tag(tag);
           end
           for (int k = 0; k < 8; k++) begin
@@ -936,12 +974,19 @@ module fprs_tb;
           load_stage_tag[k] = load_stage_tag[k - 1];
         end
         load_stage_valid[0] = 1'b0;
-        if (loads_pending.size() > 0 && core_state == CORE_RUN)
-          if (load_ready_at[loads_pending[0]] <= cycle && chance(p_announce)) begin
-            load_stage_valid[0] = 1'b1;
-            load_stage_tag[0] = 7'(loads_pending.pop_front());
-            if (trace) $display("bench %0d: announce load tag %0d", cycle, load_stage_tag[0]);
-          end
+        // loads complete out of order, the first one ready going first
+        announce = 1'b0;
+        ready_load = -1;
+        if (core_state == CORE_RUN)
+          for (int k = 0; k < loads_pending.size(); k++)
+            if (ready_load < 0 && load_ready_at[loads_pending[k]] <= cycle) ready_load = k;
+        if (ready_load >= 0) announce = chance(p_announce);
+        if (announce) begin
+          load_stage_valid[0] = 1'b1;
+          load_stage_tag[0] = 7'(loads_pending[ready_load]);
+          loads_pending.delete(ready_load);
+          if (trace) $display("bench %0d: announce load tag %0d", cycle, load_stage_tag[0]);
+        end
       end
 
       // rename
@@ -997,9 +1042,19 @@ module fprs_tb;
       // next inputs
       for (int i = 0; i < 2; i++) begin
         ready[i] = !present_used[i] || source_ready(int'(present_tag[i]));
-        data[i] = !present_used[i] ? 82'd0 : ready[i] ? present_operand[i] : random_operand();
+        data[i] = 82'd0;
+        if (present_used[i]) begin
+          if (ready[i]) data[i] = present_operand[i];
+          else data[i] = random_operand();
+        end
       end
-      disp_valid <= present && (hold_valid_high || (chance(p_valid) && source_arrived(present_wait_tag, present_wait_age)));
+      offer = 1'b0;
+      if (present && hold_valid_high) offer = 1'b1;
+      else if (present) begin
+        offer = chance(p_valid);
+        if (!source_arrived(present_wait_tag, present_wait_age)) offer = 1'b0;
+      end
+      disp_valid <= offer;
       disp_opcode <= present_opcode;
       disp_dst_valid <= present_dst_valid;
       disp_dst_tag <= present_dst_tag;
@@ -1077,6 +1132,7 @@ module fprs_tb;
     $display("pipe dependents %p", model.cov_pipe_dependents);
     $display("latency grants %p", model.cov_latency_grants);
     $display("hold at load stage %p", cov_hold_load_stage);
+    $display("captures in the upper half %p", model.cov_capture_upper);
   endtask
 
   task automatic require(input logic condition, input string name);
@@ -1221,6 +1277,33 @@ module fprs_tb;
       p_load = 20 + 5 * phase;
       wait_cycles(250);
     end
+    // a station filled behind one slow load, each entry also waiting for a pipe result that
+    // goes late and is captured, so that every entry sees pipe producers
+    wait_drain();
+    rename_enable = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      script.push_back("L");
+      for (int k = 0; k < model.ENTRIES / 3; k++) begin
+        script.push_back(round == 0 ? "P" : "M");
+        script.push_back("D");
+        script.push_back("D");
+      end
+      while (script.size() > 0) @(negedge clk);
+      wait_drain();
+      rename_enable = 1'b1;
+    end
+    require(model.cov_capture_upper[ADD] > 0 && model.cov_capture_upper[MUL] > 0, "pipe captures in the upper half of the station");
+    // a pipe result with exactly 5 to 10 same-pipe dependents, all waiting when it is broadcast,
+    // because its producer waits for a load
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int count = 5; count <= 10; count++) begin
+        script.push_back("l");
+        script.push_back(pipe == ADD ? "p" : "m");
+        for (int k = 0; k < count; k++) script.push_back(pipe == ADD ? "A" : "B");
+        while (script.size() > 0) @(negedge clk);
+        wait_drain();
+        rename_enable = 1'b1;
+      end
     require(model.cov_load_consumers[ADD][2] + model.cov_load_consumers[MUL][2] > 0, "load with two same-pipe consumers");
     require(model.cov_load_consumers[ADD][3] + model.cov_load_consumers[MUL][3] > 0, "load with three same-pipe consumers");
     for (int p = 0; p < 2; p++)
@@ -1276,6 +1359,32 @@ module fprs_tb;
       script.push_back("C");
       script.push_back("Y");
       script.push_back("C");
+      while (script.size() > 0) @(negedge clk);
+      wait_drain();
+      rename_enable = 1'b1;
+    end
+    // a station filled behind one slow load with consumers that enter while their second source,
+    // a pipe result or a load, is at a broadcast stage
+    load_delay_min = 0;
+    load_delay_max = 3;
+    for (int round = 0; round < 4; round++) begin
+      script.push_back("L");
+      for (int k = 0; k < model.ENTRIES / 3; k++) begin
+        if (round == 3) begin
+          // each pair leaves one more entry below the next consumer of both sources
+          script.push_back("G");
+          script.push_back("C");
+          script.push_back("G");
+          script.push_back("C");
+          script.push_back("G");
+          script.push_back("C");
+        end else begin
+          if (round == 2) script.push_back("F");
+          else script.push_back(round == 0 ? "P" : "M");
+          script.push_back(round == 2 ? "F" : "E");
+          script.push_back("E");
+        end
+      end
       while (script.size() > 0) @(negedge clk);
       wait_drain();
       rename_enable = 1'b1;
@@ -1496,6 +1605,9 @@ module fprs_tb;
     end
 
     // results issued before a core reset and presented after it
+    // background accesses stop first, since a random latency write would replace the pending 8
+    p_axi_random = 0;
+    wait_axi_idle();
     set_latency(ADD, 8);
     set_latency(MUL, 8);
     wait_axi_idle();
