@@ -308,8 +308,8 @@ t:
   or 5, station sources late in t with the load producer and τ = 2, and the
   sources of the micro-op written in t that enter as late with the load
   producer and τ = 3;
-- when t is held: station sources late in t with a pipe producer and τ of 4,
-  5 or 6, and those with the load producer and τ = 3.
+- when t is held: station sources late in t with a pipe producer and τ = 6,
+  and those with the load producer and τ = 3.
 
 A source woken with τ = 3 in t is never a candidate for t+1, since it can
 still be granted in t. Each candidate has its timer τ' for t+1 (τ+1, or τ
@@ -317,9 +317,12 @@ when t is held). It is urgent when its value leaves the window at the end of
 t+1: a pipe producer with τ' = 6, or the load with τ' = 3.
 
 The capture for t+1 is the first candidate in this order: urgent candidates
-first, then pipe candidates with τ' = 5, then those with τ' = 4; within each
-group the lowest entry, and source 1 before source 2. The hold in t+1 is high
-when there are two or more urgent candidates. A held cycle therefore always
+first, then pipe candidates with τ' = 5; within each group the lowest entry,
+and source 1 before source 2. The hold in t+1 is high when there are two or
+more urgent candidates. A held cycle t was held because two or more
+candidates were urgent, and only one of them is captured in t, so an urgent
+candidate is always left for t+1; the other late sources of a held cycle
+therefore need not be candidates. A held cycle therefore always
 makes a capture write, capture writes go on one a cycle while the hold lasts,
 and no value leaves the window with a late source still unwritten.
 

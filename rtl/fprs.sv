@@ -169,7 +169,6 @@ module fprs
     logic [2*ENTRIES-1:0][2:0]            source_timer;
     logic [2*ENTRIES-1:0]                 candidate_urgent;
     logic [2*ENTRIES-1:0]                 candidate_five;
-    logic [2*ENTRIES-1:0]                 candidate_four;
 
     logic [3:0]                           add_latency;
     logic [3:0]                           add_requested;
@@ -420,8 +419,7 @@ module fprs
         .source_producer       (source_producer),
         .source_timer          (source_timer),
         .candidate_urgent      (candidate_urgent),
-        .candidate_five        (candidate_five),
-        .candidate_four        (candidate_four)
+        .candidate_five        (candidate_five)
     );
 
     fprs_select #(
@@ -473,7 +471,6 @@ module fprs
         .reset              (core_reset),
         .candidate_urgent   (candidate_urgent),
         .candidate_five     (candidate_five),
-        .candidate_four     (candidate_four),
         .source_producer    (source_producer),
         .write              (write),
         .alloc_select       (alloc_select),

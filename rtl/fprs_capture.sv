@@ -8,7 +8,6 @@ module fprs_capture
 
     input  logic [2*ENTRIES-1:0]                 candidate_urgent,
     input  logic [2*ENTRIES-1:0]                 candidate_five,
-    input  logic [2*ENTRIES-1:0]                 candidate_four,
     input  logic [2*ENTRIES-1:0][1:0]            source_producer,
 
     // sources of the micro-op written now that enter late with the load at age 3
@@ -37,7 +36,6 @@ module fprs_capture
     logic [SOURCES-1:0]       capture_q;
     logic                     capture_valid_q;
     logic                     capture_urgent_q;
-    logic                     capture_five_q;
     logic                     hold_q;
     logic                     pipe_hold_q;
     logic                     ld_hold_q;
@@ -46,10 +44,8 @@ module fprs_capture
     logic [SOURCES-1:0]       urgent;
     logic [SOURCES-1:0]       urgent_below;
     logic [SOURCES-1:0]       five_below;
-    logic [SOURCES-1:0]       four_below;
     logic                     any_urgent;
     logic                     any_five;
-    logic                     any_four;
     logic                     two_urgent;
     logic [SOURCES-1:0]       pick;
     logic [SOURCES-1:0]       from_multiply;
@@ -95,26 +91,22 @@ module fprs_capture
 
     assign urgent = candidate_urgent | dispatch_urgent;
 
-    // pick: urgent first, then age 5, then age 4, lowest source in each group
+    // pick: urgent first, then age 5, lowest source in each group
     assign urgent_below = lower_set(urgent);
     assign five_below = lower_set(candidate_five);
-    assign four_below = lower_set(candidate_four);
     assign any_urgent = |urgent;
     assign any_five = |candidate_five;
-    assign any_four = |candidate_four;
     assign two_urgent = two_or_more(urgent);
 
     always_comb begin
         if (any_urgent)
             pick = urgent & ~urgent_below;
-        else if (any_five)
-            pick = candidate_five & ~five_below;
         else
-            pick = candidate_four & ~four_below;
+            pick = candidate_five & ~five_below;
     end
 
 
-    assign capture_valid_next = any_urgent | any_five | any_four;
+    assign capture_valid_next = any_urgent | any_five;
     assign hold_next = two_urgent;
     assign capture_next = pick;
 
@@ -123,7 +115,6 @@ module fprs_capture
             capture_q <= '0;
             capture_valid_q <= 1'b0;
             capture_urgent_q <= 1'b0;
-            capture_five_q <= 1'b0;
             hold_q <= 1'b0;
             pipe_hold_q <= 1'b0;
             ld_hold_q <= 1'b0;
@@ -131,7 +122,6 @@ module fprs_capture
             capture_q <= pick;
             capture_valid_q <= capture_valid_next;
             capture_urgent_q <= any_urgent;
-            capture_five_q <= ~any_urgent & any_five;
             hold_q <= hold_next;
             pipe_hold_q <= hold_next;
             ld_hold_q <= hold_next;
@@ -159,10 +149,8 @@ module fprs_capture
             capture_stage[WINDOW_LOAD] = 1'b1;
         else if (capture_urgent_q)
             capture_stage[capture_multiply ? WINDOW_MUL + 3 : WINDOW_ADD + 3] = 1'b1;
-        else if (capture_five_q)
-            capture_stage[capture_multiply ? WINDOW_MUL + 2 : WINDOW_ADD + 2] = 1'b1;
         else if (capture_valid_q)
-            capture_stage[capture_multiply ? WINDOW_MUL + 1 : WINDOW_ADD + 1] = 1'b1;
+            capture_stage[capture_multiply ? WINDOW_MUL + 2 : WINDOW_ADD + 2] = 1'b1;
     end
 
     always_comb begin

@@ -48,8 +48,7 @@ module fprs_station
 
     // capture candidates for the next cycle
     output logic [2*ENTRIES-1:0]             candidate_urgent,
-    output logic [2*ENTRIES-1:0]             candidate_five,
-    output logic [2*ENTRIES-1:0]             candidate_four
+    output logic [2*ENTRIES-1:0]             candidate_five
 );
 
     logic [ENTRIES-1:0]        valid_q;
@@ -191,15 +190,15 @@ module fprs_station
         assign pipe_producer = producer_q[i] != FROM_LOAD;
         assign load_producer = producer_q[i] == FROM_LOAD;
 
+        // A held cycle leaves an urgent candidate for the next, which is picked first, so
+        // only urgent candidates count after a held cycle.
         always_comb begin
             if (hold) begin
                 candidate_urgent[i] = late & ((pipe_producer & (timer_q[i] == 3'd6)) | (load_producer & (timer_q[i] == 3'd3)));
-                candidate_five[i] = late & pipe_producer & (timer_q[i] == 3'd5);
-                candidate_four[i] = late & pipe_producer & (timer_q[i] == 3'd4);
+                candidate_five[i] = 1'b0;
             end else begin
                 candidate_urgent[i] = late & ((pipe_producer & (timer_q[i] == 3'd5)) | (load_producer & (timer_q[i] == 3'd2)));
                 candidate_five[i] = late & pipe_producer & (timer_q[i] == 3'd4);
-                candidate_four[i] = 1'b0;
             end
         end
 
