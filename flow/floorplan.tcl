@@ -123,9 +123,11 @@ foreach inst [$block getInsts] {
 if {[array size payload] != 6} {
   error "floorplan: found [array size payload] payload macros, expected 6"
 }
-# macro pins land on M4 tracks, so the stack steps by whole M4 pitches
+# Macro pins land on M4 tracks, so the stack steps by whole M4 pitches. The
+# macros' M4 obstructions end face to face, and the end-of-line rule wants
+# macro_stack_gap between them.
 set pin_pitch [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
-set macro_step [expr {ceil($macro_height / $pin_pitch - 1e-6) * $pin_pitch}]
+set macro_step [expr {ceil(($macro_height + $macro_stack_gap) / $pin_pitch - 1e-6) * $pin_pitch}]
 set stack_height [expr {2 * $macro_step + $macro_height}]
 set stack_bottom [expr {$core_margin + round(($core_height - $stack_height) / 2 / $row_height) * $row_height}]
 set stack_east [expr {[lindex $keepout_box 0] - $macro_clearance - $macro_channel}]

@@ -30,7 +30,7 @@ define layout_stage
 	@mkdir -p $(BUILD_DIR)/logs
 	$(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
 	  || (tail -30 $(BUILD_DIR)/logs/$(1).log; false)
-	@grep -E "^(floorplan|pins|scan|slice|place):" $(BUILD_DIR)/logs/$(1).log
+	@grep -E "^(floorplan|pins|scan|slice|place|clock|cts|grt|route|eco|final|views):" $(BUILD_DIR)/logs/$(1).log
 endef
 
 .PHONY: FORCE
@@ -57,6 +57,101 @@ $(BUILD_DIR)/place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(BUILD_DIR)/scan_chains.
 .PHONY: place
 place: $(BUILD_DIR)/place.odb
 
+# clock tree, then repair at both corners
+STAGE_COMMON = $(FLOW_COMMON) flow/corners.tcl flow/timing.tcl flow/clock_report.tcl $(FUNC_SDC)
+
+$(BUILD_DIR)/cts.sum: $(STAGE_COMMON) flow/cts.tcl $(BUILD_DIR)/place.odb FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.sum
+	$(call layout_stage,cts)
+
+.PHONY: cts
+cts: $(BUILD_DIR)/cts.odb
+
+# global route and repair on its wires
+$(BUILD_DIR)/grt.sum: $(STAGE_COMMON) flow/grt.tcl $(BUILD_DIR)/cts.odb FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.sum
+	$(call layout_stage,grt)
+
+.PHONY: grt
+grt: $(BUILD_DIR)/grt.odb
+
+# detailed route
+$(BUILD_DIR)/route.sum: $(STAGE_COMMON) flow/route.tcl $(BUILD_DIR)/grt.odb FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.sum
+	$(call layout_stage,route)
+
+.PHONY: route
+route: $(BUILD_DIR)/route.odb
+
+# last repairs on extracted wires of the routed layout
+$(BUILD_DIR)/eco.sum: $(STAGE_COMMON) flow/eco.tcl $(BUILD_DIR)/route.odb FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.sum
+	$(call layout_stage,eco)
+
+.PHONY: eco
+eco: $(BUILD_DIR)/eco.odb
+
+# fill, the final database, DEF, netlist and parasitics
+FINAL_DB = $(BUILD_DIR)/final.odb
+FINAL_DEF ?= $(BUILD_DIR)/final.def
+$(BUILD_DIR)/final.sum: $(STAGE_COMMON) flow/final.tcl $(BUILD_DIR)/eco.odb FORCE
+	$(input_sums)
+
+$(FINAL_DB) $(FINAL_DEF) $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/final.sum
+	$(call layout_stage,final)
+
+# The GDS merge takes each cell's layout from the platform's GDS. The SRAMs
+# have none and stay as empty cells of their name, to be replaced at the chip.
+GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_.*
+$(BUILD_DIR)/final.gds: $(FINAL_DEF) flow/gds_merge.py flow/settings.tcl
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_files="$(GDS_FILES)" \
+	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(BUILD_DIR)/logs/gds.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/gds.log; false)
+	@grep -E "^gds:" $(BUILD_DIR)/logs/gds.log
+
+.PHONY: final gds
+final: $(FINAL_DB) $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/final.gds
+
+# hand-off views, each Liberty corner in a session of its own
+VIEWS_DIR = $(BUILD_DIR)/views
+$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs.sdc &: $(FINAL_DB) flow/views.tcl $(STAGE_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=abstract $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/views_abstract.log; false)
+
+$(VIEWS_DIR)/fprs_%.lib: $(FINAL_DB) $(BUILD_DIR)/final.spef flow/views.tcl $(STAGE_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	VIEW=$* VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/views_$*.log; false)
+
+$(VIEWS_DIR)/fprs.v $(VIEWS_DIR)/fprs.spef $(VIEWS_DIR)/fprs.gds &: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/fprs.v
+	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/fprs.spef
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/fprs.gds
+
+.PHONY: views
+views: $(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs.sdc $(VIEWS_DIR)/fprs_slow.lib $(VIEWS_DIR)/fprs_fast.lib \
+  $(VIEWS_DIR)/fprs.v $(VIEWS_DIR)/fprs.spef $(VIEWS_DIR)/fprs.gds
+
+# slice placement and the result-to-operand path on the routed layout; fails on a miss
+.PHONY: slice-check
+slice-check: $(FINAL_DB) $(BUILD_DIR)/final.spef $(BUILD_DIR)/slice_sites.tsv
+	SLICE_DB=$(FINAL_DB) SLICE_SPEF=$(BUILD_DIR)/final.spef SLICE_REPORT=$(BUILD_DIR)/reports/slice_final.rpt \
+	  $(LAYOUT) flow/slice_report.tcl > $(BUILD_DIR)/logs/slice_check.log 2>&1; \
+	  status=$$?; grep -E "^slice:|Error" $(BUILD_DIR)/logs/slice_check.log; exit $$status
+
 # displacement of the slice registers in any saved stage
 SLICE_DB ?= $(BUILD_DIR)/place.odb
 .PHONY: slice-report
@@ -66,10 +161,12 @@ slice-report: $(SLICE_DB) $(BUILD_DIR)/slice_sites.tsv
 # floorplan and scan targets, on the placed layout
 FLOORPLAN_CHECK = $(OPENROAD) -no_splash -exit flow/check_floorplan.tcl
 
+CHECK_DEF ?= $(PLACED_DEF)
+
 .PHONY: floorplan-check
-floorplan-check: $(BUILD_DIR)/floorplan.def $(PLACED_DEF) $(BUILD_DIR)/scan_chains.txt
+floorplan-check: $(BUILD_DIR)/floorplan.def $(CHECK_DEF) $(BUILD_DIR)/scan_chains.txt
 	@mkdir -p $(BUILD_DIR)/reports
-	@FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_DEF=$(PLACED_DEF) CHAIN_FILE=$(BUILD_DIR)/scan_chains.txt \
+	@FLOORPLAN_DEF=$(BUILD_DIR)/floorplan.def CHECK_DEF=$(CHECK_DEF) CHAIN_FILE=$(BUILD_DIR)/scan_chains.txt \
 	  FLOW_SETTINGS=flow/settings.tcl $(FLOORPLAN_CHECK) > $(BUILD_DIR)/reports/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E "^(pass|FAIL|floorplan check)" $(BUILD_DIR)/reports/floorplan_check.log \
 	  || tail -20 $(BUILD_DIR)/reports/floorplan_check.log; exit $$status
@@ -92,7 +189,15 @@ floorplan-check-bad: $(BUILD_DIR)/floorplan.def $(PLACED_DEF) $(BUILD_DIR)/scan_
 	  grep -q "^FAIL $$item:" $(BAD_DIR)/check.log || { echo "planted fault not found: $$item"; missed=1; }; \
 	done; [ $$missed -eq 0 ] && echo "every planted fault was found"
 
-# picture of the placed layout
+# pictures of the placed and the final layout
+$(BUILD_DIR)/reports/final.png: $(FINAL_DEF) $(BUILD_DIR)/slice_sites.tsv flow/image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(abspath $@) SLICE_SITES=$(BUILD_DIR)/slice_sites.tsv QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui flow/image.tcl > $(BUILD_DIR)/logs/final_image.log 2>&1 \
+	  || (tail -20 $(BUILD_DIR)/logs/final_image.log; false)
+
+.PHONY: final-image
+final-image: $(BUILD_DIR)/reports/final.png
+
 $(BUILD_DIR)/reports/place.png: $(PLACED_DEF) $(BUILD_DIR)/slice_sites.tsv flow/image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(abspath $@) SLICE_SITES=$(BUILD_DIR)/slice_sites.tsv QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui flow/image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1 \

@@ -12,6 +12,9 @@ set place_density 0.60
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 puts [format "place: after global placement, worst slack %.3f ns, total negative slack %.3f ns" \

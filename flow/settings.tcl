@@ -17,6 +17,7 @@ foreach vt {LVT RVT SLVT} {
     lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
   }
 }
+set fast_liberty_files [string map {_SS_ _FF_} $liberty_files]
 set macro_cell fakeregfile_64x64
 set macro_lef $platform_dir/lef/$macro_cell.lef
 set macro_liberty $::env(MACRO_LIB)
@@ -37,6 +38,7 @@ set keepout_layers {M1 M2 M3 M4 M5}
 set macro_orient MY
 set macro_clearance 1.0
 set macro_channel 6.0
+set macro_stack_gap 0.04
 set macro_halo 1.08
 
 # pins
@@ -50,3 +52,23 @@ set signal_layers M2-M7
 set scan_chain_count 16
 set scan_enable_port scan_en
 set synchronizer_first_stages {u_core_rst_sync[./]stage1_q u_axi_rst_sync[./]stage1_q}
+
+# clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set port_skew_limit 30.0
+set clock_slew_limit 60.0
+
+# repair, in ps
+set hold_margin 10.0
+
+# routing
+set clock_layers M4-M7
+# Over the SRAMs, which block M1 to M4, M6 is the only horizontal layer left, and
+# it carries copy 0's pins across copy 1, so no layer's capacity is held back.
+set routing_adjustment {M2-M7 0.0}
+set congestion_iterations 100
+set route_slack_limit 30.0
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules $platform_dir/rcx_patterns.rules

@@ -53,9 +53,43 @@ foreach entry $entries {
 set summary [format "slice: %d registers, worst displacement %.3f um, %d beyond %.1f um, %d out of bit order" \
                [llength $entries] $worst $far $slice_limit $out_of_order]
 puts $report $summary
-close $report
+if {![info exists ::env(SLICE_SPEF)]} {
+  close $report
+}
 puts $summary
 set slice_misses [expr {$far + $out_of_order}]
+
+# result-to-operand forwarding at the slow corner, on the extracted layout
+if {[info exists ::env(SLICE_SPEF)]} {
+  source [file join [file dirname [info script]] libraries.tcl]
+  set ::clock_tree_built 1
+  source [file join [file dirname [info script]] timing.tcl]
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SLICE_SPEF)
+  set sources {}
+  set operands {}
+  foreach entry $entries {
+    lassign $entry register bit name
+    if {[regexp {^(add|mul)_(res|hist[123])_q$} $register]} {
+      lappend sources $name
+    } elseif {[regexp {^(add|mul)_opnd[12]_q$} $register]} {
+      lappend operands $name
+    }
+  }
+  set paths [find_timing_paths -from [get_cells $sources] -to [get_cells $operands] -path_delay max -group_path_count 1]
+  if {$paths eq {}} {
+    puts "slice: no timed path from the results to the operand registers"
+    incr slice_misses
+  } else {
+    set slack [get_property [lindex $paths 0] slack]
+    puts $report [format "result to operand: worst setup slack %.1f ps" $slack]
+    puts [format "slice: result to operand, worst setup slack %.1f ps at the slow corner" $slack]
+    if {$slack < 0} {
+      incr slice_misses
+    }
+  }
+  close $report
+}
 if {[info exists ::env(SLICE_DB)] && $slice_misses > 0} {
   error "slice: placement does not hold, see $slice_report"
 }

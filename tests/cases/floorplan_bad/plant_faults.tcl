@@ -64,12 +64,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the first flop of chain 6 taken into chain 5
-foreach iterm [[[$block findBTerm {scan_in[6]}] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-    $iterm connect [[$block findBTerm {scan_in[5]}] getNet]
+# the first flop of chain 6 taken into chain 5, past the port buffer
+set nets [list [[$block findBTerm {scan_in[6]}] getNet]]
+set first ""
+while {$first eq "" && $nets ne {}} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set first $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
   }
+  set nets $next
 }
+$first disconnect
+$first connect [[$block findBTerm {scan_in[5]}] getNet]
 
 write_def $::env(BAD_DIR)/place.def

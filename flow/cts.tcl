@@ -1,0 +1,101 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/corners.tcl
+read_db $build_dir/place.odb
+source $flow_dir/timing.tcl
+source $flow_dir/clock_report.tcl
+set block [ord::get_db_block]
+
+# The platform's clock wire value is about 2.7 times M5's resistance, and the
+# tree is routed on M4 and up, so its estimate is taken from M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM clock pins leave the tree builder, which would give them a macro tree of
+# their own clocked well ahead of the registers; they join the register tree after it
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_cell} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend macro_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# one tree from clk, through the axi clock gate
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer]
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# that feeds the nearest leaf buffer, so that it is clocked with the registers
+# around it. Its two pins load a leaf far more than a cluster of flip-flops.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    dict set leaf_drivers [[[$net getFirstOutput] getInst] getName] [[$net getFirstOutput] getInst]
+  }
+}
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set dbu [$block getDbUnitsPerMicron]
+foreach {rclk wclk} $macro_clocks {
+  set macro [$rclk getInst]
+  lassign [$rclk getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {name driver} $leaf_drivers {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set trunk [[$best findITerm A] getNet]
+  regexp {u_ram_c[01]_p[012]} [$macro getName] ram
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_$ram]
+  set net [odb::dbNet_create $block clknet_$ram]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $net
+  $rclk connect $net
+  $wclk connect $net
+  $buffer setLocation [expr {$pin_x + 2 * $site_width}] [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s clocked from %s, beside %s %.1f um away" [$macro getName] [$trunk getName] \
+          [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement
+global_connect
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+stage_figures "cts: tree built"
+clock_figures "cts: tree built"
+report_clock_skew > $report_dir/cts_skew.rpt
+report_clock_latency >> $report_dir/cts_skew.rpt
+
+# repair at both corners, hold with a margin
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -report_file_name $report_dir/cts_placement.rpt
+global_connect
+estimate_parasitics -placement
+
+stage_figures "cts: after repair"
+clock_figures "cts: after repair"
+set timing_report $report_dir/cts_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $timing_report
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_clock_skew > $report_dir/cts_skew.rpt
+report_clock_latency >> $report_dir/cts_skew.rpt
+
+write_db $build_dir/cts.odb
