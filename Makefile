@@ -4,6 +4,8 @@ FINAL_DEF = $(BUILD_DIR)/final.def
 
 include flow/flow.mk
 include tools/tools.mk
+include tools/scan.mk
+include tools/xcheck.mk
 
 .PHONY: all ci early check-vt signoff clean
 all: place
@@ -26,11 +28,17 @@ check-vt: $(FINAL_DEF)
 $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
-# the project's own checks first, then the sign-off command on the whole block
-signoff: $(FINAL_DEF) $(BUILD_DIR)/fprs.sources.toml
+# The project's own checks first, then the sign-off command on the whole block.
+# There is one level, so there is no flat timing across a hierarchy to run.
+signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml views
 	status=0; \
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) slice-check || status=1; \
 	$(MAKE) check-vt || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || status=1; \
+	$(MAKE) xcheck || status=1; \
+	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
+	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
 	signoff run signoff/fprs.toml || status=1; \
 	exit $$status
 

@@ -33,7 +33,7 @@ after() {
     "$@"
 }
 
-step function signoff run signoff/fprs.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/fprs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step synthesis make synth
 step placement after synthesis make place
 step equivalence after placement make equiv

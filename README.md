@@ -47,7 +47,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the function checks (`signoff run signoff/fprs.toml --only
-lock,design,bench,mutants`), synthesis, the flow through global placement,
+lock,design,bench,coverage,mutants`), synthesis, the flow through global placement,
 the equivalence of the placed netlist with the RTL, `signoff run --early` on
 the placed DEF, and the floorplan and scan check, with its failing case.
 
