@@ -44,3 +44,7 @@ signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml view
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# the small layout picture of the README and runs/
+runs/layout.png: $(BUILD_DIR)/reports/final.png
+	convert $< -resize 320x -colors 32 PNG8:$@

@@ -71,6 +71,20 @@ beside this table.
      - 6,123 (synthesis)
      - `r03_capture_pick`_
 
+   * - r05
+     - fd8aa9b
+     - GDS and views
+     - 64
+     - 51,765
+     - +0.023
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 8,616
+     - `r05_first_route`_
+
 .. _r01_entries: r01_entries.rst
+.. _r05_first_route: r05_first_route.rst
 .. _r03_capture_pick: r03_capture_pick.rst
 .. _r02_first_placement: r02_first_placement.rst
