@@ -681,18 +681,31 @@ allows.
 Sizes and margins
 -----------------
 
-The figures below are derived from the runs named beside them and are
-updated as the layout moves.
+``ENTRIES`` was set to 64, the value from 32 to 64 whose synthesized cell
+count is nearest 50,000 (runs r01 and r04). The outline follows from the
+netlist: 6,089 um2 of standard cells and 1,405 um2 of SRAMs (six of 8.36 by
+28 um) at 50% need a core of 14,988 um2, and at 1.5 to 1 with a 1.08 um
+margin that is a core of 99.576 by 150.390 um and a die of 101.736 by
+152.550 um (run r05). The keep-out then lies at x 59.128 to 73.128 um and
+y 76.903 to 90.903 um.
 
-.. list-table::
-   :header-rows: 1
+A stack of three SRAMs is 84.16 um tall with the 0.08 um steps that keep
+their M4 obstructions 40 nm apart, and at y 34.32 to 118.48 um it crosses
+the keep-out's rows, as it would anywhere. Both stacks stand west of the
+keep-out, mirrored so that their pins face east: copy 0 at x 29.408 um and
+copy 1 at x 43.768 um, each 8.36 um wide with a 6 um pin channel east of it,
+so copy 1's channel ends at x 58.128 um, 1 um west of the keep-out.
 
-   * - item
-     - value
-     - from
-   * - ``ENTRIES``
-     - 48 (planned)
-     - first synthesis
-   * - cells
-     - to be measured
-     - first synthesis
+Each of the 82 bits owns six cell rows (1.62 um) of the east edge, and its
+sixteen slice registers (result input, three history stages and two operand
+output registers for each pipe, and the four payload data registers) stand
+in two rows of eight in a band from x 88.7 um to the east edge, 15.5 um
+clear of the keep-out. The capture and crossbar control logic fill the
+region between the keep-out and the band, and the slice script moves the
+nine bit rows level with the keep-out clear of it, still in bit order.
+
+Setup uncertainty (33 ps) and 5% OCV leave about 1,010 ps of logic and wire
+in a core cycle at SS. The port budgets leave 1,111 − 445 = 666 ps from a
+dispatch pin to its register and 1,111 − 555 = 556 ps from a result pin,
+less the uncertainty and the clock's insertion, which is why every port is
+registered with buffers alone in front of it.
