@@ -701,8 +701,10 @@ sixteen slice registers (result input, three history stages and two operand
 output registers for each pipe, and the four payload data registers) stand
 in two rows of eight in a band from x 88.7 um to the east edge, 15.5 um
 clear of the keep-out. The capture and crossbar control logic fill the
-region between the keep-out and the band, and the slice script moves the
-nine bit rows level with the keep-out clear of it, still in bit order.
+region between the keep-out and the band. The rows level with the keep-out
+are cut by it and carry extra well taps, so in the nine bit rows there whose
+taps fall on the common columns the slice script fits the columns around
+the taps, still in bit order.
 
 Setup uncertainty (33 ps) and 5% OCV leave about 1,010 ps of logic and wire
 in a core cycle at SS. The port budgets leave 1,111 − 445 = 666 ps from a
