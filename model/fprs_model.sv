@@ -1170,6 +1170,8 @@ module fprs_model (
     axi_known = 1'b0;
     core_synced = 1'b0;
     axi_synced = 1'b0;
+    obs_core_known = 1'b0;
+    obs_axi_known = 1'b0;
     model_errors = 0;
     cov_insert_blocked = 0;
     cov_insert_after_capture = 0;
