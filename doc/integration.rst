@@ -62,7 +62,8 @@ Resets
 
 ``rst_n`` must be low for at least 2 core cycles and ``axi_rst_n`` for at
 least 4 ``axi_clk`` cycles. Either can be asserted at any time, alone or with
-the other. Dispatch opens 8 cycles after the core reset
+the other. The first reset after power-up must hold ``rst_n`` low for at least
+16 core cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Dispatch opens 8 cycles after the core reset
 sequencer leaves its reset state.
 
 Power grid

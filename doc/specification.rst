@@ -530,7 +530,11 @@ Minimum lengths. ``rst_n`` must be low for at least 2 core cycles, so that its
 synchronizer samples it. ``axi_rst_n`` must be low for at least 4 ``axi_clk``
 cycles (8 core cycles), so that the slave's outputs are low before it rises.
 Once seen, each sequence runs to its end, so a minimum-length pulse still
-stops, resets and releases every pipeline and handshake behind it.
+stops, resets and releases every pipeline and handshake behind it. At power-up
+the sequencers start in an unknown state, and the first reset must be longer:
+``rst_n`` low for at least 16 core cycles and ``axi_rst_n`` for at least 8
+``axi_clk`` cycles, so that both sequencers are in their reset state when the
+reset ends.
 
 A reset of one domain alone leaves the other running. During a core reset the
 slave holds any request it has received and issues it once the core domain

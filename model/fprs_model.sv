@@ -1172,6 +1172,14 @@ module fprs_model (
     axi_synced = 1'b0;
     obs_core_known = 1'b0;
     obs_axi_known = 1'b0;
+    // the model starts running, so it is known only once a whole reset has passed
+    core_stage1 = 1'b1;
+    core_stage2 = 1'b1;
+    core_state = CORE_RUN;
+    core_count = 4'd0;
+    axi_stage1 = 1'b1;
+    axi_stage2 = 1'b1;
+    axi_state = AXI_RUN;
     model_errors = 0;
     cov_insert_blocked = 0;
     cov_insert_after_capture = 0;
