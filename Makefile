@@ -28,7 +28,8 @@ check-vt: $(FINAL_DEF)
 $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
-# The project's own checks first, then the sign-off command on the whole block.
+# The project's own checks first, then the sign-off command on the whole block
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv).
 # There is one level, so there is no flat timing across a hierarchy to run.
 signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml views
 	status=0; \
@@ -39,7 +40,7 @@ signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml view
 	$(MAKE) xcheck || status=1; \
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
-	signoff run signoff/fprs.toml || status=1; \
+	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
