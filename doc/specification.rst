@@ -630,9 +630,15 @@ uncertainty is 33 ps and hold uncertainty 8 ps at every corner, with 5% OCV.
    * - ``rst_n``, ``axi_rst_n``
      - in
      - asynchronous, at most one core period to the synchronizer
-   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``func``
+     - in, out
+     - 500 ps each way, against ``clk`` (idle in this mode)
+   * - ``scan_in``, ``scan_out`` in ``shift``
      - in, out
      - 2,000 ps of the 5,000 ps period each way
+
+In ``shift`` every other port keeps its functional budget and is timed
+against ``clk`` at 5.0 ns, with ``scan_en`` held at 1.
 
 Floorplan and clocking
 ----------------------
