@@ -110,6 +110,7 @@ needs = ["build/fprs/final.def"]
 [[fault]]
 name = "placed_gate_swapped"
 build = "sed -i '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' build/fprs/place.v"
-command = "make equiv"
+# the damaged netlist is taken as it stands, so make must not rebuild it from the layout
+command = "make -o build/fprs/place.v -o build/fprs/synth/fprs.v equiv"
 says = "NOT-EQUIVALENT"
-needs = ["build/fprs/place.v", "build/fprs/synth/fprs.v"]
+needs = ["build/fprs/place.v", "build/fprs/synth/fprs.v", "build/fprs/synth/stages/*"]
