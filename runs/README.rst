@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow or of the sign-off command. Setup figures
 are at SS (0.63 V, 100 C) and hold figures at FF, both with 5% OCV and the
-specification's uncertainty. Records of the runs that decided something are
+specification's uncertainty. Cell area is synthesis's figure where marked,
+the flow's (taps and fill included) for r05, and the sign-off's (no fill, tap
+or decap) for r06 and r07. Records of the runs that decided something are
 beside this table.
 
 .. list-table::
@@ -84,7 +86,34 @@ beside this table.
      - 8,616
      - `r05_first_route`_
 
+   * - r06
+     - 4e18e62
+     - sign-off (faults failed)
+     - 64
+     - 51,759
+     - +0.039
+     - 0
+     - +0.013
+     - 0
+     - 0 (router)
+     - 7,211
+     - `r06_first_signoff`_
+   * - r07
+     - ea68958
+     - sign-off, SIGNOFF PASS
+     - 64
+     - 51,759
+     - +0.039
+     - 0
+     - +0.013
+     - 0
+     - 0 (router)
+     - 7,211
+     - `r07_signoff_pass`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
+.. _r06_first_signoff: r06_first_signoff.rst
+.. _r07_signoff_pass: r07_signoff_pass.rst
 .. _r03_capture_pick: r03_capture_pick.rst
 .. _r02_first_placement: r02_first_placement.rst

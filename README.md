@@ -9,50 +9,72 @@ forwarded from recent results. It never computes or rounds a value. It is a
 hard macro in ASAP7 for 900 MHz at SS (0.63 V, 100 C), placed once in each
 of the chip's 64 cores.
 
+![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge (run r07)](runs/layout.png)
+
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and every run that decided something is recorded in
 [runs/](runs/README.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the model and the bench are
-complete at full size and the bench passes; the layout has been taken
-through global placement. The routed layout and the full sign-off run are
-the next work.
+The block is **signed off**: `make signoff` on commit ea68958, from an empty
+build folder, gave `SIGNOFF PASS fprs: 31 passed; not applicable: frozen,
+antenna, levels`, and every one of the project's own checks passed (run
+r07). The hold margin at FF is thin (13 ps), and the SRAM-related figures are
+estimates, as noted below.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS, placed | 1.111 ns, WNS no worse than −0.056 ns | WNS +0.017 ns, TNS 0 | r04 |
-| cells | about 50,000 | 45,126 after synthesis, 49,816 placed | r04 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.039 ns | r07 |
+| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.013 ns | r07 |
+| AXI4-Lite clock | 2.222 ns, divided from the core clock | met, in the same runs | r07 |
+| cells | about 50,000 | 45,245 after synthesis, 51,765 routed with buffers and the tree | r07 |
 | station entries | 32 to 64, planned 48 | 64 | r01 |
-| sustained throughput | 1.0 micro-op per cycle between capture writes | 1.000 | bench, `test=workload` |
-| drain throughput | 2.0 issued per cycle with a backlog | 2.000 | bench, `test=drain` |
-| SLVT share | at most 28% of cells | 8.5% placed | r04 |
-| outline | 1.5 tall to 1 wide, 50% at the start | 103.842 x 155.790 um die, 50.0% | r04 |
-| slice registers | within 2 um of their sites, in bit order | 1,312 of 1,312, worst 0.000 um (placed) | r04 |
-| scan | 16 chains | 16 chains of 490 or 491 flip-flops | r04 |
-| setup and hold in every mode and corner, routed | met | not run | |
-| IR drop | 2% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| sustained throughput | 1.0 micro-op per cycle between capture writes | 1.000 | r07, bench `test=workload` |
+| drain throughput | 2.0 issued per cycle with a backlog | 2.000 | r07, bench `test=drain` |
+| SLVT share | at most 28% of cells | 1.6% (830 of 51,759) | r07 |
+| outline | 1.5 tall to 1 wide, 50% at the start | 101.736 x 152.550 um, 50.0% | r07 |
+| keep-out | 14 x 14 um at 65% and 55%, no cells, no M1 to M5 | clean | r07 |
+| slice registers | within 2 um of their sites, in bit order, result to operand meets setup | 1,312 of 1,312 at 0.000 um, +0.668 ns | r07 |
+| scan | 16 chains of equal length | 16 chains of 489 or 490, shifted clean | r07 |
+| port registers | within 5% or 30 ps of their mean arrival | within 10.9 ps | r05 |
+| routing layers | signals on M1 to M7 | M2 to M7, grid ends on M7 | r07 |
+| IR drop | 2% per rail, 1.5 mW per SRAM, sources at the chip's M8 crossings | 0.60% on VDD, 0.68% on VSS (estimate) | r07 |
+| power | (no limit) | 26.5 mW in the workload, an estimate (typical-only SRAM view) | r07 |
+| DRC, LVS | no class of error beyond a stock block's | pass | r07 |
+
+There is one level, so there is no flat timing across a hierarchy to run.
+Figures that rest on the SRAM's typical-only Liberty (paths through the SRAMs,
+power and IR drop) are estimates.
+
+**RTL freeze.** The RTL is frozen at commit 7b97cd5, with the die outline of
+101.736 x 152.550 um (15,520 um2) of run r05. Later RTL changes need a reason
+from a report, a review or a failing test, recorded in runs/.
 
 ## Using the repository
 
-The project needs the machine's `signoff` command (the sign-off), the
-synthesis, layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst), OpenROAD, Verilator and the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+The project needs the machine's `signoff` command, which is its sign-off;
+the synthesis, layout, simulation and equivalence tools listed in
+[tools/README.rst](tools/README.rst); OpenROAD, KLayout, Verilator and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the function checks (`signoff run signoff/fprs.toml --only
-lock,design,bench,coverage,mutants`), synthesis, the flow through global placement,
-the equivalence of the placed netlist with the RTL, `signoff run --early` on
-the placed DEF, and the floorplan and scan check, with its failing case.
+It runs `signoff run signoff/fprs.toml --only
+lock,design,bench,coverage,mutants`, synthesis, the flow through global
+placement, the equivalence of the placed netlist with the RTL, `signoff run
+--early` on the placed DEF, and the floorplan and scan check with its failing
+case.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make equiv`,
-`make early`, `make floorplan-check`, `make signoff`.
+`make signoff` rebuilds the block from a clean checkout to GDS and the
+hand-off views, runs the project's own checks (floorplan and scan targets,
+slice displacement, SLVT share, scan shift through every chain, four-state
+check after reset) and then `signoff run signoff/fprs.toml`. Other targets:
+`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`,
+`views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC in
+`build/fprs/views`), `equiv`, `early`, `scan-shift`, `xcheck`.
 
 Keep `build/` outside the checkout (a link to a folder under `/var/cache`)
 so that every run starts from committed files.
