@@ -55,7 +55,7 @@ from a report, a review or a failing test, recorded in runs/.
 
 The project needs the machine's `signoff` command, which is its sign-off;
 the synthesis, layout, simulation and equivalence tools listed in
-[tools/README.rst](tools/README.rst); OpenROAD, KLayout, Verilator and the
+[the tool notes](tools/README.rst); OpenROAD, KLayout, Verilator and the
 ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 The test command, which CI runs through `.ci/run`, is:
