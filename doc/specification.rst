@@ -684,9 +684,11 @@ and sign-off. Every SRAM timing and power figure is an estimate.
 Timing and Vt
 -------------
 
-LVT is the base flavour. SLVT is kept to the wakeup and select loop and the
-result-to-operand path, at most 28% of cells, and RVT may be used where slack
-allows.
+Synthesis maps to LVT with SLVT where a path needs it, and SLVT is capped at
+28% of cells for the core's leakage budget. The layout's repair then changes
+the flavour of each cell by its slack, so cells on paths with room move to
+RVT. In the routed block 87% of cells are RVT, 11% LVT and 1.6% SLVT
+(run r07). Which paths the SLVT cells serve was not traced.
 
 Sizes and margins
 -----------------
