@@ -198,8 +198,13 @@ match. This keeps a dead value whose physical tag rename has already given to
 a new producer from being loaded into a consumer of that new producer: the
 consumer is accepted after the producer, so it compares from the producer's
 second cycle in the dispatch register on, and by then the old value is
-marked. The clear uses the dispatch register and not the dispatch pins, so
-that no logic sits between a port and its register.
+marked. The clear compares with the dispatch register, not the dispatch
+pins. For a result, load or load announcement entering its input register,
+the other side of the compare is the tag on that port, so the valid bit of
+each of those input registers has the compare in front of it, beside the
+hold enable and the quiet-state clear; their tag and data bits have only the
+hold enable. The port budgets cover this logic (run r08: +0.064 ns at SS from
+``ld_tag`` to the load register's valid bit).
 
 Allocation
 ----------
