@@ -111,9 +111,23 @@ beside this table.
      - 7,211
      - `r07_signoff_pass`_
 
+   * - r08
+     - ba53b7d
+     - sign-off, SIGNOFF PASS
+     - 64
+     - 53,086
+     - +0.059
+     - 0
+     - +0.020
+     - 0
+     - 0 (router)
+     - 7,339
+     - `r08_hold_margin`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
 .. _r07_signoff_pass: r07_signoff_pass.rst
+.. _r08_hold_margin: r08_hold_margin.rst
 .. _r03_capture_pick: r03_capture_pick.rst
 .. _r02_first_placement: r02_first_placement.rst

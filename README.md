@@ -9,7 +9,7 @@ forwarded from recent results. It never computes or rounds a value. It is a
 hard macro in ASAP7 for 900 MHz at SS (0.63 V, 100 C), placed once in each
 of the chip's 64 cores.
 
-![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge (run r07)](runs/layout.png)
+![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge (run r08)](runs/layout.png)
 
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and every run that decided something is recorded in
@@ -17,31 +17,31 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-The block is **signed off**: `make signoff` on commit ea68958, from an empty
+The block is **signed off**: `make signoff` on commit ba53b7d, from an empty
 build folder, gave `SIGNOFF PASS fprs: 31 passed; not applicable: frozen,
 antenna, levels`, and every one of the project's own checks passed (run
-r07). The hold margin at FF is thin (13 ps), and the SRAM-related figures are
-estimates, as noted below.
+r08; the first pass, with a 13 ps hold margin, was r07). The SRAM-related
+figures are estimates, as noted below.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.039 ns | r07 |
-| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.013 ns | r07 |
-| AXI4-Lite clock | 2.222 ns, divided from the core clock | met, in the same runs | r07 |
-| cells | about 50,000 | 45,245 after synthesis, 51,765 routed with buffers and the tree | r07 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.059 ns | r08 |
+| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.020 ns | r08 |
+| AXI4-Lite clock | 2.222 ns, divided from the core clock | met, in the same runs | r08 |
+| cells | about 50,000 | 45,245 after synthesis, 53,086 routed with buffers and the tree | r08 |
 | station entries | 32 to 64, planned 48 | 64 | r01 |
-| sustained throughput | 1.0 micro-op per cycle between capture writes | 1.000 | r07, bench `test=workload` |
-| drain throughput | 2.0 issued per cycle with a backlog | 2.000 | r07, bench `test=drain` |
-| SLVT share | at most 28% of cells | 1.6% (830 of 51,759) | r07 |
-| outline | 1.5 tall to 1 wide, 50% at the start | 101.736 x 152.550 um, 50.0% | r07 |
-| keep-out | 14 x 14 um at 65% and 55%, no cells, no M1 to M5 | clean | r07 |
-| slice registers | within 2 um of their sites, in bit order, result to operand meets setup | 1,312 of 1,312 at 0.000 um, +0.668 ns | r07 |
-| scan | 16 chains of equal length | 16 chains of 489 or 490, shifted clean | r07 |
-| port registers | within 5% or 30 ps of their mean arrival | within 10.9 ps | r05 |
-| routing layers | signals on M1 to M7 | M2 to M7, grid ends on M7 | r07 |
-| IR drop | 2% per rail, 1.5 mW per SRAM, sources at the chip's M8 crossings | 0.60% on VDD, 0.68% on VSS (estimate) | r07 |
-| power | (no limit) | 26.5 mW in the workload, an estimate (typical-only SRAM view) | r07 |
-| DRC, LVS | no class of error beyond a stock block's | pass | r07 |
+| sustained throughput | 1.0 micro-op per cycle between capture writes | 1.000 | r08, bench `test=workload` |
+| drain throughput | 2.0 issued per cycle with a backlog | 2.000 | r08, bench `test=drain` |
+| SLVT share | at most 28% of cells | 1.5% (792 of 53,086) | r08 |
+| outline | 1.5 tall to 1 wide, 50% at the start | 101.736 x 152.550 um, 50.0% | r08 |
+| keep-out | 14 x 14 um at 65% and 55%, no cells, no M1 to M5 | clean | r08 |
+| slice registers | within 2 um of their sites, in bit order, result to operand meets setup | 1,312 of 1,312 at 0.000 um, +0.669 ns | r08 |
+| scan | 16 chains of equal length | 16 chains of 489 or 490, shifted clean | r08 |
+| port registers | within 5% or 30 ps of their mean arrival | within 10.5 ps | r08 |
+| routing layers | signals on M1 to M7 | M2 to M7, grid ends on M7 | r08 |
+| IR drop | 2% per rail, 1.5 mW per SRAM, sources at the chip's M8 crossings | 0.60% on VDD, 0.68% on VSS (estimate) | r08 |
+| power | (no limit) | 26.7 mW in the workload, an estimate (typical-only SRAM view) | r08 |
+| DRC, LVS | no class of error beyond a stock block's | pass | r08 |
 
 There is one level, so there is no flat timing across a hierarchy to run.
 Figures that rest on the SRAM's typical-only Liberty (paths through the SRAMs,
