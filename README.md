@@ -43,6 +43,23 @@ figures are estimates, as noted below.
 | power | (no limit) | 26.7 mW in the workload, an estimate (typical-only SRAM view) | r08 |
 | DRC, LVS | no class of error beyond a stock block's | pass | r08 |
 
+Open, with no sign-off item pending (there is no signoff/pending):
+
+- Figures that rest on the SRAM's typical-only view (paths through the SRAMs,
+  power, IR drop) are estimates; the SRAMs have no layout in the GDS, and the
+  DRC deck ran on 36 of the die's 176 windows (r08).
+- The valid bits of the result, load and load-announcement input registers
+  carry the insertion-valid compare, so some logic stands in front of those
+  port registers (+0.064 ns at SS from `ld_tag`, r08). The specification says
+  so; that part of the clear is unreachable under the rename contract.
+- One mutant of the control draw survives within the bars; it changes only the
+  recorded producer of a source that is still waiting (r08).
+- The four-state check runs with the RTL's assertions off, and the scan shift
+  simulation runs in the simulator only and ignores the SRAM model's
+  read-write check in shift mode.
+- The locked cell limit (100,000) is looser than the specification's planned
+  size of about 50,000 cells.
+
 There is one level, so there is no flat timing across a hierarchy to run.
 Figures that rest on the SRAM's typical-only Liberty (paths through the SRAMs,
 power and IR drop) are estimates.
