@@ -594,7 +594,11 @@ Modes
 Scan inserts sixteen chains of equal length, swapped and stitched by the
 layout scripts. The clock gate's test enable is ``scan_en``, so in ``shift``
 every register sees ``clk``. No chain ends on a synchronizer's first stage,
-and the SRAMs are not scanned.
+and the SRAMs are not scanned. In ``shift`` the payload registers that drive
+the SRAMs' read and write enables carry scan data, so the SRAM wrapper holds
+both enables low while ``scan_en`` is high. No row is written during a shift,
+and no row is read and written at one edge. The gate is timed in ``func``
+from ``scan_en`` at its budget below.
 
 Port budgets
 ------------

@@ -538,6 +538,7 @@ module fprs
     fprs_payload u_payload (
         .clk              (clk),
         .reset            (core_reset),
+        .test_enable      (scan_en),
         .entry_write      (write),
         .entry_address    (alloc_address),
         .entry_p0         (row_p0),

@@ -1,6 +1,7 @@
 module fprs_payload (
     input  logic        clk,
     input  logic        reset,
+    input  logic        test_enable,
 
     // full-row write of a new entry
     input  logic        entry_write,
@@ -58,7 +59,8 @@ module fprs_payload (
         .write_enable (write_p0),
         .write_addr   (write_address),
         .write_data   (data_p0),
-        .write_mask   ('1)
+        .write_mask   ('1),
+        .test_enable  (test_enable)
     );
 
     fprs_sram_64x64 u_ram_c0_p1 (
@@ -69,7 +71,8 @@ module fprs_payload (
         .write_enable (write_p1),
         .write_addr   (write_address),
         .write_data   (data_p1),
-        .write_mask   ('1)
+        .write_mask   ('1),
+        .test_enable  (test_enable)
     );
 
     fprs_sram_64x64 u_ram_c0_p2 (
@@ -80,7 +83,8 @@ module fprs_payload (
         .write_enable (write_p2),
         .write_addr   (write_address),
         .write_data   (data_p2),
-        .write_mask   (mask_p2)
+        .write_mask   (mask_p2),
+        .test_enable  (test_enable)
     );
 
     // copy 1, multiply pipe
@@ -92,7 +96,8 @@ module fprs_payload (
         .write_enable (write_p0),
         .write_addr   (write_address),
         .write_data   (data_p0),
-        .write_mask   ('1)
+        .write_mask   ('1),
+        .test_enable  (test_enable)
     );
 
     fprs_sram_64x64 u_ram_c1_p1 (
@@ -103,7 +108,8 @@ module fprs_payload (
         .write_enable (write_p1),
         .write_addr   (write_address),
         .write_data   (data_p1),
-        .write_mask   ('1)
+        .write_mask   ('1),
+        .test_enable  (test_enable)
     );
 
     fprs_sram_64x64 u_ram_c1_p2 (
@@ -114,7 +120,8 @@ module fprs_payload (
         .write_enable (write_p2),
         .write_addr   (write_address),
         .write_data   (data_p2),
-        .write_mask   (mask_p2)
+        .write_mask   (mask_p2),
+        .test_enable  (test_enable)
     );
 
     one_write: assert property (@(posedge clk)

@@ -39,6 +39,69 @@ def scan_input(netlist, name):
     return match
 
 
+INSTANCE = re.compile(r"^ (\w+) (\\?\S+) +\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "rdata_out"}
+
+
+def ungate_macro_enables(netlist):
+    instances = []
+    driver = {}
+    for match in INSTANCE.finditer(netlist):
+        cell, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        instances.append((cell, name, pins, match.span(3)))
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driver[net] = len(instances) - 1
+
+    # scan_en and its buffer tree, with the polarity of each net
+    polarity = {"scan_en": 0}
+    grown = True
+    while grown:
+        grown = False
+        for cell, name, pins, span in instances:
+            if pins.get("A") in polarity and pins.get("Y") and pins["Y"] not in polarity:
+                if cell.startswith(("BUF", "HB")):
+                    polarity[pins["Y"]] = polarity[pins["A"]]
+                    grown = True
+                elif cell.startswith("INV"):
+                    polarity[pins["Y"]] = 1 - polarity[pins["A"]]
+                    grown = True
+
+    # gates within three levels in front of the macros' enable pins
+    cone = set()
+    front = [pins[pin] for cell, name, pins, span in instances if cell.startswith("fakeregfile")
+             for pin in ("ren_in", "wen_in")]
+    for level in range(3):
+        found = []
+        for net in front:
+            index = driver.get(net)
+            if index is None or index in cone or instances[index][0].startswith(("SDF", "DFF", "fakeregfile")):
+                continue
+            cone.add(index)
+            found += [net for pin, net in instances[index][2].items() if pin not in OUTPUTS]
+        front = found
+
+    # scan_en held at 0 on those gates' inputs
+    edits = []
+    for index in cone:
+        cell, name, pins, (start, end) = instances[index]
+        if pins.get("Y") in polarity:
+            continue
+        body = netlist[start:end]
+        changed = CONNECTION.sub(
+            lambda m: f".{m.group(1)}(1'b{polarity[m.group(2).strip()]})"
+            if m.group(1) not in OUTPUTS and m.group(2).strip() in polarity else m.group(0), body)
+        if changed != body:
+            edits.append((start, end, changed))
+    if not edits:
+        sys.exit("plant: no gate in front of the SRAM enables reads scan_en")
+    for start, end, changed in sorted(edits, reverse=True):
+        netlist = netlist[:start] + changed + netlist[end:]
+    return netlist, len(edits)
+
+
 def main():
     parser = argparse.ArgumentParser(description="bad inputs for the scan shift simulation")
     parser.add_argument("--netlist", required=True)
@@ -75,7 +138,14 @@ def main():
     write_chains(output / "missing" / "scan_chains.txt", [index for index in order if index != 7], chains)
     (output / "missing" / "place.v").write_text(netlist)
 
-    print(f"plant: swapped the scan inputs of {first} and {second}, shortened chain 12, dropped chain 7")
+    # ungated: the payload enables no longer see scan_en, so shift writes and reads the SRAMs
+    ungated, count = ungate_macro_enables(netlist)
+    (output / "ungated").mkdir(parents=True, exist_ok=True)
+    (output / "ungated" / "place.v").write_text(ungated)
+    write_chains(output / "ungated" / "scan_chains.txt", order, chains)
+
+    print(f"plant: swapped the scan inputs of {first} and {second}, shortened chain 12, dropped chain 7, "
+          f"cut scan_en from {count} gates in front of the SRAM enables")
 
 
 if __name__ == "__main__":
