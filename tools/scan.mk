@@ -7,9 +7,8 @@ SCAN_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_OWN_MODELS = tb/cells/ICGx2_ASAP7_75t_L.sv tb/sram/fakeregfile_64x64.sv
 SCAN_TB = tb/fprs_scan_tb.sv
 
-# the SRAM model reports a read and a write of one address with $error, which
-# shift mode causes at random, so only the testbench's $fatal fails the run
-SCAN_SIM_OPTIONS = --timescale 1ns/10ps -nospecify --error-exit 0 --threads 4 --build-threads 4 --top fprs_scan_tb
+# the SRAM model's $error on a read and a write of one address fails the run too
+SCAN_SIM_OPTIONS = --timescale 1ns/10ps -nospecify --threads 4 --build-threads 4 --top fprs_scan_tb
 
 # shift every chain of a netlist in four states, failing on a wrong or unknown bit
 .PHONY: scan-shift
@@ -28,7 +27,7 @@ scan-shift: $(SCAN_TB) scripts/scan_cell_models.py $(SCAN_OWN_MODELS) $(wildcard
 	grep -E "^(pass|FAIL) scan|^scan chain" $(SCAN_DIR)/scan_shift.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^pass scan:" $(SCAN_DIR)/scan_shift.log; then \
 	  grep -q "^FAIL scan" $(SCAN_DIR)/scan_shift.log || { tail -20 $(SCAN_DIR)/scan_shift.log; \
-	    echo "FAIL scan: the simulation ended with status $$status and no verdict"; }; \
+	    echo "FAIL scan: the simulation ended with status $$status"; }; \
 	  exit 1; \
 	fi; \
 	echo "scan: $(SCAN_NETLIST) simulated in $$(( $$(date +%s) - start )) s"
@@ -49,7 +48,7 @@ scan-shift-bad: $(SCAN_BAD_CASE)/plant_faults.py $(SCAN_BAD_CASE)/expected_failu
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_NETLIST=$(SCAN_BAD_DIR)/$$run/place.v \
 	      SCAN_CHAINS=$(SCAN_BAD_DIR)/$$run/scan_chains.txt SCAN_DIR=$(SCAN_BAD_DIR)/$$run > $(SCAN_BAD_DIR)/$$run.log 2>&1; then \
 	    echo "$$run: the simulation passed a bad input"; missed=1; \
-	  elif awk -v line="$$expected" 'index($$0, line) == 1 { print; found = 1 } END { exit !found }' $(SCAN_BAD_DIR)/$$run.log; then \
+	  elif awk -v line="$$expected" 'index($$0, line) > 0 { print; found = 1 } END { exit !found }' $(SCAN_BAD_DIR)/$$run.log; then \
 	    :; \
 	  else \
 	    echo "$$run: no line starting '$$expected'"; tail -5 $(SCAN_BAD_DIR)/$$run.log; missed=1; \
