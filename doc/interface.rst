@@ -12,11 +12,8 @@ Every output is driven straight from a register, through buffers only.
 Every input is registered on entry, except the resets, which go to their
 synchronizers, and ``axi_clk_en``, whose register is the latch of the AXI
 clock gate (specification, Clocks). An input register may have its enable
-(the hold) or a clear in front of it. ``disp_valid`` also reaches
-``disp_ready`` through one gate, and the valid bits of the result, load and
-load-announcement registers also have the insertion-valid clear, which
-compares the incoming tag with the dispatch register's destination
-(specification, Dispatch and Insertion check).
+(the hold) or the quiet-state clear in front of it, and ``disp_valid`` also
+reaches ``disp_ready`` through one gate (specification, Dispatch).
 
 Operand format
 --------------

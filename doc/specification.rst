@@ -192,19 +192,22 @@ Every window and broadcast stage carries an insertion-valid bit beside its
 tag. The bit is set when a tag enters the stage chain (a broadcast at τ = 0, a
 result or load entering its input register). At the end of every unheld cycle
 in which the dispatch register holds a micro-op with a valid destination,
-every stage whose tag equals that destination, the stages being loaded at
-that edge included, has its bit cleared. Only stages with the bit set can
-match. This keeps a dead value whose physical tag rename has already given to
-a new producer from being loaded into a consumer of that new producer: the
-consumer is accepted after the producer, so it compares from the producer's
-second cycle in the dispatch register on, and by then the old value is
-marked. The clear compares with the dispatch register, not the dispatch
-pins. For a result, load or load announcement entering its input register,
-the other side of the compare is the tag on that port, so the valid bit of
-each of those input registers has the compare in front of it, beside the
-hold enable and the quiet-state clear; their tag and data bits have only the
-hold enable. The port budgets cover this logic (run r08: +0.064 ns at SS from
-``ld_tag`` to the load register's valid bit).
+every stage whose tag equals that destination has its bit cleared. Only
+stages with the bit set can match. This keeps a dead value whose physical tag
+rename has already given to a new producer from being loaded into a consumer
+of that new producer: the consumer is accepted after the producer, so it
+compares from the producer's second cycle in the dispatch register on, and by
+then the old value is marked. The clear compares with the dispatch register,
+not the dispatch pins.
+
+The clear covers the add and multiply broadcasts being loaded at that edge,
+but not the input registers (add result, multiply result, load return and
+load announcement). Under the rename contract no port presents a valid tag
+equal to the destination in the dispatch register: the destination was given
+to its producer only after the old producer's result had been presented, and
+no second producer of it can be in flight. So the input registers' valid bits
+have only the hold enable and the quiet-state clear in front of them, like
+their tag and data bits. The testbench checks the contract in every cycle.
 
 Allocation
 ----------

@@ -115,17 +115,18 @@ module fprs_bypass
     logic [3:0][81:0] crossbar_payload;
 
     // result and load inputs
-    // The valid bits of the window stages are their insertion-valid bits, and each clear
-    // is taken against the tag that the stage is about to hold.
+    // The valid bits of the window stages are their insertion-valid bits. The input
+    // registers take no clear, because under the rename contract no port presents the
+    // destination held in the dispatch register.
     always_ff @(posedge clk) begin
         if (reset) begin
             add_res_valid_q <= 1'b0;
             mul_res_valid_q <= 1'b0;
             ld_valid_q <= 1'b0;
         end else if (!hold) begin
-            add_res_valid_q <= add_res_valid & ~quiet & ~(kill_valid & (kill_tag == add_res_tag));
-            mul_res_valid_q <= mul_res_valid & ~quiet & ~(kill_valid & (kill_tag == mul_res_tag));
-            ld_valid_q <= ld_valid & ~quiet & ~(kill_valid & (kill_tag == ld_tag));
+            add_res_valid_q <= add_res_valid & ~quiet;
+            mul_res_valid_q <= mul_res_valid & ~quiet;
+            ld_valid_q <= ld_valid & ~quiet;
         end
     end
 

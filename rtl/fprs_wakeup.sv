@@ -55,7 +55,7 @@ module fprs_wakeup
     logic [1:0][6:0]         inject_tag;
     logic [1:0][3:0]         inject_stage;
     logic [2:0]              age0_next;
-    logic [2:0][6:0]         age0_tag_next;
+    logic [1:0][6:0]         age0_tag_next;
     logic [2:0][6:0]         age0_tag;
 
     assign inject_valid = {mul_inject_valid, add_inject_valid};
@@ -119,18 +119,25 @@ module fprs_wakeup
 
     assign age0_tag = {ld_wake_tag_q, line_tag_q[1][LAST], line_tag_q[0][LAST]};
     assign age0_next = {ld_wake_valid & ~quiet, line_valid_next[1][LAST], line_valid_next[0][LAST]};
-    assign age0_tag_next = {ld_wake_tag, line_tag_next[1][LAST], line_tag_next[0][LAST]};
+    assign age0_tag_next = {line_tag_next[1][LAST], line_tag_next[0][LAST]};
 
     // broadcast history
     // Age 0 keeps an insertion-valid bit of its own, because the station wakes on the
     // broadcast register itself. Each clear is taken against the tag that the stage is
-    // about to hold, so that it covers the stages loaded at this edge.
+    // about to hold, so that it covers the stages loaded at this edge. The load
+    // announcement's age 0 is an input register and takes no clear, because under the
+    // rename contract the port never presents the destination held in the dispatch register.
     for (genvar b = 0; b < 3; b++) begin : g_history
         logic kill0;
         logic kill1;
         logic kill2;
 
-        assign kill0 = kill_valid & (kill_tag == age0_tag_next[b]);
+        if (b < 2) begin : g_line
+            assign kill0 = kill_valid & (kill_tag == age0_tag_next[b]);
+        end else begin : g_port
+            assign kill0 = 1'b0;
+        end
+
         assign kill1 = kill_valid & (kill_tag == age0_tag[b]);
         assign kill2 = kill_valid & (kill_tag == age1_tag_q[b]);
 
