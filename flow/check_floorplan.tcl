@@ -35,7 +35,7 @@ foreach name {PLATFORM_DIR BUILD_DIR MACRO_LIB} {
   }
 }
 $settings_interp eval [list source $::env(FLOW_SETTINGS)]
-foreach name {platform_dir tech_lef cell_lefs macro_lef macro_cell aspect_ratio target_utilization
+foreach name {platform_dir tech_lef cell_lefs macro_lef macro_cell die_size
               keepout_size keepout_centre keepout_layers macro_orient macro_clearance macro_channel
               signal_layers scan_chain_count synchronizer_first_stages} {
   set setting($name) [$settings_interp eval [list set $name]]
@@ -60,6 +60,9 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 verdict outline [expr {abs($die_height / $die_width - $target(aspect)) < 0.01}] \
   [format "die %.3f x %.3f um, height over width %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
+lassign $setting(die_size) setting_width setting_height
+verdict die [expr {[$die dx] == round($setting_width * $dbu) && [$die dy] == round($setting_height * $dbu)}] \
+  [format "die %.3f x %.3f um, setting %.3f x %.3f um" $die_width $die_height $setting_width $setting_height]
 
 set used 0.0
 foreach inst [$floorplan getInsts] {
@@ -293,8 +296,8 @@ foreach inst [$block getInsts] {
 verdict supplies [expr {$unconnected eq {}}] "[llength $unconnected] supply pins unconnected [lrange $unconnected 0 3]"
 
 # the flow's settings against the targets
-verdict settings_outline [expr {$setting(aspect_ratio) == $target(aspect) && $setting(target_utilization) == $target(utilization)}] \
-  "aspect_ratio $setting(aspect_ratio), target_utilization $setting(target_utilization)"
+verdict settings_outline [expr {abs($setting_height / $setting_width - $target(aspect)) < 0.01}] \
+  [format "die_size %.3f x %.3f um, height over width %.3f" $setting_width $setting_height [expr {$setting_height / $setting_width}]]
 verdict settings_keepout [expr {$setting(keepout_size) == $target(keepout_size) && $setting(keepout_centre) eq $target(keepout_centre)
                                 && $setting(keepout_layers) eq $target(keepout_layers)}] \
   "$setting(keepout_size) um at $setting(keepout_centre), blocked on $setting(keepout_layers)"

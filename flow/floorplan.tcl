@@ -14,7 +14,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the netlist's area
+# The outline was frozen with the RTL, so the die is a setting and the starting
+# utilization is reported against it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,35 +27,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# die height is aspect_ratio times its width, and the core sits core_margin inside it
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} break
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {(sqrt(($core_margin * ($aspect_ratio - 1)) ** 2 + $aspect_ratio * $core_target)
-                       - $core_margin * ($aspect_ratio - 1)) / $aspect_ratio}]
-
-# whole sites and rows; of the sizes near the ideal, the one closest to the aspect ratio
-set best_error 1.0
-set ideal_sites [expr {round($core_width / $site_width)}]
-for {set try [expr {$ideal_sites - 20}]} {$try <= $ideal_sites + 20} {incr try} {
-  set try_width [expr {$try * $site_width}]
-  set try_rows [expr {round(($core_target / $try_width) / $row_height)}]
-  set try_height [expr {$try_rows * $row_height}]
-  set aspect_error [expr {abs(($try_height + 2 * $core_margin) / ($try_width + 2 * $core_margin) - $aspect_ratio)}]
-  if {abs($try_width * $try_height / $core_target - 1) < 0.002 && $aspect_error < $best_error} {
-    set best_error $aspect_error
-    set sites $try
-    set rows $try_rows
-  }
-}
+lassign $die_size die_width die_height
+set sites [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
+set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 set core_area [expr {$core_width * $core_height}]
 
 puts [format "floorplan: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]

@@ -24,8 +24,8 @@ set macro_liberty $::env(MACRO_LIB)
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}
 
 # floorplan
-set aspect_ratio 1.5
-set target_utilization 0.50
+# die frozen with the RTL, sized from its netlist for 50% at the start
+set die_size {101.736 152.550}
 set core_margin 1.08
 set site_name asap7sc7p5t
 

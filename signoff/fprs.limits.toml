@@ -68,3 +68,8 @@ min = 1.0
 [[goal]]
 figure = "bench_drain_uops_per_cycle"
 min = 2.0
+
+# outline frozen with the RTL: 101.736 x 152.550 um at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15520
