@@ -33,8 +33,8 @@ set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -co
 set limits [limit_violations]
 puts [format "eco: before, %d slew, load or fanout violations" $limits]
 
-# hold is held to the flow's margin, because sign-off extracts afresh
-if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $limits == 0} {
+# setup and hold are held to the flow's margins, because sign-off extracts afresh
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
   puts "eco: nothing to repair"
 } else {
   # cells as they stand, to find the nets whose pins change
@@ -45,7 +45,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $limits == 0} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 

@@ -60,7 +60,8 @@ set port_skew_limit 30.0
 set clock_slew_limit 60.0
 
 # repair, in ps
-set hold_margin 20.0
+set setup_margin 60.0
+set hold_margin 25.0
 
 # routing
 set clock_layers M4-M7
