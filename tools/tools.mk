@@ -17,7 +17,7 @@ SS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc
 
 $(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl design.json
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) tools/synth.tcl $(SYNTH_DIR) constraints/fprs_func.sdc "$(SYNTH_VTS)" $(RTL_FILES) \
+	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) constraints/fprs_func.sdc "$(SYNTH_VTS)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 
