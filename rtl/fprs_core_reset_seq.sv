@@ -46,20 +46,15 @@ module fprs_core_reset_seq (
         core_stop_q <= go_reset || go_stop || go_quiet;
     end
 
+    // Both counters load through a select, not an if, so that an unknown start stays
+    // unknown in four-state simulation. An if takes its else branch on X, which cleared
+    // the counters and let core_reset read 0 before any reset had acted.
     always_ff @(posedge clk) begin
-        if (go_stop && in_stop)
-            stop_count_q <= stop_count_q + 3'd1;
-        else if (go_stop)
-            stop_count_q <= 3'd1;
-        else
-            stop_count_q <= 3'd0;
+        stop_count_q <= go_stop ? (in_stop ? stop_count_q + 3'd1 : 3'd1) : 3'd0;
     end
 
     always_ff @(posedge clk) begin
-        if (go_quiet && quiet_q && !reset_q)
-            quiet_count_q <= quiet_count_q + 3'd1;
-        else
-            quiet_count_q <= 3'd0;
+        quiet_count_q <= (go_quiet && quiet_q && !reset_q) ? quiet_count_q + 3'd1 : 3'd0;
     end
 
     assign core_reset = reset_q;
