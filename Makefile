@@ -3,6 +3,7 @@ MACRO_LIB = $(BUILD_DIR)/lib/fakeregfile_64x64.lib
 FINAL_DEF = $(BUILD_DIR)/final.def
 
 include flow/flow.mk
+include flow/handoff.mk
 include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
@@ -29,7 +30,8 @@ $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
 # The project's own checks first, then the sign-off command on the whole block
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv).
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the hand-off views
+# checked against its figures.
 # There is one level, so there is no flat timing across a hierarchy to run.
 signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml views
 	status=0; \
@@ -38,9 +40,12 @@ signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml view
 	$(MAKE) check-vt || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) reset-sweep || status=1; \
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-check-bad || status=1; \
 	exit $$status
 
 clean:

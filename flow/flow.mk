@@ -10,8 +10,6 @@ PLACED_NETLIST = $(BUILD_DIR)/place.v
 PLACED_DEF = $(BUILD_DIR)/place.def
 export BUILD_DIR PLATFORM_DIR SYNTH_NETLIST MACRO_LIB FUNC_SDC
 
-# the layout leaves scan_en free, so that repairs also see the scan paths
-export SCAN_EN_FREE = 1
 
 FLOW_COMMON = flow/flow.mk flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(SYNTH_NETLIST) $(MACRO_LIB)
@@ -26,9 +24,11 @@ define input_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The layout stages leave scan_en free, so that repairs also see the scan paths.
+# Everything else, sign-off and the views included, holds it at 0 in func.
 define layout_stage
 	@mkdir -p $(BUILD_DIR)/logs
-	$(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	SCAN_EN_FREE=1 $(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
 	  || (tail -30 $(BUILD_DIR)/logs/$(1).log; false)
 	@grep -E "^(floorplan|pins|scan|slice|place|clock|cts|grt|route|eco|final|views):" $(BUILD_DIR)/logs/$(1).log
 endef
@@ -124,26 +124,45 @@ final: $(FINAL_DB) $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
 # hand-off views, each Liberty corner in a session of its own
-VIEWS_DIR = $(BUILD_DIR)/views
-$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs.sdc &: $(FINAL_DB) flow/views.tcl $(STAGE_COMMON)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW=abstract $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1 \
-	  || (tail -20 $(BUILD_DIR)/logs/views_abstract.log; false)
+VIEWS_DIR ?= $(BUILD_DIR)/handoff
+VIEW_LOGS = $(VIEWS_DIR)/logs
 
-$(VIEWS_DIR)/fprs_%.lib: $(FINAL_DB) $(BUILD_DIR)/final.spef flow/views.tcl $(STAGE_COMMON)
-	@mkdir -p $(VIEWS_DIR)
-	VIEW=$* VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT) flow/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 \
-	  || (tail -20 $(BUILD_DIR)/logs/views_$*.log; false)
+define view_session
+	@mkdir -p $(VIEW_LOGS)
+	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) $(2) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/$(1).log; false)
+	@grep "^views:" $(VIEW_LOGS)/$(1).log
+endef
 
-$(VIEWS_DIR)/fprs.v $(VIEWS_DIR)/fprs.spef $(VIEWS_DIR)/fprs.gds &: $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds
-	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/fprs.v
-	cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/fprs.spef
-	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/fprs.gds
+$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt &: $(FINAL_DB) flow/views.tcl $(STAGE_COMMON)
+	$(call view_session,abstract,$(LAYOUT))
+
+# parasitics as sign-off extracts them, from the final DEF
+$(VIEWS_DIR)/fprs.spef: $(FINAL_DEF) flow/views.tcl $(FLOW_COMMON)
+	$(call view_session,parasitics,$(OPENROAD) -no_splash -threads 1 -exit)
+
+$(VIEWS_DIR)/fprs_slow.lib $(VIEWS_DIR)/fprs_fast.lib: $(VIEWS_DIR)/fprs_%.lib: \
+    $(FINAL_DB) $(VIEWS_DIR)/fprs.spef flow/views.tcl $(STAGE_COMMON)
+	$(call view_session,$*,VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT))
+
+$(VIEWS_DIR)/fprs.v: $(BUILD_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/fprs.gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the modes' constraints as sign-off reads them
+$(VIEWS_DIR)/fprs_func.sdc $(VIEWS_DIR)/fprs_shift.sdc: $(VIEWS_DIR)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,fprs.gds fprs.lef fprs_keepout.rpt fprs_slow.lib fprs_fast.lib \
+  fprs.v fprs.spef fprs_func.sdc fprs_shift.sdc)
 
 .PHONY: views
-views: $(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs.sdc $(VIEWS_DIR)/fprs_slow.lib $(VIEWS_DIR)/fprs_fast.lib \
-  $(VIEWS_DIR)/fprs.v $(VIEWS_DIR)/fprs.spef $(VIEWS_DIR)/fprs.gds
+views: $(VIEW_FILES)
 
 # slice placement and the result-to-operand path on the routed layout; fails on a miss
 .PHONY: slice-check

@@ -1,0 +1,574 @@
+set flow_dir [file dirname [info script]]
+set item $::env(CHECK)
+set views_dir $::env(VIEWS_DIR)
+set check_dir $::env(CHECK_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+file mkdir $check_dir
+set misses 0
+set budgets {}
+
+proc pass {name text} {
+  puts "pass $name: $text"
+}
+
+proc fail {name text} {
+  puts "FAIL $name: $text"
+  incr ::misses
+}
+
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc ps {value} {
+  format %.1f $value
+}
+
+# abstract view against the final layout and the pin script
+proc check_lef {} {
+  global flow_dir views_dir build_dir signal_layers site_name
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set tech [$db getTech]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # die of the final DEF
+  set def [open $build_dir/final.def]
+  set def_dbu 0
+  set die {}
+  while {[gets $def line] >= 0 && $die eq {}} {
+    regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_dbu
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x1 y1 x2 y2]} {
+      set die [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $def
+  if {$die eq {} || $def_dbu == 0} {
+    fail lef_size "no DIEAREA or UNITS in the final DEF"
+    return
+  }
+  set die [lmap value $die {expr {round(double($value) * $dbu / $def_dbu)}}]
+
+  # abstract, every line accounted for
+  set pins {}
+  set uses {}
+  set obstructions {}
+  set size {}
+  set section ""
+  set unparsed {}
+  set number {-?\d+(?:\.\d+)?}
+  foreach line [split [read_text $views_dir/fprs.lef] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} continue
+    set words [regexp -inline -all {\S+} $line]
+    set line [join $words " "]
+    set keyword [lindex $words 0]
+    if {[regexp "^RECT ($number) ($number) ($number) ($number) ;$" $line -> x1 y1 x2 y2]} {
+      set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      if {$section eq "pin"} {
+        dict lappend pins $pin [list $layer {*}$box]
+      } elseif {$section eq "obs"} {
+        lappend obstructions [list $layer {*}$box]
+      } else {
+        lappend unparsed $line
+      }
+    } elseif {[regexp "^SIZE ($number) BY ($number) ;$" $line -> width height]} {
+      set size [list [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+    } elseif {[regexp {^PIN (\S+)$} $line -> pin]} {
+      set section pin
+      dict set uses $pin SIGNAL
+      dict set pins $pin {}
+    } elseif {[regexp {^USE (\S+) ;$} $line -> use] && $section eq "pin"} {
+      dict set uses $pin $use
+    } elseif {[regexp {^LAYER (\S+) ;$} $line -> layer]} {
+      if {$section ni {pin obs}} {
+        lappend unparsed $line
+      }
+    } elseif {$line eq "OBS"} {
+      set section obs
+    } elseif {$line eq "END" && $section eq "obs"} {
+      set section ""
+    } elseif {$section eq "pin" && $words eq [list END $pin]} {
+      set section ""
+    } elseif {$keyword in {VERSION BUSBITCHARS DIVIDERCHAR UNITS DATABASE MACRO FOREIGN CLASS ORIGIN SYMMETRY
+                           DIRECTION PORT END}} {
+    } else {
+      lappend unparsed $line
+    }
+  }
+  if {$unparsed ne {}} {
+    fail lef_parse "[llength $unparsed] lines not understood, the first: [lindex $unparsed 0]"
+  } else {
+    pass lef_parse "[dict size $pins] pins, [llength $obstructions] obstruction rectangles"
+  }
+
+  if {$size eq [list [expr {[lindex $die 2] - [lindex $die 0]}] [expr {[lindex $die 3] - [lindex $die 1]}]]} {
+    pass lef_size "SIZE [join [lmap value $size {expr {double($value) / $dbu}}] { by }] um is the final DEF's die"
+  } else {
+    fail lef_size "SIZE [join [lmap value $size {expr {double($value) / $dbu}}] { by }] um, the final DEF's die is\
+      [expr {double([lindex $die 2] - [lindex $die 0]) / $dbu}] by [expr {double([lindex $die 3] - [lindex $die 1]) / $dbu}] um"
+  }
+
+  # The pin script is run with place_pin recording, so the expected side, layer
+  # and order come from its own lists and rules.
+  set ::expected {}
+  rename place_pin ::place_pin_tool
+  proc ::place_pin {args} {
+    set name [lindex $args [expr {[lsearch -exact $args -pin_name] + 1}]]
+    set layer [lindex $args [expr {[lsearch -exact $args -layer] + 1}]]
+    set location [lindex $args [expr {[lsearch -exact $args -location] + 1}]]
+    dict set ::expected $name [list $layer {*}$location]
+  }
+  foreach lib [$db getLibs] {
+    if {[set site [$lib findSite $site_name]] ne "NULL"} break
+  }
+  namespace eval :: [list set db $db]
+  namespace eval :: [list set block $block]
+  namespace eval :: [list set dbu $dbu]
+  namespace eval :: [list set site $site]
+  namespace eval :: [list source $flow_dir/pins.tcl]
+  rename ::place_pin {}
+  rename ::place_pin_tool ::place_pin
+
+  lassign $die die_x1 die_y1 die_x2 die_y2
+  set want {}
+  set have {}
+  set counts {}
+  set wrong {}
+  set missing {}
+  foreach name [dict keys $::expected] {
+    lassign [dict get $::expected $name] layer x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set side [expr {$x == $die_x1 ? "west" : $x == $die_x2 ? "east" : $y == $die_y1 ? "south" : $y == $die_y2 ? "north" : "inside"}]
+    dict lappend want $side [list $name [expr {$side in {east west} ? $y : $x}]]
+    if {![dict exists $pins $name]} {
+      lappend missing $name
+      continue
+    }
+    set shapes [dict get $pins $name]
+    set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+    set found_side none
+    if {$shapes ne {}} {
+      lassign [lindex $shapes 0] - x1 y1 x2 y2
+      set found_side [expr {$x1 == $die_x1 ? "west" : $x2 == $die_x2 ? "east" : $y1 == $die_y1 ? "south" : $y2 == $die_y2 ? "north" : "inside"}]
+      dict lappend have $found_side [list $name [expr {$found_side in {east west} ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]]
+    }
+    if {$layers ne [list $layer] || $found_side ne $side} {
+      lappend wrong "$name on $found_side [join $layers ,] for $side $layer"
+    }
+  }
+  set extra [lmap name [dict keys $pins] {
+    if {[dict get $uses $name] ne "SIGNAL" || [dict exists $::expected $name]} continue
+    set name
+  }]
+  set out_of_order {}
+  foreach side {north east south west} {
+    set expected_order [lmap entry [lsort -integer -index 1 [expr {[dict exists $want $side] ? [dict get $want $side] : {}}]] {lindex $entry 0}]
+    set found_order [lmap entry [lsort -integer -index 1 [expr {[dict exists $have $side] ? [dict get $have $side] : {}}]] {lindex $entry 0}]
+    if {$found_order ne $expected_order} {
+      for {set index 0} {[lindex $found_order $index] eq [lindex $expected_order $index]} {incr index} {}
+      lappend out_of_order "$side pin $index is [lindex $found_order $index], expected [lindex $expected_order $index]"
+    }
+    lappend counts "[llength $expected_order] $side"
+  }
+  if {$wrong ne {} || $missing ne {} || $extra ne {} || $out_of_order ne {}} {
+    set reasons {}
+    if {$wrong ne {}} { lappend reasons "[llength $wrong] on a wrong side or layer ([lindex $wrong 0])" }
+    if {$missing ne {}} { lappend reasons "[llength $missing] missing ([lindex $missing 0])" }
+    if {$extra ne {}} { lappend reasons "[llength $extra] not in the pin script ([lindex $extra 0])" }
+    if {$out_of_order ne {}} { lappend reasons "out of order: [join $out_of_order {, }]" }
+    fail lef_pins [join $reasons {; }]
+  } else {
+    pass lef_pins "[join $counts {, }], each on its side and layer, in the pin script's order"
+  }
+
+  # nothing above the block's top signal layer
+  set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
+  set high {}
+  foreach name [dict keys $pins] {
+    foreach shape [dict get $pins $name] {
+      set layer [$tech findLayer [lindex $shape 0]]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+        lappend high "pin $name on [lindex $shape 0]"
+      }
+    }
+  }
+  foreach shape $obstructions {
+    set layer [$tech findLayer [lindex $shape 0]]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+      lappend high "obstruction on [lindex $shape 0]"
+    }
+  }
+  if {$high ne {}} {
+    fail lef_layers "[llength $high] shapes above [lindex [split $signal_layers -] end], such as [lindex $high 0]"
+  } else {
+    pass lef_layers "no pin or obstruction above [lindex [split $signal_layers -] end]"
+  }
+
+  # keep-out open on the layers the floorplan blocks
+  set blockages [$block getBlockages]
+  if {[llength $blockages] != 1} {
+    fail lef_keepout "[llength $blockages] placement blockages in the final layout, expected the keep-out alone"
+    return
+  }
+  set hole [[lindex $blockages 0] getBBox]
+  set hole_box [list [$hole xMin] [$hole yMin] [$hole xMax] [$hole yMax]]
+  lassign $hole_box hole_x1 hole_y1 hole_x2 hole_y2
+  set keepout_layers {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $hole_box} {
+      lappend keepout_layers [[$box getTechLayer] getName]
+    }
+  }
+  set over {}
+  foreach shape [concat $obstructions [concat {*}[dict values $pins]]] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer in $keepout_layers && $x1 < $hole_x2 && $x2 > $hole_x1 && $y1 < $hole_y2 && $y2 > $hole_y1} {
+      lappend over $shape
+    }
+  }
+  set hole_text [join [lmap value $hole_box {format %.3f [expr {double($value) / $dbu}]}] " "]
+  if {$keepout_layers eq {}} {
+    fail lef_keepout "the final layout has no keep-out obstructions"
+  } elseif {$over ne {}} {
+    fail lef_keepout "[llength $over] shapes over the keep-out $hole_text, such as [lindex $over 0]"
+  } else {
+    pass lef_keepout "nothing on [join $keepout_layers ,] over the keep-out $hole_text"
+  }
+}
+
+# The port budgets of the specification, as the chip's own registers see them.
+proc port_budgets {launch_clk launch_axi resets} {
+  set groups {
+    disp_*     in   445   core
+    disp_ready out  500   core
+    add_iss_*  out  500   core
+    mul_iss_*  out  500   core
+    pipe_hold  out  500   core
+    add_res_*  in   555   core
+    mul_res_*  in   555   core
+    ld_*       in   610   core
+    ld_hold    out  500   core
+    s_axi_*    in   1110  axi
+    s_axi_*    out  1110  axi
+    axi_clk_en in   555   core
+    scan_en    in   500   core
+    scan_in*   in   500   core
+    scan_out*  out  500   core
+  }
+  foreach {pattern direction budget clock} $groups {
+    set ports [get_ports -quiet -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]" $pattern]
+    if {$ports eq {}} {
+      error "no $direction ports $pattern"
+    }
+    set clock [expr {$clock eq "core" ? $launch_clk : $launch_axi}]
+    foreach port $ports {
+      dict set ::budgets [get_full_name $port] [list $budget [get_property [get_clocks $clock] period]]
+    }
+    if {$direction eq "in"} {
+      set_input_delay -clock $clock -max $budget $ports
+      set_input_delay -clock $clock -min 0 $ports
+    } else {
+      set_output_delay -clock $clock -max $budget $ports
+      set_output_delay -clock $clock -min 0 $ports
+    }
+  }
+  set_load 5 [all_outputs]
+  reset_budgets $launch_clk $launch_axi $resets
+}
+
+# A view's reset arcs count from the clock like any input, so the comparison
+# times the resets that way on both sides; the harness keeps the bound.
+proc reset_budgets {launch_clk launch_axi resets} {
+  if {$resets eq "bound"} {
+    # The timer reads the caller's frame as a list for exceptions on pins, which fails inside a proc.
+    uplevel #0 {set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n axi_rst_n}]}
+  } else {
+    foreach {port clock} [list rst_n $launch_clk axi_rst_n $launch_axi] {
+      set_input_delay -clock $clock -source_latency_included -network_latency_included -max 0 [get_ports $port]
+      dict set ::budgets $port [list 0 [get_property [get_clocks $clock] period]]
+    }
+  }
+  uplevel #0 {set_false_path -hold -from [get_ports {rst_n axi_rst_n}]}
+}
+
+# {port {direction setup hold}} in ps; setup and hold are the port's check
+# values for an input and its latest and earliest clock to output for an output
+proc port_figures {} {
+  set figures {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set late [get_property $port slack_max]
+    set early [get_property $port slack_min]
+    dict set figures $name [list $direction $late $early]
+  }
+  return $figures
+}
+
+# The cell's clock pin carries both clocks, and the AXI clock's edges are every second core edge.
+proc harness_clocks {} {
+  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name axi_clk -period 2222 -add [get_ports clk]
+}
+
+# The view's checks carry the block's derates and its delays do not, so the
+# harness derates its cell delays as the chip does.
+proc chip_derates {} {
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+}
+
+# one harness cell: the view's ports wired to top ports of the same name
+proc read_harness {lib_file} {
+  global check_dir corner
+  read_liberty $lib_file
+  set ports {}
+  set bits {}
+  foreach pin [get_lib_pins */fprs/*] {
+    set name [get_name $pin]
+    if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
+      dict lappend bits $base $bit
+      continue
+    }
+    lappend ports $name
+    set direction($name) [get_property $pin direction]
+  }
+  if {[llength $ports] == 0} {
+    error "no cell fprs in $lib_file"
+  }
+  set netlist $check_dir/harness_$corner.v
+  set channel [open $netlist w]
+  puts $channel "module harness ([join $ports {, }]);"
+  foreach name $ports {
+    set range ""
+    if {[dict exists $bits $name]} {
+      set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
+    }
+    puts $channel "  $direction($name) $range$name;"
+  }
+  puts $channel "  fprs u_fprs ([join [lmap name $ports {string cat . $name ( $name )}] {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $netlist
+  link_design harness
+}
+
+# the routed block's own port timing, one corner, reference to the clock port
+proc check_block {} {
+  global flow_dir views_dir check_dir corner build_dir liberty_files fast_liberty_files
+  if {$corner eq "fast"} {
+    set liberty_files $fast_liberty_files
+  }
+  uplevel #0 [list source $flow_dir/libraries.tcl]
+  read_db $build_dir/final.odb
+  set ::clock_tree_built 1
+  # Port budgets are taken from the clock's edge at the clock port, as a view's
+  # arcs are, so the mean-arrival helper is replaced by one that names the
+  # clock alone and keeps the AXI clock's latency off its ports.
+  set text [read_text $::env(FUNC_SDC)]
+  set helper "proc at_mean_arrival {clock} { list -clock \$clock -source_latency_included -network_latency_included }"
+  if {[regsub -line {^source \S*sdc\.tcl$} $text $helper text] != 1
+      || [regsub -all -line {^set_(max_delay|false_path) .*\{rst_n axi_rst_n\}.*$} $text "" text] != 2} {
+    fail block_$corner "no mean-arrival helper or reset bound to replace in $::env(FUNC_SDC)"
+    return
+  }
+  set sdc $check_dir/block_$corner.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+  set ::env(FUNC_SDC) $sdc
+  uplevel #0 [list source $flow_dir/timing.tcl]
+  set_propagated_clock [all_clocks]
+  reset_budgets clk axi_clk clocked
+  read_spef $views_dir/fprs.spef
+  set figures [port_figures]
+  set channel [open $check_dir/block_$corner.tsv w]
+  dict for {name values} $figures {
+    puts $channel [join [list $name {*}$values] \t]
+  }
+  close $channel
+  pass block_$corner "[dict size $figures] ports timed on the routed block"
+}
+
+# the view's arcs against the block's port timing, under the same budgets
+proc check_liberty {} {
+  global views_dir check_dir corner
+  read_harness $views_dir/fprs_$corner.lib
+  harness_clocks
+  set_propagated_clock [all_clocks]
+  set_false_path -from clk -to axi_clk
+  set_false_path -from axi_clk -to clk
+  set_clock_uncertainty -setup 33 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+  chip_derates
+  port_budgets clk axi_clk clocked
+  set view [port_figures]
+  set channel [open $check_dir/view_$corner.tsv w]
+  dict for {name values} $view {
+    puts $channel [join [list $name {*}$values] \t]
+  }
+  close $channel
+
+  set block {}
+  foreach line [split [string trim [read_text $check_dir/block_$corner.tsv]] \n] {
+    lassign [split $line \t] name direction late early
+    dict set block $name [list $direction $late $early]
+  }
+  set worst {}
+  set worst_gap -1
+  set misses {}
+  dict for {name values} $block {
+    if {![dict exists $view $name]} {
+      lappend misses "$name missing"
+      continue
+    }
+    lassign $values direction block_late block_early
+    lassign [dict get $view $name] - view_late view_early
+    lassign [dict get $::budgets $name] budget period
+    foreach kind {late early} block_slack [list $block_late $block_early] view_slack [list $view_late $view_early] {
+      set label [expr {$direction eq "input" ? ($kind eq "late" ? "setup" : "hold") : ($kind eq "late" ? "latest output" : "earliest output")}]
+      if {"INF" in [list $block_slack $view_slack]} {
+        if {$block_slack ne $view_slack} {
+          lappend misses "$name $label timed on one side only"
+        }
+        continue
+      }
+      # Budgets are equal on both sides, so the figures differ as the slacks do.
+      if {$kind eq "late"} {
+        set block_figure [expr {$period - 33 - $budget - $block_slack}]
+        set view_figure [expr {$period - 33 - $budget - $view_slack}]
+      } elseif {$direction eq "input"} {
+        set block_figure [expr {-8 - $block_slack}]
+        set view_figure [expr {-8 - $view_slack}]
+      } else {
+        set block_figure [expr {8 + $block_slack}]
+        set view_figure [expr {8 + $view_slack}]
+      }
+      set gap [expr {abs($view_figure - $block_figure)}]
+      set limit [expr {max(5.0, 0.02 * abs($block_figure))}]
+      if {$gap > $worst_gap} {
+        set worst_gap $gap
+        set worst "$name $label, view [ps $view_figure] ps, block [ps $block_figure] ps"
+      }
+      if {$gap > $limit} {
+        lappend misses "$name $label off by [ps $gap] ps"
+      }
+    }
+  }
+  if {[dict size $block] == 0} {
+    fail liberty_$corner "no block port timing in block_$corner.tsv"
+  } elseif {$misses ne {}} {
+    fail liberty_$corner "[llength $misses] port figures disagree, such as [lindex $misses 0]; worst $worst"
+  } else {
+    pass liberty_$corner "[dict size $block] ports within 2% or 5 ps, worst gap [ps $worst_gap] ps ($worst)"
+  }
+}
+
+# Budgets count from the registers' clock arrival, so the chip's clocks
+# carry the view's own clock insertion as source latency.
+proc check_harness {} {
+  global views_dir corner
+  set lib_file $views_dir/fprs_$corner.lib
+  read_harness $lib_file
+  set text [read_text $lib_file]
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}]
+    if {![regexp $pattern $text -> tree($kind)]} {
+      fail harness_$corner "no ${kind}_clock_tree_path in fprs_$corner.lib"
+      return
+    }
+  }
+  harness_clocks
+  create_clock -name chip_clk -period 1111
+  create_clock -name chip_axi_clk -period 2222
+  set_propagated_clock [get_clocks {clk axi_clk}]
+  foreach clock {chip_clk chip_axi_clk} {
+    set_clock_latency -source -early $tree(min) [get_clocks $clock]
+    set_clock_latency -source -late $tree(max) [get_clocks $clock]
+  }
+  foreach {from to} {chip_clk axi_clk chip_axi_clk clk axi_clk chip_clk clk chip_axi_clk} {
+    set_false_path -from $from -to $to
+  }
+  set_clock_uncertainty -setup 33 [all_clocks]
+  set_clock_uncertainty -hold 8 [all_clocks]
+  chip_derates
+  port_budgets chip_clk chip_axi_clk bound
+  set setup INF
+  set hold INF
+  dict for {name values} [port_figures] {
+    lassign $values - late early
+    if {$late ne "INF" && ($setup eq "INF" || $late < $setup)} { set setup $late; set setup_port $name }
+    if {$early ne "INF" && ($hold eq "INF" || $early < $hold)} { set hold $early; set hold_port $name }
+  }
+  if {$setup eq "INF" || $hold eq "INF"} {
+    fail harness_$corner "no timed port in the harness"
+  } elseif {$setup < 0 || $hold < 0} {
+    fail harness_$corner "setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
+  } else {
+    pass harness_$corner "budgets met, setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
+  }
+}
+
+# hand-off netlist, parasitics and constraints against the sign-off figures
+proc check_netlist {} {
+  global views_dir corner liberty_files fast_liberty_files macro_liberty
+  set mode $::env(MODE)
+  foreach lib [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}] {
+    read_liberty $lib
+  }
+  read_liberty $macro_liberty
+  read_verilog $views_dir/fprs.v
+  link_design fprs
+  set spef $views_dir/fprs.spef
+  set channel [open $spef]
+  while {[gets $channel line] >= 0 && ![regexp {^\*DIVIDER (\S)} $line -> divider]} {}
+  close $channel
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+  set ::clock_tree_built 1
+  read_sdc $views_dir/fprs_$mode.sdc
+  set_propagated_clock [all_clocks]
+
+  package require json
+  set figures [dict get [::json::json2dict [read_text $::env(SIGNOFF_REPORT)]] figures]
+  set side [expr {$corner eq "fast" ? "hold" : "setup"}]
+  set key ${side}_slack_${mode}_[expr {$corner eq "fast" ? "FF" : "SS"}]_ns
+  if {![dict exists $figures $key]} {
+    fail netlist_${mode}_$corner "no $key in the sign-off report"
+    return
+  }
+  set signed [expr {[dict get $figures $key] * 1000.0}]
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd [expr {$side eq "hold" ? "min" : "max"}]]]
+  set gap [expr {abs($slack - $signed)}]
+  set text "worst $side [ps $slack] ps, sign-off [ps $signed] ps, off by [ps $gap] ps"
+  if {$gap <= 0.02 * abs($signed)} {
+    pass netlist_${mode}_$corner $text
+  } else {
+    fail netlist_${mode}_$corner "$text, over 2%"
+  }
+}
+
+if {[catch {
+  source $flow_dir/settings.tcl
+  switch $item {
+    lef {
+      read_db $build_dir/final.odb
+      check_lef
+    }
+    block { check_block }
+    liberty { check_liberty }
+    harness { check_harness }
+    netlist { check_netlist }
+    default { error "no check named $item" }
+  }
+} message]} {
+  fail $item "stopped: $message"
+}
+exit [expr {$misses > 0}]
