@@ -114,3 +114,17 @@ build = "sed -i '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' build/fprs/place.v
 command = "make -o build/fprs/place.v -o build/fprs/synth/fprs.v equiv"
 says = "NOT-EQUIVALENT"
 needs = ["build/fprs/place.v", "build/fprs/synth/fprs.v", "build/fprs/synth/stages/*"]
+
+[[fault]]
+name = "sram_enables_ungated"
+build = "python3 tests/cases/scan_bad/plant_faults.py --netlist build/fprs/final.v --chains build/fprs/scan_chains.txt --output build/fprs/scan_bad && cp build/fprs/scan_bad/ungated/place.v build/fprs/final.v"
+command = "make -o build/fprs/final.v scan-shift SCAN_NETLIST=build/fprs/final.v SCAN_DIR=build/fprs/scan_fault"
+says = "read and write of address"
+needs = ["build/fprs/final.v", "build/fprs/scan_chains.txt"]
+
+[[fault]]
+name = "die_not_frozen"
+build = "sed -i 's/^set die_size .*/set die_size {100.116 152.550}/' flow/settings.tcl"
+command = "make -o build/fprs/floorplan.def -o build/fprs/final.def -o build/fprs/scan_chains.txt floorplan-check CHECK_DEF=build/fprs/final.def"
+says = "FAIL die"
+needs = ["build/fprs/floorplan.def", "build/fprs/final.def", "build/fprs/scan_chains.txt"]
