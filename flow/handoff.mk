@@ -19,7 +19,12 @@ $(VIEWS_DIR)/fprs_slice.rpt: $(FINAL_DB) $(VIEWS_DIR)/fprs.spef $(BUILD_DIR)/sli
 	  $(LAYOUT) flow/slice_report.tcl > $(VIEW_LOGS)/slice.log 2>&1 || (tail -20 $(VIEW_LOGS)/slice.log; false)
 	@grep "^slice:" $(VIEW_LOGS)/slice.log
 
-HANDOFF_FILES = $(VIEW_FILES) $(VIEWS_DIR)/slice_place.tcl $(VIEWS_DIR)/fprs_slice.rpt
+# scan chains in shift order, for the chip's test patterns
+$(VIEWS_DIR)/fprs_scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES = $(VIEW_FILES) $(VIEWS_DIR)/slice_place.tcl $(VIEWS_DIR)/fprs_slice.rpt $(VIEWS_DIR)/fprs_scan_chains.txt
 
 $(HANDOFF_LIST): $(HANDOFF_FILES) FORCE
 	@echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' modified')" > $@.new
