@@ -323,6 +323,11 @@ module fprs_model (
     endcase
   endtask
 
+  task automatic contract_error(input string port, input logic [6:0] tag);
+    $error("rename contract: %s presents tag %0d, the destination of the micro-op in the dispatch register", port, tag);
+    model_errors++;
+  endtask
+
   task automatic reset_core();
     dr_valid = 1'b0;
     dr_cycles = 0;
@@ -663,6 +668,14 @@ module fprs_model (
             model_errors++;
           end
     end
+
+    // rename contract at the input registers
+    if (!in_reset && core_known && unheld && !quiet && clear_valid) begin
+      if (add_res_valid && add_res_tag == clear_tag) contract_error("add_res", clear_tag);
+      if (mul_res_valid && mul_res_tag == clear_tag) contract_error("mul_res", clear_tag);
+      if (ld_valid && ld_tag == clear_tag) contract_error("ld", clear_tag);
+      if (ld_wake_valid && ld_wake_tag == clear_tag) contract_error("ld_wake", clear_tag);
+    end
     if (!in_reset && core_known) begin
       if (accept && dr_valid && !write) begin
         $display("MODEL ERROR: accept into a full dispatch register");
@@ -907,8 +920,10 @@ module fprs_model (
             end
         end
 
-        // window and broadcast history move on; every stage loaded with the destination
-        // of the micro-op in the dispatch register loses its insertion-valid bit
+        // window and broadcast history move on
+        // A stage moving on with the destination held in the dispatch register loses its
+        // insertion-valid bit. The input registers take no clear, because the rename contract
+        // keeps that tag off the ports (checked above).
         for (int p = 0; p < 2; p++) begin
           for (int k = 3; k > 0; k--) begin
             window_valid[p][k] = window_valid[p][k - 1];
@@ -920,15 +935,15 @@ module fprs_model (
         window_valid[ADD][0] = add_res_valid && !quiet;
         window_tag[ADD][0] = add_res_tag;
         window_data[ADD][0] = add_res_data;
-        window_insert[ADD][0] = !(clear_valid && add_res_tag == clear_tag);
+        window_insert[ADD][0] = 1'b1;
         window_valid[MUL][0] = mul_res_valid && !quiet;
         window_tag[MUL][0] = mul_res_tag;
         window_data[MUL][0] = mul_res_data;
-        window_insert[MUL][0] = !(clear_valid && mul_res_tag == clear_tag);
+        window_insert[MUL][0] = 1'b1;
         load_valid_q = ld_valid && !quiet;
         load_tag_q = ld_tag;
         load_data_q = ld_data;
-        load_insert_q = !(clear_valid && ld_tag == clear_tag);
+        load_insert_q = 1'b1;
         for (int source = 0; source < 3; source++) begin
           history_valid[source][2] = history_valid[source][1];
           history_tag[source][2] = history_tag[source][1];
@@ -941,7 +956,7 @@ module fprs_model (
         wake_tag_q = ld_wake_tag;
         broadcast_insert[ADD] = !(clear_valid && line_tag[ADD][0] == clear_tag);
         broadcast_insert[MUL] = !(clear_valid && line_tag[MUL][0] == clear_tag);
-        broadcast_insert[LOAD] = !(clear_valid && ld_wake_tag == clear_tag);
+        broadcast_insert[LOAD] = 1'b1;
 
         // latency
         for (int p = 0; p < 2; p++) begin

@@ -214,7 +214,7 @@ module fprs_tb;
   int tag_pool;
   int p_late_dispatch;
   int arch_count;
-  logic lifo, early_ready, rename_enable, hold_valid_high;
+  logic lifo, early_ready, rename_enable, hold_valid_high, early_reuse;
   int p_axi_random, p_bready, p_rready, axi_delay_max;
 
   task automatic default_settings();
@@ -949,6 +949,11 @@ module fprs_tb;
             pipe_slot_epoch[p][k] = pipe_slot_epoch[p][k + 1];
           end
           pipe_slot_valid[p][8] = 1'b0;
+          // +early_reuse breaks the rename contract on purpose: an unmapped tag is given out
+          // again one cycle before its old producer's result reaches the port
+          if (early_reuse && pipe_slot_valid[p][1] && pipe_slot_dst[p][1] && pipe_slot_epoch[p][1] == epoch
+              && !tag_mapped[pipe_slot_tag[p][1]])
+            free_tag(int'(pipe_slot_tag[p][1]));
         end
         if (add_iss_valid)
           take_issue(ADD, add_iss_opcode, add_iss_dst_valid, add_iss_dst_tag, add_iss_pc, add_iss_rc,
@@ -1673,20 +1678,30 @@ module fprs_tb;
     rst_n = 1'b1;
     wait_cycles(6);
     axi_rst_n = 1'b1;
+    // From the all-X start of a four-state run no minimum-length reset can clear the
+    // sequencers, so such a run takes the power-up reset of the specification instead.
+    if ($isunknown({disp_ready, s_axi_awready, s_axi_wready, s_axi_arready})) begin
+      $display("start: ports unknown after minimum-length resets from an unknown start, power-up reset given");
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      wait_cycles(16);
+      rst_n = 1'b1;
+      axi_rst_n = 1'b1;
+    end
     limit = 0;
-    while (!disp_ready) begin
+    while (disp_ready !== 1'b1) begin
       @(negedge clk);
       limit++;
       if (limit > 40) fail("dispatch not ready after minimum-length resets from a random start");
     end
-    check(!add_iss_valid && !mul_iss_valid && !pipe_hold, "operand ports after reset");
+    check({add_iss_valid, mul_iss_valid, pipe_hold} === 3'b000, "operand ports after reset");
     limit = 0;
-    while (!s_axi_awready || !s_axi_arready || !s_axi_wready) begin
+    while (s_axi_awready !== 1'b1 || s_axi_arready !== 1'b1 || s_axi_wready !== 1'b1) begin
       @(negedge clk);
       limit++;
       if (limit > 40) fail("control port not ready after minimum-length resets from a random start");
     end
-    check(!s_axi_bvalid && !s_axi_rvalid, "control port responses after reset");
+    check({s_axi_bvalid, s_axi_rvalid} === 2'b00, "control port responses after reset");
     wait_cycles(40);
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
@@ -1701,9 +1716,12 @@ module fprs_tb;
   endtask
 
   initial begin : test_program
+    // the design's assertions wait for the first reset, because a random start state breaks them
+    $assertoff;
     finished = 1'b0;
     trace = $test$plusargs("trace");
     keep_going = $test$plusargs("keep_going");
+    early_reuse = $test$plusargs("early_reuse");
     cycle = 0;
     mismatches = 0;
     errors = 0;
@@ -1795,6 +1813,7 @@ module fprs_tb;
     max_cycles = 12000;
     if (test_name == "start") start_minimum();
     else start();
+    $asserton;
     case (test_name)
       "workload": test_workload();
       "drain": test_drain();
