@@ -7,6 +7,8 @@ include flow/handoff.mk
 include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/contract.mk
+include tests/proofs/proofs.mk
 
 .PHONY: all ci early check-vt signoff clean
 all: place
@@ -41,6 +43,8 @@ signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml view
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) reset-sweep || status=1; \
+	$(MAKE) contract-bad || status=1; \
+	$(MAKE) proof-mutant98 || status=1; \
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || status=1; \

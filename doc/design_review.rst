@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again after the specification changed. Each
+requirements and the plan, and again after the specification changed. Rows
+R21 to R26 come from a review of the signed-off layout of run r08. Each
 finding below was worked as a concrete case, and the plan was fixed where it
 held. The test or run column names the bench run (``test=NAME``), the RTL
 assertion or the flow run that covers the finding.
@@ -116,3 +117,33 @@ assertion or the flow run that covers the finding.
      - serious
      - The rename contract gives a tag to a load only five unheld cycles after its old result, when the old value has left the window.
      - ``test=insertion`` and ``test=random``, whose rename keeps the rule
+   * - R21
+     - In ``shift`` the registers that drive the payload SRAMs' read and write enables carry scan data, so every shift cycle writes random rows and a row can be read and written at one edge.
+     - serious
+     - The SRAM wrapper holds both enables low while ``scan_en`` is high; the gate is timed in ``func``.
+     - scan shift simulation with the SRAM model's read-write check on; its bad case ``ungated`` (scan_en cut from the gates) fails on that check
+   * - R22
+     - At 64 entries synthesis gave 45,347 and 49,572 cells for what was recorded as one RTL, so a rebuild could not be trusted to give the signed-off netlist.
+     - serious
+     - None needed in synthesis: the two runs read different RTL text. Synthesis and placement repeat byte for byte on one commit, at any thread count and load.
+     - run r09
+   * - R23
+     - ``test=start`` fails in four-state simulation from all-X, and the four-state check runs with the RTL assertions off, because the sequencer's counters read a false 0 through if statements and opened the assertions on an unknown core.
+     - minor
+     - The counters load through a select; the testbench holds the design's assertions off until its first reset and gives the power-up reset where the ports are still unknown after the minimum-length pulses.
+     - ``make xcheck`` with assertions on; ``make reset-sweep``; run r10
+   * - R24
+     - Mutant 98 of the control draw (the recorded producer of a waiting source forced to the load) survives every bench run.
+     - minor
+     - None in the design or the draw: no input sequence shows it. It changes only the producer of a waiting source, which no reader looks at.
+     - ``make proof-mutant98``, two lemmas proved and a bad variant of each failing
+   * - R25
+     - The insertion-valid clear compares each result, load and announcement port tag with the dispatch register's destination, so logic stands between those ports and their registers (+0.064 ns at SS from ``ld_tag`` in r08), for a case that the rename contract excludes.
+     - minor
+     - The clear is taken off the four input registers; the testbench checks the contract in every cycle.
+     - every bench run; ``make contract-bad`` (rename gives a tag out one cycle early) fails with the contract message
+   * - R26
+     - The hand-off LEF obstructs every occupied layer over the whole block, the monitor's keep-out on M1 to M5 included, so the chip cannot place its monitor there.
+     - serious
+     - The LEF is written with the keep-out open on M1 to M5; the integration notes give the rectangle and what the block uses above it.
+     - view check of ``make handoff``; its bad case with an obstruction over the keep-out fails

@@ -40,6 +40,8 @@ step equivalence after placement make equiv
 step early after placement make early
 step floorplan after placement make floorplan-check
 step floorplan-bad after placement make floorplan-check-bad
+step reset-sweep make reset-sweep
+step contract-bad make contract-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
