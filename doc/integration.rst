@@ -1,9 +1,83 @@
 Integration notes
 =================
 
-FPRS is delivered as one hard macro with its GDS, LEF, Liberty for the slow
-and fast corners, netlist, parasitics and constraints. This page lists what
-the core around it must do for the block to work as specified.
+FPRS is one hard macro of 101.736 x 152.550 um, placed once in each core. It
+is delivered as GDS, LEF, Liberty of the functional mode at the slow and fast
+corners, the routed netlist with its parasitics, the constraints of both
+modes, the slice script with its displacement report and the scan chain list.
+This page gives what the core and the chip around the block must do for it
+to work as specified, for a reader who places the block and does not read
+its RTL.
+
+Pins
+----
+
+Signals use M4 (horizontal, on the east and west edges) and M5 (vertical, on
+the north and south edges). Nothing of the block is drawn on M8 or M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order
+   * - north
+     - from west to east: ``disp_valid``, ``disp_ready``, ``disp_opcode``, ``disp_dst_valid``, ``disp_dst_tag``, ``disp_src1_tag``, ``disp_src1_ready``, ``disp_src2_tag``, ``disp_src2_ready``, ``disp_pc``, ``disp_rc``, ``disp_src1_data``, ``disp_src2_data``, each bus from bit 0
+   * - east
+     - from south to north: for each bit b from 0 to 81, ``add_res_data[b]``, ``mul_res_data[b]``, ``add_iss_src1_data[b]``, ``add_iss_src2_data[b]``, ``mul_iss_src1_data[b]``, ``mul_iss_src2_data[b]``; then ``add_res_valid``, ``add_res_tag``, ``mul_res_valid``, ``mul_res_tag``, the ``add_iss_`` control pins (``valid``, ``opcode``, ``dst_valid``, ``dst_tag``, ``pc``, ``rc``, ``latency``, ``src1_class``, ``src2_class``), the same ``mul_iss_`` pins, and ``pipe_hold``
+   * - west
+     - from south to north: ``ld_data[b]`` level with bit b of the east edge, then ``ld_wake_valid``, ``ld_wake_tag``, ``ld_valid``, ``ld_tag``, ``ld_hold``
+   * - south
+     - ``clk`` in the middle; west of it, from west to east: ``s_axi_awvalid``, ``awready``, ``awaddr``, ``awprot``, ``wvalid``, ``wready``, ``wdata``, ``wstrb``, ``bvalid``, ``bready``, ``bresp``, ``arvalid``, ``arready``, ``araddr``, ``arprot``, ``rvalid``, ``rready``, ``rdata``, ``rresp`` (each with the ``s_axi_`` prefix), then ``axi_rst_n`` and ``axi_clk_en``; east of it: ``rst_n``, ``scan_en``, then ``scan_in[i]`` and ``scan_out[i]`` for i from 0 to 15
+
+Each bit of the east edge owns six cell rows, so the result and operand pins
+of one bit stand side by side with the bit's slice registers. The core should
+route its operand and result buses in the same bit order. The LEF gives the
+exact positions, and the view check holds them to this order.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.111 ns. The AXI4-Lite port runs on ``axi_clk``,
+which the block makes from ``clk`` with its clock gate: the clock controller
+drives ``axi_clk_en`` high in every second core cycle. The enable goes to the
+gate through buffers only, and the gate passes the edge of ``clk`` that ends
+the cycle in which the enable is high. The chip's AXI4-Lite master must be
+clocked by the same gated edges (the same enable, or the enable delayed by a
+whole number of ``axi_clk`` periods), so that both ends of the port see one
+``axi_clk``. The port's 1,110 ps budgets assume that. ``axi_clk_en`` has the
+pipe results' input budget of 555 ps.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, which the block's own tree keeps within 30 ps of their mean.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both
+are asynchronous, active low and synchronized inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - at power-up
+     - what it does alone
+   * - ``rst_n``
+     - 2 core cycles
+     - 16 core cycles
+     - drops ``disp_ready`` and the slave's ready outputs, resets the station, dispatch, issue, window, latency registers and counters, then ignores result, load and announcement inputs for 8 cycles; the slave holds a received request and issues it once the core runs again
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - 8 ``axi_clk`` cycles
+     - drops the slave's ready and valid outputs and resets the slave; dispatch, issue and the counters go on
+
+Once seen, each reset sequence runs to its end, so a minimum-length pulse
+still stops, resets and releases every pipeline and handshake behind it.
+Dispatch opens 8 cycles after the core reset sequencer leaves its reset
+state. The load unit must be reset by the same ``rst_n`` and cancel every load
+outstanding at the reset. A pipe may go on presenting results after a core
+reset, because the block ignores them in its quiet state.
 
 Rename contract
 ---------------
@@ -22,70 +96,146 @@ While ``disp_ready`` is low, rename keeps the presented micro-op's ready bits
 and values current under the same rule. A physical tag may be given to a new
 producer accepted no earlier than the cycle after its old producer presented
 its result, and to a load no earlier than five unheld cycles after that
-result; the block then never loads the old value into a consumer of the new
-producer. Rename never
-gives one tag to two producers whose results can be in flight together.
+result. Rename never gives one tag to two producers whose results can be in
+flight together. The block relies on this contract, because its result, load
+and announcement input registers do not check a tag against the micro-op in
+the dispatch register.
 
 Pipes and the load unit
 -----------------------
 
-``pipe_hold`` and ``ld_hold`` are high in the same cycles. In a cycle in which
-``pipe_hold`` is high, each pipe must keep every stage, so that it presents in
-the next cycle exactly what it presented in this one, and it must not take the
-micro-op on its operand port. In a cycle in which ``ld_hold`` is high, the load
-unit must do the same for ``ld_wake_*`` and ``ld_*``. Every latency (the pipe
-latency, and the three cycles from a load's announcement to its data) counts
-unheld cycles.
+``pipe_hold`` and ``ld_hold`` are high in the same cycles, the capture-write
+cycles in which two or more sources need the window at once. In a cycle in
+which ``pipe_hold`` is high, each pipe must keep every stage, so that it
+presents in the next cycle exactly what it presented in this one, and it must
+not take the micro-op on its operand port. In a cycle in which ``ld_hold`` is
+high, the load unit must do the same for ``ld_wake_*`` and ``ld_*``. Every
+latency (the pipe latency, and the three cycles from a load's announcement to
+its data) counts unheld cycles.
 
-Each pipe must present every result at the latency shown on its
-``P_iss_latency`` port in the cycle in which it took the micro-op. The value
-changes only while the pipe is empty, after a write of the block's latency
-register has drained the pipe.
+Latency register
+----------------
 
-The load unit is reset by ``rst_n`` with the block and cancels every load
-outstanding at the reset. A pipe may go on presenting results after a core
-reset: the block ignores them for the eight cycles of its quiet state.
+Each pipe's latency (2 to 8 cycles) is a register of the control port. The
+latency in effect is driven on ``add_iss_latency`` and ``mul_iss_latency``.
+Each pipe must present every result at the latency shown on that port in the
+cycle in which it took the micro-op. After a write the block stops granting
+to the pipe until the pipe has drained, and the port value changes only while
+the pipe is empty. The status register shows a pending change. A value outside
+2 to 8 is answered with SLVERR and changes nothing.
 
-AXI4-Lite clock phase
----------------------
+Power grid and IR drop
+----------------------
 
-The clock controller drives ``axi_clk_en`` high in every second core cycle.
-The enable goes to the block's clock gate through buffers only, and the gate
-passes the edge of ``clk`` that ends the cycle in which the enable is high.
-The chip's AXI4-Lite master must be clocked by the same gated edges (the same
-enable, or the enable delayed by a whole number of ``axi_clk`` periods), so
-that both ends of the port see one ``axi_clk``. The port's 1,110 ps budgets
-assume that.
+The block's grid has M1 and M2 rails along the cell rows, vertical M5
+straps and horizontal M6 straps every 5.4 um, and vertical M7 straps every
+10.8 um for each rail, VDD and VSS. The SRAMs join it through M5 straps over
+their M4 pins. The M7 straps are the block's supply pins. The chip's grid is assumed to cross the block with horizontal M8 straps
+every 20 um for each rail, VDD 5 um and VSS 15 um above the block's south
+edge and every 20 um from there, with vias at every crossing with the
+block's M7 straps. Static IR drop was signed off with the supply sources at
+those 142 crossings and 1.5 mW for each SRAM. The block's own drop in run
+r11 is 0.64% of VDD and 0.66% of VSS, so the chip's grid down to the M8 straps
+may take the rest of the 2% of each rail. A chip grid with a wider pitch must
+be checked again.
 
-Resets
-------
+Monitor keep-out
+----------------
 
-``rst_n`` must be low for at least 2 core cycles and ``axi_rst_n`` for at
-least 4 ``axi_clk`` cycles. Either can be asserted at any time, alone or with
-the other. The first reset after power-up must hold ``rst_n`` low for at least
-16 core cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Dispatch opens 8 cycles after the core reset
-sequencer leaves its reset state.
+The chip's process and temperature monitor goes in the rectangle x 59.128 to
+73.128 um, y 76.903 to 90.903 um from the block's south-west corner (14 x 14
+um, centred 65% across and 55% up). The block has no cell, row or shape on
+M1 to M5 there, and the LEF leaves the rectangle open on M1 to M5 and on the
+implant layers. Above it the block uses M6 and M7 for its own routes and
+grid, so the LEF obstructs those layers over the whole block.
 
-Power grid
-----------
+.. list-table::
+   :header-rows: 1
 
-The block's grid ends on M7, whose vertical straps are its supply pins. The
-chip's grid is assumed to cross the block with horizontal M8 straps every
-20 um for each rail, VDD 5 um and VSS 15 um above the block's south edge and
-every 20 um from there, connected by vias at every crossing with the block's
-M7 straps. Static IR drop is signed off with
-the supply sources at those crossings. A chip grid with a wider pitch must be
-checked again.
+   * - layer over the keep-out (run r11)
+     - tracks
+     - with block signal wires
+     - under block straps
+     - free across the rectangle
+   * - M6
+     - 219
+     - 134
+     - 26
+     - 59
+   * - M7
+     - 219
+     - 148
+     - 17
+     - 54
 
-Pin order
+The block's straps over the rectangle are three VDD and three VSS straps of
+M6 and one of each rail on M7 (VSS at x 67.608 to 68.152 um, VDD at x 68.920
+to 69.464 um). The LEF obstructs M6 and M7 over the whole block, so any use
+of those layers over the rectangle, the monitor's own supply connection
+included, needs the block's routes moved there first.
+
+Scan
+----
+
+The block has 16 scan chains of 489 or 490 flip-flops, from ``scan_in[i]`` to
+``scan_out[i]``. Every chain inverts once at each flip-flop (the scan
+flip-flop has only an inverted output), so a chain of odd length inverts the
+shifted data. ``fprs_scan_chains.txt`` in the hand-off lists each chain's
+flip-flops in shift order with its length and inversions. The chains are
+stitched by location, and no chain ends on a synchronizer's first stage.
+
+``scan_en`` high selects shift. It also drives the test enable of the AXI
+clock gate, so every register sees ``clk`` in shift, and it holds the read
+and write enables of the six payload SRAMs low, so that shift neither writes
+an SRAM row nor reads and writes one row at one edge. The SRAMs are not
+scanned. Shift is timed at 5.0 ns (200 MHz) with the scan ports at a 2.0 ns
+budget. In the functional mode ``scan_en`` must be held at 0.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/fprs/handoff`` with a
+``MANIFEST`` of their md5 sums and the commit they come from, and then runs
+the view check, which fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - how it is made
+     - how it is checked
+   * - ``fprs.gds``
+     - merged from the final DEF and the platform's cell layouts; the SRAMs are empty cells of their name
+     - sign-off DRC and LVS
+   * - ``fprs.lef``
+     - abstract of the final database with occupied layers obstructed, then the keep-out cut out of M1 to M5
+     - size equal to the die, every pin on its edge, layer and place in the order above, nothing on M8 or M9, keep-out open
+   * - ``fprs_slow.lib``, ``fprs_fast.lib``
+     - timing model of ``func`` at SS and at FF, each in a session with only its corner loaded, from constraints without driving cells
+     - every input's setup and hold and every output's clock-to-output within 2% or 5 ps of the routed block's own timing of the port at that corner; a harness of the model meets the specification's port budgets
+   * - ``fprs.v``, ``fprs.spef``
+     - the final netlist, and parasitics extracted from the final DEF as sign-off extracts them
+     - read with the constraints in the timer, they give sign-off's worst setup and hold within 2%
+   * - ``fprs_func.sdc``, ``fprs_shift.sdc``
+     - the constraints of the two modes, as sign-off reads them
+     - as above
+   * - ``slice_place.tcl``, ``fprs_slice.rpt``
+     - the slice script, and its displacement report with the result-to-operand slack from the routed database
+     - every slice register within 2 um of its site, in bit order
+   * - ``fprs_scan_chains.txt``
+     - the chain list written when the chains are stitched
+     - the scan shift simulation of the final netlist
+
+The constraints use the sign-off command's helper for budgets that follow
+the clock tree (``at_mean_arrival``). A chip flow that does not have it must
+replace those lines by its own port timing.
+
+Estimates
 ---------
 
-Dispatch pins are on the north edge, load return and ``ld_hold`` on the west
-edge, AXI4-Lite, scan, resets, ``axi_clk_en`` and ``clk`` on the south edge,
-``clk`` in the middle. The east edge carries the operand ports, the result
-ports and ``pipe_hold`` in bit order, bit 0 at the south. For each bit b from
-0 to 81, the pins stand together in this order, from south to north:
-``add_res_data[b]``, ``mul_res_data[b]``, ``add_iss_src1_data[b]``,
-``add_iss_src2_data[b]``, ``mul_iss_src1_data[b]``,
-``mul_iss_src2_data[b]``. The control pins of these ports follow above
-bit 81. The pin script of the layout is the reference for exact positions.
+The payload SRAMs have only a typical Liberty view, used at every corner with
+a 10% derate. Every figure that rests on it is an estimate: the timing of
+paths into and out of the SRAMs in every view, the block's power (26.8 mW in
+the workload of run r11) and the IR drop, which takes 1.5 mW for each SRAM.
+The SRAMs have no layout in the GDS. DRC and LVS take them as their LEF pins
+and obstructions, and the chip must merge their layout.

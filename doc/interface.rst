@@ -261,7 +261,7 @@ Clock, reset and scan, on the south edge:
    * - ``scan_en``
      - 1
      - in
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode; high, it opens the AXI clock gate and holds the SRAM enables low
    * - ``scan_in``
      - 16
      - in
