@@ -1,4 +1,3 @@
-# tclsh tools/equiv.tcl RUN_DIR REFERENCE NETLIST STAGES LIBERTY..
 # eqcheck refuses links and inputs beside its job, so the run goes in the real folder with the inputs one below.
 lassign $argv run_dir reference netlist stages
 set libraries [lrange $argv 4 end]
@@ -10,7 +9,7 @@ file copy $reference $run_dir/in/reference.v
 file copy $reference.boxes $run_dir/in/reference.v.boxes
 file copy $stages $run_dir/in/stages
 
-# The scan outputs are not in the reference, so the netlist's copy keeps them as inner wires.
+# the scan outputs are not in the reference, so the netlist's copy keeps them as inner wires.
 set file [open $netlist]
 set text [read $file]
 close $file

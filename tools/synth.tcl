@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC VTS RTL_FILES..
 lassign $argv out_dir sdc_file vts
 set rtl_files [lrange $argv 3 end]
 file mkdir $out_dir
@@ -21,12 +20,12 @@ foreach vt $vts {
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-# The platform bars the smallest cells for congestion. Scan swaps every flip-flop for SDFH
+# the platform bars the smallest cells for congestion. Scan swaps every flip-flop for SDFH
 # later, so only DFFHQN may be mapped, and latches are not wanted anywhere. The reset
 # synchronizers have no reset and map like any other register.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
-# The layout is proved register by register against the RTL, so registers keep their
+# the layout is proved register by register against the RTL, so registers keep their
 # names and polarity and none is merged away.
 set_register_policy keep
 set_keep_registers

@@ -34,6 +34,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/reference.v $(SYNTH_NETLIST) $(EQUIV_NETLIST)
-	tclsh tools/equiv.tcl $(EQUIV_DIR)/run $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
-	  $(SS_LIBERTY) > $(EQUIV_DIR)/equiv.log 2>&1 || (tail -20 $(EQUIV_DIR)/equiv.log; false)
+	@tclsh tools/equiv.tcl $(EQUIV_DIR)/run $(EQUIV_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+	  $(SS_LIBERTY) > $(EQUIV_DIR)/equiv.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/equiv.log; echo "FAIL equiv: $(EQUIV_NETLIST) is not proved equal to the RTL"; false)
 	grep "Verdict" $(EQUIV_DIR)/equiv.log
