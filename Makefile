@@ -31,10 +31,10 @@ check-vt: $(FINAL_DEF)
 $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
-# The project's own checks first, then the sign-off command on the whole block
+# the project's own checks first, then the sign-off command on the whole block
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the hand-off views
 # checked against its figures.
-# There is one level, so there is no flat timing across a hierarchy to run.
+# there is one level, so there is no flat timing across a hierarchy to run.
 signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml views
 	status=0; \
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || status=1; \

@@ -3,7 +3,7 @@
 # clocks
 create_clock -name clk -period 1111 [get_ports clk]
 
-# The AXI clock is created on the output of its clock gate. axi_clk_en is high in every
+# the AXI clock is created on the output of its clock gate. axi_clk_en is high in every
 # second core cycle, so the gate passes edges 1, 2 and 5 of clk.
 set axi_gate [get_cells -filter "ref_name =~ ICG*" *axi*gate*]
 create_generated_clock -name axi_clk -source [get_ports clk] -master_clock clk -edges {1 2 5} \
@@ -16,13 +16,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The payload macros have a typical view only, so their delays get 10%.
+# the payload macros have a typical view only, so their delays get 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # mode
 if {![info exists ::env(SCAN_EN_FREE)]} {
-    # Functional mode holds shift off. The flow leaves scan_en free so that hold repair also sees the chains.
+    # functional mode holds shift off. The flow leaves scan_en free so that hold repair also sees the chains.
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -80,7 +80,7 @@ set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Both resets are asynchronous and go only to their two-stage synchronizers. The bound of one core
+# both resets are asynchronous and go only to their two-stage synchronizers. The bound of one core
 # period keeps their wires short, and hold is left out because the synchronizers absorb any arrival.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -10,11 +10,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The payload macros have a typical view only, so their delays get 10%.
+# the payload macros have a typical view only, so their delays get 10%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# Shift holds scan_en high, which also opens the AXI clock gate through its test enable.
+# shift holds scan_en high, which also opens the AXI clock gate through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -31,7 +31,7 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# Functional inputs take the longest functional budget, and every port is timed against clk.
+# functional inputs take the longest functional budget, and every port is timed against clk.
 set functional_in [get_ports -filter "direction == input" {disp_* add_res_* mul_res_* ld_* axi_clk_en}]
 set_input_delay {*}$core -max 610 $functional_in
 set_input_delay {*}$core -min 0 $functional_in
@@ -43,7 +43,7 @@ set_output_delay {*}$core -min 0 $functional_out
 set_output_delay {*}$core -max 1110 [get_ports -filter "direction == output" s_axi_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" s_axi_*]
 
-# Both resets are asynchronous and go only to their two-stage synchronizers. The bound of one core
+# both resets are asynchronous and go only to their two-stage synchronizers. The bound of one core
 # period keeps their wires short, and hold is left out because the synchronizers absorb any arrival.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -7,7 +7,7 @@ proc verdict {item ok text} {
   }
 }
 
-# targets of the specification
+# floorplan targets
 set target(aspect) 1.5
 set target(utilization) 0.50
 set target(utilization_tolerance) 0.01

@@ -112,7 +112,7 @@ proc check_lef {} {
       [expr {double([lindex $die 2] - [lindex $die 0]) / $dbu}] by [expr {double([lindex $die 3] - [lindex $die 1]) / $dbu}] um"
   }
 
-  # The pin script is run with place_pin recording, so the expected side, layer
+  # the pin script is run with place_pin recording, so the expected side, layer
   # and order come from its own lists and rules.
   set ::expected {}
   rename place_pin ::place_pin_tool
@@ -242,7 +242,7 @@ proc check_lef {} {
   }
 }
 
-# The port budgets of the specification, as the chip's own registers see them.
+# port budgets, as the chip's registers see them
 proc port_budgets {launch_clk launch_axi resets} {
   set groups {
     disp_*     in   445   core
@@ -282,11 +282,11 @@ proc port_budgets {launch_clk launch_axi resets} {
   reset_budgets $launch_clk $launch_axi $resets
 }
 
-# A view's reset arcs count from the clock like any input, so the comparison
+# a view's reset arcs count from the clock like any input, so the comparison
 # times the resets that way on both sides; the harness keeps the bound.
 proc reset_budgets {launch_clk launch_axi resets} {
   if {$resets eq "bound"} {
-    # The timer reads the caller's frame as a list for exceptions on pins, which fails inside a proc.
+    # the timer reads the caller's frame as a list for exceptions on pins, which fails inside a proc.
     uplevel #0 {set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n axi_rst_n}]}
   } else {
     foreach {port clock} [list rst_n $launch_clk axi_rst_n $launch_axi] {
@@ -311,13 +311,13 @@ proc port_figures {} {
   return $figures
 }
 
-# The cell's clock pin carries both clocks, and the AXI clock's edges are every second core edge.
+# the cell's clock pin carries both clocks, and the AXI clock's edges are every second core edge.
 proc harness_clocks {} {
   create_clock -name clk -period 1111 [get_ports clk]
   create_clock -name axi_clk -period 2222 -add [get_ports clk]
 }
 
-# The view's checks carry the block's derates and its delays do not, so the
+# the view's checks carry the block's derates and its delays do not, so the
 # harness derates its cell delays as the chip does.
 proc chip_derates {} {
   set_timing_derate -early 0.95
@@ -368,14 +368,14 @@ proc check_block {} {
   uplevel #0 [list source $flow_dir/libraries.tcl]
   read_db $build_dir/final.odb
   set ::clock_tree_built 1
-  # Port budgets are taken from the clock's edge at the clock port, as a view's
-  # arcs are, so the mean-arrival helper is replaced by one that names the
+  # port budgets are taken from the clock's edge at the clock port, as a view's
+  # arcs are, so at_mean_arrival is replaced by a procedure that names the
   # clock alone and keeps the AXI clock's latency off its ports.
   set text [read_text $::env(FUNC_SDC)]
-  set helper "proc at_mean_arrival {clock} { list -clock \$clock -source_latency_included -network_latency_included }"
-  if {[regsub -line {^source \S*sdc\.tcl$} $text $helper text] != 1
+  set replacement "proc at_mean_arrival {clock} { list -clock \$clock -source_latency_included -network_latency_included }"
+  if {[regsub -line {^source \S*sdc\.tcl$} $text $replacement text] != 1
       || [regsub -all -line {^set_(max_delay|false_path) .*\{rst_n axi_rst_n\}.*$} $text "" text] != 2} {
-    fail block_$corner "no mean-arrival helper or reset bound to replace in $::env(FUNC_SDC)"
+    fail block_$corner "no at_mean_arrival source or reset bound to replace in $::env(FUNC_SDC)"
     return
   }
   set sdc $check_dir/block_$corner.sdc
@@ -439,7 +439,7 @@ proc check_liberty {} {
         }
         continue
       }
-      # Budgets are equal on both sides, so the figures differ as the slacks do.
+      # budgets are equal on both sides, so the figures differ as the slacks do.
       if {$kind eq "late"} {
         set block_figure [expr {$period - 33 - $budget - $block_slack}]
         set view_figure [expr {$period - 33 - $budget - $view_slack}]
@@ -470,7 +470,7 @@ proc check_liberty {} {
   }
 }
 
-# Budgets count from the registers' clock arrival, so the chip's clocks
+# budgets count from the registers' clock arrival, so the chip's clocks
 # carry the view's own clock insertion as source latency.
 proc check_harness {} {
   global views_dir corner

@@ -6,7 +6,7 @@ source $flow_dir/timing.tcl
 source $flow_dir/clock_report.tcl
 set block [ord::get_db_block]
 
-# The platform's clock wire value is about 2.7 times M5's resistance, and the
+# the platform's clock wire value is about 2.7 times M5's resistance, and the
 # tree is routed on M4 and up, so its estimate is taken from M5.
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # one tree from clk, through the axi clock gate
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer]
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
+# each SRAM gets a buffer of its own beside its clock pins, fed from the net
 # that feeds the nearest leaf buffer, so that it is clocked with the registers
 # around it. Its two pins load a leaf far more than a cluster of flip-flops.
 set leaf_drivers {}

@@ -14,7 +14,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The outline was frozen with the RTL, so the die is a setting and the starting
+# the outline was frozen with the RTL, so the die is a setting and the starting
 # utilization is reported against it.
 set cell_area 0.0
 set macro_area 0.0
@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 if {[array size payload] != 6} {
   error "floorplan: found [array size payload] payload macros, expected 6"
 }
-# Macro pins land on M4 tracks, so the stack steps by whole M4 pitches. The
+# macro pins land on M4 tracks, so the stack steps by whole M4 pitches. The
 # macros' M4 obstructions end face to face, and the end-of-line rule wants
 # macro_stack_gap between them.
 set pin_pitch [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]

@@ -24,8 +24,8 @@ define input_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The layout stages leave scan_en free, so that repairs also see the scan paths.
-# Everything else, sign-off and the views included, holds it at 0 in func.
+# the layout stages leave scan_en free, so that repairs also see the scan paths.
+# everything else, sign-off and the views included, holds it at 0 in func.
 define layout_stage
 	@mkdir -p $(BUILD_DIR)/logs
 	SCAN_EN_FREE=1 $(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
@@ -108,7 +108,7 @@ $(BUILD_DIR)/final.sum: $(STAGE_COMMON) flow/final.tcl $(BUILD_DIR)/eco.odb FORC
 $(FINAL_DB) $(FINAL_DEF) $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD_DIR)/final.sum
 	$(call layout_stage,final)
 
-# The GDS merge takes each cell's layout from the platform's GDS. The SRAMs
+# the GDS merge takes each cell's layout from the platform's GDS. The SRAMs
 # have none and stay as empty cells of their name, to be replaced at the chip.
 GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 GDS_ALLOW_EMPTY = fakeregfile_.*

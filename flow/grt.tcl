@@ -13,7 +13,7 @@ foreach {layers adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# The router writes the report only where gcell edges are full, and it also
+# the router writes the report only where gcell edges are full, and it also
 # lists those that are exactly full; only those over capacity count.
 proc overflow_count {report} {
   if {![file exists $report]} {

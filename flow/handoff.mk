@@ -32,7 +32,7 @@ $(HANDOFF_LIST): $(HANDOFF_FILES) FORCE
 	@mv $@.new $@
 	@head -1 $@
 
-# One session a check and corner. A session's log always ends in its exit
+# one session a check and corner. A session's log always ends in its exit
 # status, so that one that stopped early still shows in the summary.
 define check_session
 	@mkdir -p $(@D)
@@ -73,7 +73,7 @@ define check_summary
 endef
 
 .PHONY: handoff handoff-check handoff-check-bad
-# A failed session's log is set aside, so that the next run times it again.
+# a failed session's log is set aside, so that the next run times it again.
 handoff-check: $(CHECK_LOGS)
 	$(call check_summary,$^,$(CHECK_DIR)/check.rpt)
 	@cat $(CHECK_DIR)/check.rpt
@@ -82,7 +82,7 @@ handoff-check: $(CHECK_LOGS)
 
 handoff: $(HANDOFF_LIST) handoff-check
 
-# The same check on damaged copies must fail, and name each damage.
+# the same check on damaged copies must fail, and name each damage.
 BAD_VIEWS_CASE = tests/cases/views_bad
 BAD_VIEWS_DIR = $(VIEWS_DIR)/bad
 

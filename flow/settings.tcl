@@ -65,7 +65,7 @@ set hold_margin 25.0
 
 # routing
 set clock_layers M4-M7
-# Over the SRAMs, which block M1 to M4, M6 is the only horizontal layer left, and
+# over the SRAMs, which block M1 to M4, M6 is the only horizontal layer left, and
 # it carries copy 0's pins across copy 1, so no layer's capacity is held back.
 set routing_adjustment {M2-M7 0.0}
 set congestion_iterations 100

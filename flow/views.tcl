@@ -4,7 +4,7 @@ set view $::env(VIEW)
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/handoff"}]
 file mkdir $views_dir
 
-# The parasitics are extracted as sign-off extracts them, from the final DEF
+# the parasitics are extracted as sign-off extracts them, from the final DEF
 # with the platform's via resistances. The layout's own extraction put the
 # worst setup 11 ps below sign-off's, so the views are timed on this one.
 if {$view eq "parasitics"} {
@@ -66,7 +66,7 @@ foreach obstruction [$block getObstructions] {
 if {$open_layers eq {}} {
   error "views: the keep-out has no layer obstructions"
 }
-# The blockage keeps cells out, so the implant layers are opened with the metals.
+# the blockage keeps cells out, so the implant layers are opened with the metals.
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "IMPLANT"} {
     lappend open_layers [$layer getName]
@@ -178,7 +178,7 @@ foreach layer [lsort [array names straps]] {
 }
 close $report
 
-# Occupied layers are blocked over the whole die, and the keep-out is then
+# occupied layers are blocked over the whole die, and the keep-out is then
 # cut out of the layers it opens, so that the chip can place its monitor there.
 set bloated $views_dir/fprs.bloated.lef
 write_abstract_lef -bloat_occupied_layers $bloated

@@ -921,7 +921,7 @@ module fprs_model (
         end
 
         // window and broadcast history move on
-        // A stage moving on with the destination held in the dispatch register loses its
+        // a stage moving on with the destination held in the dispatch register loses its
         // insertion-valid bit. The input registers take no clear, because the rename contract
         // keeps that tag off the ports (checked above).
         for (int p = 0; p < 2; p++) begin

@@ -618,7 +618,7 @@ module fprs
     assign add_iss_latency = add_latency;
     assign mul_iss_latency = mul_latency;
 
-    // The scan chains are stitched by the layout scripts, which reconnect these ports.
+    // the scan chains are stitched by the layout scripts, which reconnect these ports.
     assign scan_out = '0;
 
 endmodule

@@ -115,7 +115,7 @@ module fprs_bypass
     logic [3:0][81:0] crossbar_payload;
 
     // result and load inputs
-    // The valid bits of the window stages are their insertion-valid bits. The input
+    // the valid bits of the window stages are their insertion-valid bits. The input
     // registers take no clear, because under the rename contract no port presents the
     // destination held in the dispatch register.
     always_ff @(posedge clk) begin

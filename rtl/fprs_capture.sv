@@ -129,7 +129,7 @@ module fprs_capture
     end
 
     // capture write
-    // The window stage is found from the captured source's producer in the write cycle
+    // the window stage is found from the captured source's producer in the write cycle
     // rather than at the pick, which keeps a wide reduction off the pick's path.
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
         assign capture_entry[e] = capture_q[2*e] | capture_q[2*e+1];

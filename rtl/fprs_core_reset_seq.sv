@@ -30,7 +30,7 @@ module fprs_core_reset_seq (
     assign running = !in_stop && !reset_q && !quiet_q;
 
     // six low cycles in a row force the reset state whatever the state registers hold,
-    // so an unknown or illegal code at power-up still reaches reset. from the run state
+    // so an unknown or illegal code at power-up still reaches reset. From the run state
     // the normal sequence reaches reset after the same six cycles, so the two never differ.
     assign low_for_six = !reset_sync_n && (&low_history_q);
 
@@ -46,7 +46,7 @@ module fprs_core_reset_seq (
         core_stop_q <= go_reset || go_stop || go_quiet;
     end
 
-    // Both counters load through a select, not an if, so that an unknown start stays
+    // both counters load through a select, not an if, so that an unknown start stays
     // unknown in four-state simulation. An if takes its else branch on X, which cleared
     // the counters and let core_reset read 0 before any reset had acted.
     always_ff @(posedge clk) begin

@@ -140,7 +140,7 @@ module fprs_dispatch
         port_rc_q <= disp_rc;
     end
 
-    // The port registers take the pins in every cycle. The dispatch register is the port
+    // the port registers take the pins in every cycle. The dispatch register is the port
     // register in the cycle after an accept and the kept copy otherwise.
     assign accepted = port_valid_q & ready_last_q;
     assign holding = accepted | kept_valid_q;

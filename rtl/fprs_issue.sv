@@ -59,7 +59,7 @@ module fprs_issue
 
     assign stage1_valid = |grant_q;
 
-    // The sources have moved on once since the grant, so a woken source's timer is one
+    // the sources have moved on once since the grant, so a woken source's timer is one
     // more than the age of its value in S+3, and a late pipe source is at age 3.
     for (genvar s = 0; s < 2; s++) begin : g_pick
         logic       from_payload;
@@ -114,7 +114,7 @@ module fprs_issue
         end
     end
 
-    // A held cycle re-reads the entry in S+2, so that the macro output still holds its
+    // a held cycle re-reads the entry in S+2, so that the macro output still holds its
     // row when the hold ends.
     assign read_enable = hold ? stage2_valid_q : stage1_valid;
     assign read_address = hold ? stage2_address_q : stage1_address;

@@ -16,7 +16,7 @@ module fprs_select #(
     // older[i][j] is set when entry i is older than entry j
     logic [ENTRIES-1:0][ENTRIES-1:0] older;
 
-    // Only the upper triangle is stored, the lower one is its complement. The diagonal
+    // only the upper triangle is stored, the lower one is its complement. The diagonal
     // is never used.
     for (genvar i = 0; i < ENTRIES; i++) begin : g_row
         for (genvar j = 0; j < ENTRIES; j++) begin : g_column

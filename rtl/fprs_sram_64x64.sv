@@ -13,7 +13,7 @@ module fprs_sram_64x64 (
     logic read_active;
     logic write_active;
 
-    // In shift the enables carry scan data, so both are held off: no row is written
+    // in shift the enables carry scan data, so both are held off: no row is written
     // and no row is read and written at one edge.
     assign read_active = read_enable & ~test_enable;
     assign write_active = write_enable & ~test_enable;

@@ -98,7 +98,7 @@ module fprs_station
             end
         end
 
-        // The static part of each request is registered, so that only the broadcast
+        // the static part of each request is registered, so that only the broadcast
         // compare and the age matrix lie between the broadcast registers and the grant.
         assign add_request[e] = add_base_q[e] & ~granted_q[e] & grantable[2*e] & grantable[2*e+1];
         assign mul_request[e] = mul_base_q[e] & ~granted_q[e] & grantable[2*e] & grantable[2*e+1];
@@ -170,7 +170,7 @@ module fprs_station
             end
         end
 
-        // A granted entry's sources move on like any other, so that the issue pipeline
+        // a granted entry's sources move on like any other, so that the issue pipeline
         // reads in S+1 the age each operand will have in S+3. They are masked below.
         always_ff @(posedge clk) begin
             state_q[i] <= state_next;
@@ -190,7 +190,7 @@ module fprs_station
         assign pipe_producer = producer_q[i] != FROM_LOAD;
         assign load_producer = producer_q[i] == FROM_LOAD;
 
-        // A held cycle leaves an urgent candidate for the next, which is picked first, so
+        // a held cycle leaves an urgent candidate for the next, which is picked first, so
         // only urgent candidates count after a held cycle.
         always_comb begin
             if (hold) begin

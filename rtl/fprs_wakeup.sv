@@ -61,7 +61,7 @@ module fprs_wakeup
     assign inject_valid = {mul_inject_valid, add_inject_valid};
     assign inject_tag = {mul_inject_tag, add_inject_tag};
 
-    // A tag enters the line in S+1 at the stage from which it reaches the last stage,
+    // a tag enters the line in S+1 at the stage from which it reaches the last stage,
     // the broadcast register, in S+L+2.
     assign inject_stage[0] = 4'd9 - add_latency;
     assign inject_stage[1] = 4'd9 - mul_latency;
@@ -122,7 +122,7 @@ module fprs_wakeup
     assign age0_tag_next = {line_tag_next[1][LAST], line_tag_next[0][LAST]};
 
     // broadcast history
-    // Age 0 keeps an insertion-valid bit of its own, because the station wakes on the
+    // age 0 keeps an insertion-valid bit of its own, because the station wakes on the
     // broadcast register itself. Each clear is taken against the tag that the stage is
     // about to hold, so that it covers the stages loaded at this edge. The load
     // announcement's age 0 is an input register and takes no clear, because under the
@@ -175,7 +175,7 @@ module fprs_wakeup
     assign load_broadcast_valid = ld_wake_valid_q;
     assign load_broadcast_tag = ld_wake_tag_q;
 
-    // Every granted tag reaches the broadcast register exactly once when no tag is
+    // every granted tag reaches the broadcast register exactly once when no tag is
     // overwritten in the line and the line is empty whenever a latency changes.
     add_latency_drained: assert property (@(posedge clk)
         (reset !== 1'b0) || ($past(reset) !== 1'b0) || add_latency == $past(add_latency) || line_valid_q[0] == '0)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Every step runs, but one whose input failed counts as failed without running.
+# every step runs, but one whose input failed counts as failed without running.
 set -u
 cd "$(dirname "$0")/.."
 

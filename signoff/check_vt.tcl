@@ -1,4 +1,3 @@
-# openroad -exit signoff/check_vt.tcl, with LAYOUT_DEF set
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

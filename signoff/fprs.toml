@@ -21,7 +21,7 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = "build/fprs/lib/fakeregfile_64x64.lib"
 model = ["tb/sram/fakeregfile_64x64.sv"]
 
-# budgets of the plan for the ports that the locked limits leave out
+# port budgets that the locked limits leave out
 [[timing.port]]
 name = ["disp_ready", "pipe_hold", "ld_hold"]
 modes = ["func"]
@@ -112,7 +112,7 @@ name = "placed_gate_swapped"
 build = "sed -i '0,/AND2x2_ASAP7_75t_L/s//OR2x2_ASAP7_75t_L/' build/fprs/place.v"
 # the damaged netlist is taken as it stands, so make must not rebuild it from the layout
 command = "make -o build/fprs/place.v -o build/fprs/synth/fprs.v equiv"
-says = "NOT-EQUIVALENT"
+says = "FAIL equiv"
 needs = ["build/fprs/place.v", "build/fprs/synth/fprs.v", "build/fprs/synth/stages/*"]
 
 [[fault]]

@@ -1,6 +1,5 @@
-# tclsh signoff/macro_liberty.tcl SOURCE COPY
-# The SRAM view charges its clock pins about 5 mW at 900 MHz, so the copy for layout and sign-off
-# drops every power group and keeps the timing; sign-off adds the specification's 1.5 mW instead.
+# the SRAM view charges its clock pins about 5 mW at 900 MHz, so the copy for layout and sign-off
+# drops every power group and keeps the timing; sign-off adds 1.5 mW for each SRAM instead.
 lassign $argv source copy
 set in [open $source]
 set out [open $copy.tmp w]

@@ -1,4 +1,3 @@
-# openroad -exit signoff/power_sources.tcl, with LAYOUT_DEF and SOURCES_FILE set
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -11,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 
-# The chip's horizontal M8 straps repeat every 20 um for each rail, VDD 5 um and VSS 15 um
+# the chip's horizontal M8 straps repeat every 20 um for each rail, VDD 5 um and VSS 15 um
 # above the block's south edge, and reach the block at every crossing with its M7 straps.
 set chip_pitch 20.0
 set chip_offset {VDD 5.0 VSS 15.0}

@@ -340,7 +340,7 @@ module fprs_tb;
     return int'(random32() % arch_count);
   endfunction
 
-  // The insertion-valid bits are cleared only by micro-ops accepted on the dispatch port, so
+  // the insertion-valid bits are cleared only by micro-ops accepted on the dispatch port, so
   // a load is given a tag only once the tag's old value has left the window.
   task automatic create_load(input int into = -1);
     int arch, tag, index;
@@ -519,7 +519,7 @@ module fprs_tb;
   logic [81:0] pipe_slot_data [2][9];
   int pipe_slot_epoch [2][9];
 
-  // A micro-op can be held back by rename until its source is close: age 0 when the value is on
+  // a micro-op can be held back by rename until its source is close: age 0 when the value is on
   // its port in the next cycle, -1 and -2 when it is one or two unheld cycles further off, which
   // puts the consumer's first insertion check behind the broadcast, and above 0 once it has arrived.
   function automatic int source_position(input int tag);
@@ -1089,7 +1089,7 @@ module fprs_tb;
     end
   end
 
-  // test program helpers, stepping on the falling edge so as not to race the cycle process
+  // test program tasks, stepping on the falling edge so as not to race the cycle process
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1678,8 +1678,8 @@ module fprs_tb;
     rst_n = 1'b1;
     wait_cycles(6);
     axi_rst_n = 1'b1;
-    // From the all-X start of a four-state run no minimum-length reset can clear the
-    // sequencers, so such a run takes the power-up reset of the specification instead.
+    // from the all-X start of a four-state run no minimum-length reset can clear the
+    // sequencers, so such a run takes the 16-cycle power-up reset instead.
     if ($isunknown({disp_ready, s_axi_awready, s_axi_wready, s_axi_arready})) begin
       $display("start: ports unknown after minimum-length resets from an unknown start, power-up reset given");
       rst_n = 1'b0;

@@ -33,7 +33,7 @@ module fakeregfile_64x64 (
     end
 
     // rclk and wclk are one net in the design, so both ports act at this edge
-    // From a random start the ports carry junk until the block's reset has acted, and a
+    // from a random start the ports carry junk until the block's reset has acted, and a
     // reset block neither reads nor writes, so the check waits for such an edge.
     always @(posedge rclk) begin
         if (ren_in === 1'b0 && wen_in === 1'b0)

@@ -242,7 +242,7 @@ module mutant98_readers
         assert (!dut.capture_now[SOURCE] || dut.source_state[SOURCE] == LATE);
     end
 
-    // helpers for the induction
+    // induction invariants
     always_comb begin
         assert (!dut.u_station.add_base_q[ENTRY] || dut.u_station.valid_q[ENTRY]);
         assert (!dut.u_station.mul_base_q[ENTRY] || dut.u_station.valid_q[ENTRY]);

@@ -112,7 +112,7 @@ module mutant98_station
         && (waiting || original.producer_q[SOURCE] == mutant.producer_q[SOURCE]);
 `endif
 
-    // The capture unit never picks a waiting source, which the readers' proof shows for
+    // the capture unit never picks a waiting source, which the readers' proof shows for
     // the whole block.
     always_comb
         assume (!(capture_now[SOURCE] && waiting));
