@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again after the specification changed. Rows
-R21 to R26 come from a review of the signed-off layout of run r08. Each
-finding below was worked as a concrete case, and the plan was fixed where it
-held. The test or run column names the bench run (``test=NAME``), the RTL
-assertion or the flow run that covers the finding.
+The plan was reviewed before design work, from the requirements and the
+plan alone, and again after the specification changed. Rows R21 to R26 were
+found in the signed-off layout of run r08. Each finding was worked as a
+concrete case, and the plan was fixed where it held. The test or run column
+names the bench run (``test=NAME``), the RTL assertion or the flow run that
+covers the finding.
 
 .. list-table::
    :header-rows: 1

@@ -5,9 +5,9 @@ FPRS is one hard macro of 101.736 x 152.550 um, placed once in each core. It
 is delivered as GDS, LEF, Liberty of the functional mode at the slow and fast
 corners, the routed netlist with its parasitics, the constraints of both
 modes, the slice script with its displacement report and the scan chain list.
-This page gives what the core and the chip around the block must do for it
-to work as specified, for a reader who places the block and does not read
-its RTL.
+The core and the chip around the block must meet the conditions below for the
+block to work as specified. They are written for a reader who places the
+block and does not read its RTL.
 
 Pins
 ----
@@ -32,13 +32,13 @@ the north and south edges). Nothing of the block is drawn on M8 or M9.
 Each bit of the east edge owns six cell rows, so the result and operand pins
 of one bit stand side by side with the bit's slice registers. The core should
 route its operand and result buses in the same bit order. The LEF gives the
-exact positions, and the view check holds them to this order.
+pin positions, and the view check holds them to this order.
 
 Clocks
 ------
 
 ``clk`` is the core clock, 1.111 ns. The AXI4-Lite port runs on ``axi_clk``,
-which the block makes from ``clk`` with its clock gate: the clock controller
+which the block makes from ``clk`` with its clock gate. The clock controller
 drives ``axi_clk_en`` high in every second core cycle. The enable goes to the
 gate through buffers only, and the gate passes the edge of ``clk`` that ends
 the cycle in which the enable is high. The chip's AXI4-Lite master must be
@@ -47,8 +47,8 @@ whole number of ``axi_clk`` periods), so that both ends of the port see one
 ``axi_clk``. The port's 1,110 ps budgets assume that. ``axi_clk_en`` has the
 pipe results' input budget of 555 ps.
 
-Every port budget counts from the mean clock arrival at the block's port
-registers, which the block's own tree keeps within 30 ps of their mean.
+Port budgets count from the mean clock arrival at the port registers of the
+block, which its clock tree keeps within 30 ps of their mean.
 
 Resets
 ------
@@ -106,19 +106,19 @@ Pipes and the load unit
 
 ``pipe_hold`` and ``ld_hold`` are high in the same cycles, the capture-write
 cycles in which two or more sources need the window at once. In a cycle in
-which ``pipe_hold`` is high, each pipe must keep every stage, so that it
-presents in the next cycle exactly what it presented in this one, and it must
-not take the micro-op on its operand port. In a cycle in which ``ld_hold`` is
-high, the load unit must do the same for ``ld_wake_*`` and ``ld_*``. Every
-latency (the pipe latency, and the three cycles from a load's announcement to
-its data) counts unheld cycles.
+which ``pipe_hold`` is high, each pipe must keep all its stages, so that it
+presents in the next cycle the same values as in this one, and it must not
+take the micro-op on its operand port. In a cycle in which ``ld_hold`` is
+high, the load unit must do the same for ``ld_wake_*`` and ``ld_*``. All
+latencies (the pipe latency, and the three cycles from a load's announcement
+to its data) count unheld cycles.
 
 Latency register
 ----------------
 
 Each pipe's latency (2 to 8 cycles) is a register of the control port. The
 latency in effect is driven on ``add_iss_latency`` and ``mul_iss_latency``.
-Each pipe must present every result at the latency shown on that port in the
+Each pipe must present each result at the latency shown on that port in the
 cycle in which it took the micro-op. After a write the block stops granting
 to the pipe until the pipe has drained, and the port value changes only while
 the pipe is empty. The status register shows a pending change. A value outside
@@ -127,17 +127,17 @@ the pipe is empty. The status register shows a pending change. A value outside
 Power grid and IR drop
 ----------------------
 
-The block's grid has M1 and M2 rails along the cell rows, vertical M5
-straps and horizontal M6 straps every 5.4 um, and vertical M7 straps every
-10.8 um for each rail, VDD and VSS. The SRAMs join it through M5 straps over
-their M4 pins. The M7 straps are the block's supply pins. The chip's grid is assumed to cross the block with horizontal M8 straps
-every 20 um for each rail, VDD 5 um and VSS 15 um above the block's south
-edge and every 20 um from there, with vias at every crossing with the
-block's M7 straps. Static IR drop was signed off with the supply sources at
-those 142 crossings and 1.5 mW for each SRAM. The block's own drop in run
-r11 is 0.64% of VDD and 0.66% of VSS, so the chip's grid down to the M8 straps
-may take the rest of the 2% of each rail. A chip grid with a wider pitch must
-be checked again.
+The block's grid has M1 and M2 rails along the cell rows, vertical M5 straps
+and horizontal M6 straps every 5.4 um, and vertical M7 straps every 10.8 um
+for each rail, VDD and VSS. The SRAMs join it through M5 straps over their M4
+pins. The M7 straps are the block's supply pins. The chip's grid is assumed to
+cross the block with horizontal M8 straps every 20 um for each rail, VDD 5 um
+and VSS 15 um above the block's south edge and every 20 um from there, with
+vias at every crossing with the block's M7 straps. Static IR drop was signed
+off with the supply sources at those 142 crossings and 1.5 mW for each SRAM.
+The drop within the block in run r11 is 0.64% of VDD and 0.66% of VSS, so the
+chip's grid down to the M8 straps may take the rest of the 2% of each rail. A
+chip grid with a wider pitch must be checked again.
 
 Monitor keep-out
 ----------------
@@ -146,8 +146,8 @@ The chip's process and temperature monitor goes in the rectangle x 59.128 to
 73.128 um, y 76.903 to 90.903 um from the block's south-west corner (14 x 14
 um, centred 65% across and 55% up). The block has no cell, row or shape on
 M1 to M5 there, and the LEF leaves the rectangle open on M1 to M5 and on the
-implant layers. Above it the block uses M6 and M7 for its own routes and
-grid, so the LEF obstructs those layers over the whole block.
+implant layers. Above it the block uses M6 and M7 for its routes and grid,
+so the LEF obstructs those layers over the whole block.
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +171,14 @@ grid, so the LEF obstructs those layers over the whole block.
 The block's straps over the rectangle are three VDD and three VSS straps of
 M6 and one of each rail on M7 (VSS at x 67.608 to 68.152 um, VDD at x 68.920
 to 69.464 um). The LEF obstructs M6 and M7 over the whole block, so any use
-of those layers over the rectangle, the monitor's own supply connection
-included, needs the block's routes moved there first.
+of those layers over the rectangle, including the supply connection of the
+monitor, needs the block's routes moved there first.
 
 Scan
 ----
 
 The block has 16 scan chains of 489 or 490 flip-flops, from ``scan_in[i]`` to
-``scan_out[i]``. Every chain inverts once at each flip-flop (the scan
+``scan_out[i]``. Each chain inverts once at each flip-flop (the scan
 flip-flop has only an inverted output), so a chain of odd length inverts the
 shifted data. ``fprs_scan_chains.txt`` in the hand-off lists each chain's
 flip-flops in shift order with its length and inversions. The chains are
@@ -226,9 +226,9 @@ the view check, which fails on any miss.
      - the chain list written when the chains are stitched
      - the scan shift simulation of the final netlist
 
-The constraints use the sign-off command's helper for budgets that follow
-the clock tree (``at_mean_arrival``). A chip flow that does not have it must
-replace those lines by its own port timing.
+The constraints call ``at_mean_arrival``, a procedure of the sign-off command,
+for budgets that follow the clock tree. A chip flow that does not have it must
+replace those lines with equivalent port timing.
 
 Estimates
 ---------

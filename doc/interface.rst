@@ -3,13 +3,13 @@ Interface
 
 FPRS is seen by the core through six interfaces: dispatch from rename, two
 operand ports and two result ports facing the add and multiply pipes, load
-return, the AXI4-Lite control port, and clock, reset and scan. This page
-gives every port and register and the outcome wherever two requests can meet
+return, the AXI4-Lite control port, and clock, reset and scan. The ports and
+registers are listed below, with the outcome wherever two requests can meet
 on one address or resource. Cycle-level behaviour behind the ports is
-defined in the specification, which this page follows.
+defined in the specification.
 
-Every output is driven straight from a register, through buffers only.
-Every input is registered on entry, except the resets, which go to their
+All outputs are driven straight from registers, through buffers only. All
+inputs are registered on entry, except the resets, which go to their
 synchronizers, and ``axi_clk_en``, whose register is the latch of the AXI
 clock gate (specification, Clocks). An input register may have its enable
 (the hold) or the quiet-state clear in front of it, and ``disp_valid`` also
@@ -67,7 +67,7 @@ The operand class is formed by the block from the operand it forwards.
      - empty
      - tag 11, whatever the other bits
 
-The class is computed from the bits alone and never changes the operand.
+The class is computed from the bits alone and does not change the operand.
 
 Opcode
 ------
@@ -129,7 +129,7 @@ Dispatch, on the north edge:
      - in
      - rounding control
 
-A transfer takes place at the end of every cycle in which ``disp_valid`` and
+A transfer takes place at the end of each cycle in which ``disp_valid`` and
 ``disp_ready`` are both high. A micro-op with fewer than two sources is
 presented with the unused source ready and its data zero.
 
@@ -274,10 +274,10 @@ Clock, reset and scan, on the south edge:
 Registers
 ---------
 
-The control port decodes address bits 11:2; bits 1:0 are ignored. Every
-register is 32 bits. Reads of an unmapped address return zero with SLVERR.
+The control port decodes address bits 11:2 and ignores bits 1:0. All
+registers are 32 bits. Reads of an unmapped address return zero with SLVERR.
 Writes to an unmapped address or a read-only register change nothing and are
-answered with SLVERR. Every other access is answered with OKAY. A write
+answered with SLVERR. All other accesses are answered with OKAY. A write
 changes only the bytes whose ``WSTRB`` bit is set.
 
 .. list-table::
@@ -364,7 +364,7 @@ The counters are free-running 32-bit counts that wrap. All seven can advance
 in one cycle. ``CYCLES`` and ``DISPATCH_STALLS`` count in the stop, quiet and
 run states of the core reset sequencer, not in its reset state. A write to a
 counter with some ``WSTRB`` bits set replaces those bytes with the written
-ones; the other bytes keep the value the counter had before the write, and
+ones. The other bytes keep the value the counter had before the write, and
 that cycle's count is lost. A write with ``WSTRB`` zero changes nothing, and
 the counter counts as usual.
 

@@ -5,8 +5,8 @@ FPRS is the x87 floating-point scheduler and bypass block of one server
 core. It holds renamed x87 micro-ops until their sources are ready, issues up
 to one micro-op per cycle to each of two execution pipes (add and multiply),
 and delivers each issued micro-op's two operands at the pipe's operand port,
-taken from the payload memory or forwarded from recent results. It never
-computes or rounds a value. It is one hard macro in ASAP7, placed once in each
+taken from the payload memory or forwarded from recent results. It does not
+compute or round a value. It is one hard macro in ASAP7, placed once in each
 of the chip's 64 cores, and it closes at 900 MHz at the slow corner (SS,
 0.63 V, 100 C).
 
@@ -51,10 +51,10 @@ synthesis (see `Sizes and margins`_). Peak throughput does not depend on it.
 Cycles and the hold
 -------------------
 
-Every register of the core domain is clocked by ``clk``. A cycle is one
+All registers of the core domain are clocked by ``clk``. A cycle is one
 period of ``clk``. The hold is a single signal, driven out as ``pipe_hold``
 and ``ld_hold`` from two registers that always hold the same value. A cycle in
-which the hold is high is a held cycle; all other cycles are unheld.
+which the hold is high is a held cycle. All other cycles are unheld.
 
 In a held cycle the following stand still, that is, keep their value at the
 end of the cycle: every source state and timer (but for the source
@@ -63,14 +63,14 @@ payload data registers and operand output registers, the delay lines and
 broadcast history, the result input registers, the history, the load wakeup
 register, the load register, the dispatch register and ``disp_ready`` (which
 is low). The add and multiply pipes and the load unit stand still in the same
-cycle, because they see the hold on their own ports. What changes in a held
+cycle, because they see the hold at their ports. What changes in a held
 cycle is the capture unit (one capture write and the next pick), the
 payload read address (see `Issue pipeline`_), the configuration and
 counters, and the control port.
 
 Wherever this document counts cycles between two events in the issue path,
-it counts unheld cycles only. A held cycle is invisible to every timing
-relation of the pipeline.
+it counts unheld cycles only. A held cycle is invisible to all timing
+relations of the pipeline.
 
 Micro-op flow
 -------------
@@ -101,19 +101,19 @@ the window in those four cycles.
 
 A granted micro-op that writes a destination (``dst_valid``) broadcasts its
 destination tag in cycle S+L+2. A dependent granted in the broadcast cycle B
-reaches S+3 in B+3 and meets the value at age 0; one granted in B+k meets it
+reaches S+3 in B+3 and meets the value at age 0. One granted in B+k meets it
 at age k, for k up to 3. A granted micro-op without a destination broadcasts
 nothing.
 
 A load is announced on ``ld_wake_valid`` and ``ld_wake_tag`` in cycle A and
 its data is presented on ``ld_valid``, ``ld_tag`` and ``ld_data`` in A+3. The
 load wakeup register broadcasts the tag in B = A+1 and the load register holds
-the data in A+4 = B+3, which is the load value's whole window. A dependent
-granted in B meets it; no later grant can.
+the data in A+4 = B+3, which is the whole window of the load value. A
+dependent granted in B meets it, and no later grant can.
 
-The age of a broadcast, written τ, is the number of unheld cycles since it:
-τ = 0 in B. A pipe value is in the window for τ = 3 to 6 (age τ−3), and a load
-value for τ = 3.
+The age of a broadcast, written τ, is the number of unheld cycles since it
+(τ = 0 in B). A pipe value is in the window for τ = 3 to 6 (age τ−3), and a
+load value for τ = 3.
 
 Broadcasts
 ----------
@@ -142,16 +142,16 @@ t:
   `Reset`_), t+1 is unheld, and either the dispatch register will be empty in
   t+1 or write(t+1) will be true.
 
-The dispatch register is empty in t+1 unless accept(t), or it held a
-micro-op in t and write(t) was false. Because ``disp_ready`` in t+1 depends on
+The dispatch register is empty in t+1 unless accept(t), or it held a micro-op
+in t and write(t) was false. Because ``disp_ready`` in t+1 depends on
 accept(t), ``disp_valid`` reaches the ``disp_ready`` register, and the two
-dispatch counters, through one gate; every other dispatch input goes straight
-to a register loaded in every cycle, and the dispatch register in the cycle
-after an accept is that port register. An accepted micro-op is loaded into the
-dispatch register at the end of t; a written one is moved into an entry at the
-end of t. Both can happen at the same edge. The free entries in t+1 are those
-free in t, less the one written in t, plus those released in t (one for each
-pipe at most).
+dispatch counters, through one gate. All other dispatch inputs go straight to
+a register loaded in every cycle, and the dispatch register in the cycle after
+an accept is that port register. An accepted micro-op is loaded into the
+dispatch register at the end of t, and a written one is moved into an entry at
+the end of t. Both can happen at the same edge. The free entries in t+1 are
+those free in t, less the one written in t, plus those released in t (one for
+each pipe at most).
 
 Note that a capture write blocks the entry write but not the acceptance of a
 micro-op into an empty dispatch register. The hold blocks both.
@@ -164,9 +164,9 @@ load return port before a, is presented as ready with its value. While
 ready bits and values current under that rule. A physical tag is given to a
 new producer no earlier than the cycle after its old producer's result was
 presented, and to a load no earlier than five unheld cycles after it, once
-the old value has left the window: a load does not pass the dispatch register,
-so nothing marks the old value for it. Every other source may be presented as
-not ready; the insertion check then finds its value.
+the old value has left the window. A load does not pass the dispatch register,
+so nothing marks the old value for it. Any other source may be presented as
+not ready, and the insertion check then finds its value.
 
 Insertion check
 ---------------
@@ -177,7 +177,7 @@ of the broadcasts.
 
 The window stages are, in priority order: add age 0, 1, 2, 3, multiply age
 0, 1, 2, 3, and the load register. A match with a valid window stage loads
-that stage's operand into the dispatch register's own operand field and marks
+that stage's operand into the operand field of the dispatch register and marks
 the source ready, at the end of the cycle (or straight into the payload write
 if the micro-op is written in the same cycle). The value can then no longer
 leave the window before allocation.
@@ -195,19 +195,20 @@ in which the dispatch register holds a micro-op with a valid destination,
 every stage whose tag equals that destination has its bit cleared. Only
 stages with the bit set can match. This keeps a dead value whose physical tag
 rename has already given to a new producer from being loaded into a consumer
-of that new producer: the consumer is accepted after the producer, so it
+of that new producer. The consumer is accepted after the producer, so it
 compares from the producer's second cycle in the dispatch register on, and by
 then the old value is marked. The clear compares with the dispatch register,
 not the dispatch pins.
 
 The clear covers the add and multiply broadcasts being loaded at that edge,
-but not the input registers (add result, multiply result, load return and
-load announcement). Under the rename contract no port presents a valid tag
-equal to the destination in the dispatch register: the destination was given
-to its producer only after the old producer's result had been presented, and
-no second producer of it can be in flight. So the input registers' valid bits
-have only the hold enable and the quiet-state clear in front of them, like
-their tag and data bits. The testbench checks the contract in every cycle.
+but not the input registers (add result, multiply result, load return and load
+announcement). Under the rename contract no port presents a valid tag equal to
+the destination in the dispatch register. The destination was given to its
+producer only after the old producer's result had been presented, and no
+second producer of it can be in flight. The valid bits of the input registers
+therefore have only the hold enable and the quiet-state clear in front of
+them, like their tag and data bits. The testbench checks the contract in every
+cycle.
 
 Allocation
 ----------
@@ -260,10 +261,14 @@ Each source of an entry is in one of four states.
      - yes
 
 At the end of every unheld cycle, for an entry that is not granted, each
-source moves as follows: a waiting source matching a pipe broadcast becomes
-woken with τ = 1, and one matching the load broadcast becomes late with τ = 1;
-a woken source with τ = 3 becomes late with τ = 4; any other woken or late
-source adds one to its timer; a source captured in that cycle is in payload.
+source moves as follows:
+
+- a waiting source matching a pipe broadcast becomes woken with τ = 1, and one
+  matching the load broadcast becomes late with τ = 1;
+- a woken source with τ = 3 becomes late with τ = 4;
+- any other woken or late source adds one to its timer;
+- a source captured in that cycle is in payload.
+
 In a held cycle only the captured source changes. Where two broadcasts match
 one tag in one cycle, add wins over multiply and multiply over load.
 
@@ -325,14 +330,14 @@ when t is held). It is urgent when its value leaves the window at the end of
 t+1: a pipe producer with τ' = 6, or the load with τ' = 3.
 
 The capture for t+1 is the first candidate in this order: urgent candidates
-first, then pipe candidates with τ' = 5; within each group the lowest entry,
-and source 1 before source 2. The hold in t+1 is high when there are two or
-more urgent candidates. A held cycle t was held because two or more
+first, then pipe candidates with τ' = 5. Within each group the lowest entry
+goes first, and source 1 before source 2. The hold in t+1 is high when there
+are two or more urgent candidates. A held cycle t was held because two or more
 candidates were urgent, and only one of them is captured in t, so an urgent
-candidate is always left for t+1; the other late sources of a held cycle
-therefore need not be candidates. A held cycle therefore always
-makes a capture write, capture writes go on one a cycle while the hold lasts,
-and no value leaves the window with a late source still unwritten.
+candidate is always left for t+1, and the other late sources of a held cycle
+need not be candidates. A held cycle therefore always makes a capture write,
+capture writes go on one a cycle while the hold lasts, and no value leaves the
+window with a late source still unwritten.
 
 The capture write's operand comes from pipe p's age τ'−3, or from the load
 register.
@@ -344,22 +349,22 @@ The grant register of each pipe holds the granted entry in S+1. The payload
 read address of that pipe's copy is the entry in S+1, except in a held cycle,
 when it is the entry in S+2. The macro output then still holds the S+2
 entry's data when the hold ends. The read is enabled in an unheld cycle with
-a micro-op in S+1, and in a held cycle with a micro-op in S+2; otherwise the
-SRAM is not read. The payload data registers are loaded in S+2
-from the macro output. In S+3 the crossbar picks each operand as fixed at the
+a micro-op in S+1, and in a held cycle with a micro-op in S+2. Otherwise the
+SRAM is not read. The payload data registers are loaded in S+2 from the macro
+output. In S+3 the crossbar picks each operand as fixed at the
 grant, the class logic forms each operand's class from the picked operand,
 and the operand output registers are loaded, with the control fields taken
 from the payload row.
 
-When no micro-op reaches S+4, ``P_iss_valid`` is low and every other output
-of the operand port keeps the value of the last micro-op presented (zero
+When no micro-op reaches S+4, ``P_iss_valid`` is low and all other outputs
+of the operand port keep the value of the last micro-op presented (zero
 after reset).
 
 Payload
 -------
 
 Each copy is three SRAMs of 64 words of 64 bits. Copy 0 is read only by the
-add pipe and copy 1 only by the multiply pipe. Every write goes to both copies
+add pipe and copy 1 only by the multiply pipe. Each write goes to both copies
 at the same address, which is the entry number.
 
 .. list-table::
@@ -400,26 +405,26 @@ at the same address, which is the entry number.
      - source 1 operand bits 81:64
 
 The SRAM model of the project fails on an enabled read and a write of one
-address at the same clock edge. The rules above never produce one: a row being read
-belongs to a granted entry, which is neither reallocated before S+3 nor
-captured.
+address at the same clock edge. The rules above do not produce one, because a
+row being read belongs to a granted entry, which is neither reallocated before
+S+3 nor captured.
 
 Configuration changes
 ---------------------
 
-A write of a pipe's latency register, performed in core cycle w, makes the
-new value pending from w+1. While it is pending no micro-op is granted to that
+A write of a pipe's latency register, performed in core cycle w, makes the new
+value pending from w+1. While it is pending no micro-op is granted to that
 pipe. The new latency takes effect at the end of the first unheld cycle t
 after w in which t − g ≥ L+8, where g is the cycle of the last grant to the
-pipe and L the latency in effect (unheld cycles counted; with no grant since
-reset the condition holds). Grants to the pipe resume in t+1 with the new
-latency, and the pending bit reads 0 from t+1. A write performed in the
-switch cycle t itself leaves that switch to the old pending value and makes
-the new one pending from t+1. By then every micro-op granted to the pipe has broadcast and its
-result has left the window, so neither the delay line nor the result port can
-see two latencies at once. A second write while one is pending replaces the
-pending value. A value outside 2 to 8 is answered with SLVERR and changes
-nothing.
+pipe and L the latency in effect, counting unheld cycles only. With no grant
+since reset the condition holds. Grants to the pipe resume in t+1 with the new
+latency, and the pending bit reads 0 from t+1. A write performed in the switch
+cycle t itself leaves that switch to the old pending value and makes the new
+one pending from t+1. By then every micro-op granted to the pipe has broadcast
+and its result has left the window, so neither the delay line nor the result
+port can see two latencies at once. A second write while one is pending
+replaces the pending value. A value outside 2 to 8 is answered with SLVERR and
+changes nothing.
 
 The latency in effect is driven to each pipe on ``P_iss_latency``, from a
 register loaded at the end of t. The pipe presents each result at the latency
@@ -430,7 +435,7 @@ change is pending.
 Control port
 ------------
 
-The AXI4-Lite slave runs on ``axi_clk``; the registers and counters it reaches
+The AXI4-Lite slave runs on ``axi_clk``. The registers and counters it reaches
 are in the core domain. The slave handles one request at a time and answers
 every request a fixed time after it is issued. Cycles in this section are
 ``axi_clk`` cycles.
@@ -440,7 +445,7 @@ every request a fixed time after it is issued. Cycles in this section are
   `Reset`_). A handshake loads the holding register.
 - A request is issued in cycle n when no request is in flight, no response is
   waiting, and both domains are running. A write is issued when both the write
-  address and the write data are held; otherwise a read is issued when the
+  address and the write data are held. Otherwise a read is issued when the
   read address is held. A write is therefore issued before a read that was
   held in the same cycle. Issuing empties the holding registers concerned.
 - An issued request is performed in the core domain in the first core cycle
@@ -465,17 +470,18 @@ Reset
 ``rst_n`` resets the core domain: station, dispatch register, issue pipeline,
 delay lines, window, capture and hold, configuration and counters.
 ``axi_rst_n`` resets the AXI4-Lite slave. Both are asynchronous and active
-low, and each is synchronized in its own domain by two flip-flops. After the
-synchronizer every reset is synchronous. No port accepts a transfer while the
+low, and each is synchronized by two flip-flops in its domain. After the
+synchronizers both resets are synchronous. No port accepts a transfer while the
 logic behind it is in reset, so each reset runs through a sequencer that
 first drops the ready outputs of the ports behind it, resets the logic only
-after those outputs have been low for a full cycle of their own clock, and
+after those outputs have been low for a full cycle of their clock, and
 releases in the reverse order.
 
 Each sequencer is a state register that moves at the end of every cycle of
-its clock, on its state and on the synchronizer's output in that cycle. Core
-reset sequencer (core cycles; c0 is the first cycle in which the
-synchronizer's output is low, and the sequencer is in run):
+its clock, on its state and on the synchronizer's output in that cycle. The
+table below gives the core reset sequencer in core cycles, where c0 is the
+first cycle in which the synchronizer's output is low while the sequencer is
+in run.
 
 .. list-table::
    :header-rows: 1
@@ -498,16 +504,16 @@ synchronizer's output is low, and the sequencer is in run):
 
 The stop state runs to its end once entered. A synchronizer output seen low
 in the quiet state returns the sequencer to reset. The quiet state covers the
-longest pipe latency: the operand output registers are reset at the end of
+longest pipe latency. The operand output registers are reset at the end of
 c0+6, so a pipe takes its last micro-op in c0+6 at the latest and presents its
-result by c0+14 at the latest, inside the quiet state, so no result issued
-before the reset is forwarded after it. Loads outstanding at the reset must be
-cancelled by the load unit, which is reset by the same ``rst_n``: no
+result by c0+14 at the latest, inside the quiet state. No result issued before
+the reset is therefore forwarded after it. Loads outstanding at the reset must
+be cancelled by the load unit, which is reset by the same ``rst_n``. No
 announcement or data of a load from before the reset may be presented in the
 run state.
 
-AXI reset sequencer (``axi_clk`` cycles; a0 is the first cycle in which its
-synchronizer's output is low, and the sequencer is in run):
+The AXI reset sequencer is given in ``axi_clk`` cycles, where a0 is the first
+cycle in which its synchronizer's output is low while the sequencer is in run.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +535,9 @@ synchronizer's output is low, and the sequencer is in run):
      - normal operation
 
 A request issued in a0 or earlier is performed in the core domain and takes
-effect; its response is discarded. The AXI4 rule that a slave drives
+effect, but its response is discarded. The AXI4 rule that a slave drives
 ``BVALID`` and ``RVALID`` low in reset is met from a0+1, the fourth
-``axi_clk`` edge after ``axi_rst_n`` falls at the latest; the master, reset
+``axi_clk`` edge after ``axi_rst_n`` falls at the latest. The master, reset
 by the same signal, ignores them until then.
 
 Minimum lengths. ``rst_n`` must be low for at least 2 core cycles, so that its
@@ -546,7 +552,7 @@ reset ends.
 
 A reset of one domain alone leaves the other running. During a core reset the
 slave holds any request it has received and issues it once the core domain
-runs again; during an AXI reset dispatch, issue and the counters go on.
+runs again. During an AXI reset, dispatch, issue and the counters go on.
 
 Clocks
 ------
@@ -568,15 +574,15 @@ Clocks
      - AXI4-Lite slave and its reset synchronizer
 
 The chip's clock controller drives ``axi_clk_en`` high in every second core
-cycle. The enable goes to the clock gate's enable pin through buffers only;
-the gate's latch is its input register. When ``axi_clk_en`` is high in core
-cycle c, ``axi_clk`` rises at the edge that ends c. The chip must launch its
-AXI4-Lite signals from the same edges. The core domain keeps a registered
-copy of ``axi_clk_en``, which is high in the first core cycle after each
-``axi_clk`` edge. ``axi_clk`` is high for the first half of that core cycle
-and low for the next one and a half, so the constraints create it as a
-generated clock on the gate's output with edges 1, 2 and 5 of ``clk``. Paths between the two domains are synchronous and timed
-like any other.
+cycle. The enable goes to the enable pin of the clock gate through buffers
+only, and the latch of the gate is its input register. When ``axi_clk_en`` is
+high in core cycle c, ``axi_clk`` rises at the edge that ends c. The chip must
+launch its AXI4-Lite signals from the same edges. The core domain keeps a
+registered copy of ``axi_clk_en``, which is high in the first core cycle after
+each ``axi_clk`` edge. ``axi_clk`` is high for the first half of that core
+cycle and low for the next one and a half, so the constraints create it as a
+generated clock on the gate's output with edges 1, 2 and 5 of ``clk``. Paths
+between the two domains are synchronous and timed like any other.
 
 Modes
 -----
@@ -649,7 +655,7 @@ uncertainty is 33 ps and hold uncertainty 8 ps at every corner, with 5% OCV.
      - in, out
      - 2,000 ps of the 5,000 ps period each way
 
-In ``shift`` every other port keeps its functional budget and is timed
+In ``shift`` all other ports keep their functional budgets and are timed
 against ``clk`` at 5.0 ns, with ``scan_en`` held at 1.
 
 Floorplan and clocking
@@ -669,8 +675,8 @@ as two stacks of three west of the keep-out, mirrored so that their pin edges
 face east, and end with their pin channels at least 1 um west of it. The
 capture and crossbar control logic fill the region between the keep-out and
 the bypass band. The payload read crosses from the SRAM pins, over the
-keep-out on M6 and M7, to the payload data registers in the band in its own
-cycle (S+2).
+keep-out on M6 and M7, to the payload data registers in the band in a
+separate cycle (S+2).
 
 The bypass band holds bit-ordered slice columns for the result input
 registers, the history, the payload data registers and the operand output
@@ -691,7 +697,7 @@ at the crossings with the chip's M8 straps, which the integration notes
 place. The SRAM Liberty is a typical-only view whose clock-pin energy alone
 gives about 5 mW an SRAM at 900 MHz, so a committed script makes a run-time
 copy of it with its power groups removed and its timing kept, for the flow
-and sign-off. Every SRAM timing and power figure is an estimate.
+and sign-off. All SRAM timing and power figures are estimates.
 
 Timing and Vt
 -------------
@@ -716,9 +722,9 @@ y 76.903 to 90.903 um.
 A stack of three SRAMs is 84.16 um tall with the 0.08 um steps that keep
 their M4 obstructions 40 nm apart, and at y 34.32 to 118.48 um it crosses
 the keep-out's rows, as it would anywhere. Both stacks stand west of the
-keep-out, mirrored so that their pins face east: copy 0 at x 29.408 um and
-copy 1 at x 43.768 um, each 8.36 um wide with a 6 um pin channel east of it,
-so copy 1's channel ends at x 58.128 um, 1 um west of the keep-out.
+keep-out, mirrored so that their pins face east. Copy 0 stands at x 29.408 um
+and copy 1 at x 43.768 um, each 8.36 um wide with a 6 um pin channel east of
+it, and the channel of copy 1 ends at x 58.128 um, 1 um west of the keep-out.
 
 Each of the 82 bits owns six cell rows (1.62 um) of the east edge, and its
 sixteen slice registers (result input, three history stages and two operand
@@ -733,5 +739,5 @@ the taps, still in bit order.
 Setup uncertainty (33 ps) and 5% OCV leave about 1,010 ps of logic and wire
 in a core cycle at SS. The port budgets leave 1,111 − 445 = 666 ps from a
 dispatch pin to its register and 1,111 − 555 = 556 ps from a result pin,
-less the uncertainty and the clock's insertion, which is why every port is
-registered with buffers alone in front of it.
+less the uncertainty and the clock's insertion, which is why each port is
+registered with only buffers in front of it.
