@@ -3,9 +3,9 @@ Runs
 
 Each row is one run of the flow or of the sign-off command. Setup figures
 are at SS (0.63 V, 100 C) and hold figures at FF, both with 5% OCV and the
-specification's uncertainty. Cell area is synthesis's figure where marked,
-the flow's (taps and fill included) for r05, and the sign-off's (no fill, tap
-or decap) for r06 and r07. Records of the runs that decided something are
+specification's uncertainty. Cell area is the synthesis figure where marked,
+the flow figure (taps and fill included) for r05, and the sign-off figure (no
+fill, tap or decap) from r06 on. Records of the runs that decided something are
 beside this table.
 
 .. list-table::
@@ -124,6 +124,43 @@ beside this table.
      - 7,339
      - `r08_hold_margin`_
 
+   * - r09
+     - a49567f
+     - synthesis and placement, repeated
+     - 64
+     - 45,251 (synthesis), 50,832 placed
+     - +0.023 (placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - n/a
+     - `r09_repeatable_synthesis`_
+   * - r10
+     - dececc9
+     - four-state simulation
+     - 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r10_four_state_start`_
+   * - r11
+     - 50044d5
+     - sign-off, SIGNOFF PASS
+     - 64
+     - 54,725
+     - +0.070
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - 7,429
+     - `r11_closure`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -131,3 +168,6 @@ beside this table.
 .. _r08_hold_margin: r08_hold_margin.rst
 .. _r03_capture_pick: r03_capture_pick.rst
 .. _r02_first_placement: r02_first_placement.rst
+.. _r09_repeatable_synthesis: r09_repeatable_synthesis.rst
+.. _r10_four_state_start: r10_four_state_start.rst
+.. _r11_closure: r11_closure.rst

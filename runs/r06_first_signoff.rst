@@ -26,18 +26,16 @@ whole reset, and the specification gives the first reset after power-up as
 16 core and 8 AXI cycles. ``--only gatesim`` then passed 24 of 24.
 
 Second run, commit 4e18e62, with ``SIGNOFF_FLAGS=--record``. The project's
-own checks all passed, and 29 checks of the sign-off command passed; faults
-failed::
-
-    FAIL  faults    placed_gate_swapped: the command exited with 0 and did
-                    not print 'NOT-EQUIVALENT'
+own checks all passed, and 29 checks of the sign-off command passed. The
+faults check failed on ``placed_gate_swapped``, because its command exited
+with 0 and did not print the equivalence checker's failing verdict.
 
 The fault swaps one gate of the placed netlist in a copy of the project and
 runs the equivalence target. In the copy the large built files are left out,
 so make rebuilt the placed netlist from the layout and undid the swap. The
 fault now marks both netlists as not to be remade and names the synthesis
-stages that the proof reads; ``--only faults`` then passed, with the swap
-reported NOT-EQUIVALENT. The run wrote runs/signoff.csv.
+stages that the proof reads. ``--only faults`` then passed, with the swap
+reported as not equal. The run wrote runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1

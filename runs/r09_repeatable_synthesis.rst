@@ -30,7 +30,7 @@ commit only if it was built from that commit.
 On the sources of commit a49567f, synthesis was then run from an empty
 folder for each run, under load, with a second synthesis beside it, on two
 cores, at 1, 4 and 8 threads, with the files in reversed order and by
-absolute paths. Every run wrote the same netlist, cell report and results
+absolute paths. All runs wrote the same netlist, cell report and results
 (the CPU time and memory lines aside). No setting of the synthesis script
 depends on time or load, the script sets no seed, and it was left
 unchanged. The netlist is also the one that the r08 sign-off read

@@ -2,8 +2,8 @@ r10: four-state start of the core reset sequencer
 =================================================
 
 Bench run ``test=start`` failed in four-state simulation from an all-X start,
-while it passed from a random two-state start and in Verilator. Every core
-output was still unknown when the model became known::
+while it passed from a random two-state start and in Verilator. All core
+outputs were still unknown when the model became known::
 
     mismatch at cycle 65: disp_ready is ...X, model ...0
     mismatch at cycle 65: pipe_hold is ...X, model ...0
@@ -14,10 +14,10 @@ cycles. From an unknown state the core reset sequencer reaches its reset
 state only through the forced reset after six low cycles of its
 synchronizer's output, which is why the specification asks for 16 core
 cycles at power-up. After the short pulse ``u_core_reset_seq.quiet_q`` stayed
-unknown, ``core_reset`` was never a known 1, no core register was reset, and
-``disp_ready``, the holds and the operand ports stayed unknown through
+unknown and ``core_reset`` was never a known 1. No core register was reset,
+and ``disp_ready``, the holds and the operand ports stayed unknown through
 ``core_run_next`` and ``core_stop``. The second pulse of the run starts from
-that state and can't clear it either.
+that state and cannot clear it either.
 
 Part of this X is real. The cycle in which the reset acts depends on the
 start state (from run it comes after the five stop cycles, from reset or
@@ -47,13 +47,13 @@ bench printed ``BENCH PASS``.
 Fix
 ---
 
-The two counters of ``fprs_core_reset_seq`` now load through a select, so
-an unknown start leaves them and ``core_reset`` unknown until the forced
-reset. No reset was added and the two-state logic is unchanged, which
-Yosys's equivalence commands proved for the module (26 of 26 points).
-Synthesis with this change alone gave 45,357 cells against 45,037, with
-7,833 registers and the clock met by the estimate in both, so the layout was
-rebuilt (run r11). The four-state check now runs with the RTL assertions on.
+The two counters of ``fprs_core_reset_seq`` now load through a select, so an
+unknown start leaves them and ``core_reset`` unknown until the forced reset.
+No reset was added and the two-state logic is unchanged, which the equivalence
+commands of Yosys proved for the module (26 of 26 points). Synthesis with this
+change alone gave 45,357 cells against 45,037, with 7,833 registers and the
+clock met by the estimate in both, so the layout was rebuilt (run r11). The
+four-state check now runs with the RTL assertions on.
 
 ``test=start`` can pass from all-X only if the testbench gives the power-up
 reset of the specification when its ports are still unknown after the
@@ -103,7 +103,7 @@ before any reset, because the sequencer may start in run with
 random starts 1, 2 and 8 and passed with 3 to 7 (the design's entry uses 3),
 and in the simulator two of three two-state starts failed the same way.
 Only the bench can hold the assertions off until the first reset, and the
-changed testbench passed every one of these starts.
+changed testbench passed all of these starts.
 
 Coverage, mutants, gate-level runs and the layout on the change were run
 with the closure sign-off of run r11.
