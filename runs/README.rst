@@ -161,6 +161,19 @@ beside this table.
      - 7,429
      - `r11_closure`_
 
+   * - r12
+     - a975b79
+     - release 1.0, SIGNOFF PASS and ``--release`` PASS
+     - 64
+     - 54,725
+     - +0.070
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - 7,429
+     - `r12_release`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -171,3 +184,4 @@ beside this table.
 .. _r09_repeatable_synthesis: r09_repeatable_synthesis.rst
 .. _r10_four_state_start: r10_four_state_start.rst
 .. _r11_closure: r11_closure.rst
+.. _r12_release: r12_release.rst

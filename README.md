@@ -40,7 +40,8 @@ The specification, interface, integration notes and design review are in
 The block is **signed off**. `make signoff` on commit 50044d5, from an empty
 build folder, gave `SIGNOFF PASS fprs: 30 passed; not applicable: frozen,
 antenna, levels, record`, and all of the project checks passed (run r11). The
-record check does not apply in the run that writes the record. Figures that
+record check does not apply in the run that writes the record. The release
+run on commit a975b79 (r12) passed the same checks, the record included. Figures that
 rest on the SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
@@ -72,8 +73,13 @@ scan and how each view was made.
 
 ## Release
 
-Release 1.0 is built by `make signoff` from a clean checkout and an empty
-build folder, followed by `signoff run signoff/fprs.toml --release`.
+Release 1.0 is commit a975b79 (run r12). On that commit, from a clean
+checkout and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs:
+31 passed; not applicable: frozen, antenna, levels` with every project check
+and the hand-off check passing, and `signoff run signoff/fprs.toml
+--release` gave the same verdict. The build repeated r11's netlist and DEF
+byte for byte. CI passed 9 of 9 steps on a clean clone of it in about 5
+minutes.
 
 Open, with no sign-off item pending (there is no signoff/pending):
 
