@@ -81,6 +81,10 @@ and the hand-off check passing, and `signoff run signoff/fprs.toml
 byte for byte. CI passed 9 of 9 steps on a clean clone of it in about 5
 minutes.
 
+Closed in this release: the six findings of the review of r08 (review rows
+R21 to R26, run r11), the repeatable synthesis and layout (r09, r12) and the
+four-state start (r10).
+
 Open, with no sign-off item pending (there is no signoff/pending):
 
 - Figures that rest on the SRAMs' typical-only view (paths through the SRAMs,
@@ -99,8 +103,22 @@ Open, with no sign-off item pending (there is no signoff/pending):
   positions, and only copies and sums the GDS. The constraints in the
   hand-off call `at_mean_arrival`, a procedure of the sign-off command, for
   port budgets that follow the clock tree.
-- The locked cell limit (100,000) is looser than the planned size of about
-  50,000 cells in the specification.
+- The Liberty views are of `func` only, where `scan_en` is held at 0, so
+  they have no scan arcs, and there is no view of `shift`.
+- The harness of the view check takes the view's own clock path as the
+  chip's clock latency, and compares the reset arcs as clocked inputs.
+- Before r11 the sign-off command timed `func` with `scan_en` free, because
+  the layout's setting reached it (r08). Only the layout stages see it now.
+- Some RTL names are abbreviations (`add_hist1_q`, `add_pay1_q`,
+  `add_opnd1_q`, `req_addr`, `rsp_rdata`, `lat_write`). They stay, because
+  the slice script and the signed-off netlist use them.
+- `make handoff` alone, after a change of the constraints, reruns a timing
+  sign-off into `build/signoff/fprs`, which empties a whole run's report
+  there.
+- Which paths keep SLVT cells from placement (7.5%) to the routed block
+  (2.0%) was not traced.
+- The locked cell limit (100,000) misstates the requirements' "about 50,000
+  cells". It passes, so it cannot stand as a pending row.
 
 There is one level, so there is no flat timing across a hierarchy to run.
 
