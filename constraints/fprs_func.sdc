@@ -37,10 +37,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
+# the layout repairs input hold 5 ps past the budget. Sign-off picks the
+# reference register at one corner at a time, and its early arrival at FF
+# can stand 5 ps before that of the layout's own pick.
+set input_min [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
+
 # dispatch
 set dispatch_in [get_ports -filter "direction == input" disp_*]
 set_input_delay {*}$core -max 445 $dispatch_in
-set_input_delay {*}$core -min 0 $dispatch_in
+set_input_delay {*}$core -min $input_min $dispatch_in
 set_output_delay {*}$core -max 500 [get_ports disp_ready]
 set_output_delay {*}$core -min 0 [get_ports disp_ready]
 
@@ -52,12 +57,12 @@ set_output_delay {*}$core -min 0 $issue_out
 # pipe results
 set result_in [get_ports {add_res_* mul_res_*}]
 set_input_delay {*}$core -max 555 $result_in
-set_input_delay {*}$core -min 0 $result_in
+set_input_delay {*}$core -min $input_min $result_in
 
 # load return
 set load_in [get_ports -filter "direction == input" ld_*]
 set_input_delay {*}$core -max 610 $load_in
-set_input_delay {*}$core -min 0 $load_in
+set_input_delay {*}$core -min $input_min $load_in
 set_output_delay {*}$core -max 500 [get_ports ld_hold]
 set_output_delay {*}$core -min 0 [get_ports ld_hold]
 
@@ -65,18 +70,18 @@ set_output_delay {*}$core -min 0 [get_ports ld_hold]
 set axi_in [get_ports -filter "direction == input" s_axi_*]
 set axi_out [get_ports -filter "direction == output" s_axi_*]
 set_input_delay {*}$axi -max 1110 $axi_in
-set_input_delay {*}$axi -min 0 $axi_in
+set_input_delay {*}$axi -min $input_min $axi_in
 set_output_delay {*}$axi -max 1110 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # axi clock enable, timed at the gate
 set_input_delay {*}$core -max 555 [get_ports axi_clk_en]
-set_input_delay {*}$core -min 0 [get_ports axi_clk_en]
+set_input_delay {*}$core -min $input_min [get_ports axi_clk_en]
 
 # scan ports, idle in this mode, 500 ps each way
 set scan_in [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 500 $scan_in
-set_input_delay {*}$core -min 0 $scan_in
+set_input_delay {*}$core -min $input_min $scan_in
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

@@ -15,6 +15,7 @@ set target(keepout_size) 14.0
 set target(keepout_centre) {0.65 0.55}
 set target(keepout_layers) {M1 M2 M3 M4 M5}
 set target(over_keepout) {M6 M7}
+set target(corridor) {M6 east 16 1}
 set target(top_layer) M7
 set target(macro_count) 6
 set target(macro_clearance) 1.0
@@ -37,7 +38,8 @@ foreach name {PLATFORM_DIR BUILD_DIR MACRO_LIB} {
 $settings_interp eval [list source $::env(FLOW_SETTINGS)]
 foreach name {platform_dir tech_lef cell_lefs macro_lef macro_cell die_size
               keepout_size keepout_centre keepout_layers macro_orient macro_clearance macro_channel
-              signal_layers scan_chain_count synchronizer_first_stages} {
+              signal_layers scan_chain_count synchronizer_first_stages
+              corridor_layer corridor_edge corridor_tracks corridor_spacing_tracks} {
   set setting($name) [$settings_interp eval [list set $name]]
 }
 interp delete $settings_interp
@@ -178,6 +180,45 @@ foreach net [$block getNets] {
 }
 verdict keepout_grid [expr {$low_shapes == 0}] "$low_shapes supply shapes on M1 to M5 in the keep-out"
 
+# monitor corridor: one routing blockage from the keep-out to the east edge, with no supply shape in it
+lassign $target(corridor) corridor_layer corridor_edge corridor_tracks corridor_spacing
+set layer [$tech findLayer $corridor_layer]
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $layer} {
+    lappend corridors [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $corridors] != 1} {
+  verdict corridor 0 "[llength $corridors] routing blockages on $corridor_layer, expected the corridor alone"
+} else {
+  lassign [lindex $corridors 0] x1 y1 x2 y2
+  set tracks 0
+  foreach track [[$block findTrackGrid $layer] getGridY] {
+    if {$track > $y1 && $track < $y2} {
+      incr tracks
+    }
+  }
+  set straps 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+          incr straps
+        }
+      }
+    }
+  }
+  set wanted [expr {$corridor_tracks + 2 * $corridor_spacing}]
+  verdict corridor [expr {abs($x1 - $keepout_x1) <= 1 && $x2 == [$die xMax] && $y1 >= $keepout_y1 && $y2 <= $keepout_y2
+                          && $tracks == $wanted && $straps == 0}] \
+    [format "%s %.3f %.3f %.3f %.3f, %d tracks of %d, %d supply shapes in it" \
+       $corridor_layer [microns $x1] [microns $y1] [microns $x2] [microns $y2] $tracks $wanted $straps]
+}
+
 # payload macros: two stacks west of the keep-out, pin edges east, on M4 tracks
 set macros {}
 foreach inst [$block getInsts] {
@@ -301,6 +342,10 @@ verdict settings_outline [expr {abs($setting_height / $setting_width - $target(a
 verdict settings_keepout [expr {$setting(keepout_size) == $target(keepout_size) && $setting(keepout_centre) eq $target(keepout_centre)
                                 && $setting(keepout_layers) eq $target(keepout_layers)}] \
   "$setting(keepout_size) um at $setting(keepout_centre), blocked on $setting(keepout_layers)"
+verdict settings_corridor [expr {[list $setting(corridor_layer) $setting(corridor_edge) $setting(corridor_tracks) \
+                                         $setting(corridor_spacing_tracks)] eq $target(corridor)}] \
+  "$setting(corridor_tracks) $setting(corridor_layer) tracks from the $setting(corridor_edge) edge,\
+   $setting(corridor_spacing_tracks) free each side"
 verdict settings_macros [expr {$setting(macro_orient) eq "MY" && $setting(macro_clearance) >= $target(macro_clearance)}] \
   "orientation $setting(macro_orient), $setting(macro_clearance) um from the keep-out"
 lassign [split $setting(signal_layers) -] low_layer high_layer

@@ -26,17 +26,9 @@ proc limit_violations {} {
   return [regexp -all -line {VIOLATED} $text]
 }
 
-read_extraction eco_before
-stage_figures "eco: before"
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-set limits [limit_violations]
-puts [format "eco: before, %d slew, load or fanout violations" $limits]
+proc repair_round {} {
+  global block setup_margin hold_margin signal_layers report_dir
 
-# setup and hold are held to the flow's margins, because sign-off extracts afresh
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
-  puts "eco: nothing to repair"
-} else {
   # cells as they stand, to find the nets whose pins change
   set before {}
   foreach inst [$block getInsts] {
@@ -76,10 +68,24 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0
   set violations [regexp -all -line {^\s*violation type} [read [open $report_dir/eco_drc.rpt]]]
   puts "eco: $violations violations left by the router"
   check_placement -report_file_name $report_dir/eco_placement.rpt
+}
 
-  read_extraction eco_after
-  stage_figures "eco: after"
-  puts [format "eco: after, %d slew, load or fanout violations" [limit_violations]]
+# setup and hold are held to the flow's margins, because sign-off extracts
+# afresh. A round that ends short of them on its own wires gets a second one.
+read_extraction eco_before
+stage_figures "eco: before"
+for {set round 1} {$round <= 2} {incr round} {
+  set setup_slack [worst_slack -max -corner slow]
+  set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+  set limits [limit_violations]
+  puts [format "eco: %d slew, load or fanout violations" $limits]
+  if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
+    puts "eco: nothing to repair"
+    break
+  }
+  repair_round
+  read_extraction eco_round$round
+  stage_figures "eco: after round $round"
 }
 clock_figures "eco"
 

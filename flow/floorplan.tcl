@@ -131,6 +131,53 @@ source $flow_dir/pdn.tcl
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# monitor corridor
+# the corridor takes the run of tracks between straps nearest the keep-out's
+# centre. Its edges stay two pitches off the straps, which are wide wires.
+set corridor [[$db getTech] findLayer $corridor_layer]
+set corridor_pitch [$corridor getPitch]
+set corridor_half_width [expr {[$corridor getWidth] / 2}]
+set strap_spans {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $corridor} continue
+      if {[$box yMax] > $keepout_y1 && [$box yMin] < $keepout_y2} {
+        lappend strap_spans [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set tracks {}
+foreach track [[$block findTrackGrid $corridor] getGridY] {
+  if {$track - $corridor_half_width >= $keepout_y1 && $track + $corridor_half_width <= $keepout_y2} {
+    lappend tracks $track
+  }
+}
+set span [expr {$corridor_tracks + 2 * $corridor_spacing_tracks}]
+set centre [expr {($keepout_y1 + $keepout_y2) / 2}]
+set corridor_box {}
+for {set first 0} {$first + $span <= [llength $tracks]} {incr first} {
+  set y1 [expr {[lindex $tracks $first] - $corridor_half_width}]
+  set y2 [expr {[lindex $tracks [expr {$first + $span - 1}]] + $corridor_half_width}]
+  set clear 1
+  foreach strap $strap_spans {
+    if {$y1 < [lindex $strap 1] + 2 * $corridor_pitch && $y2 > [lindex $strap 0] - 2 * $corridor_pitch} {
+      set clear 0
+    }
+  }
+  if {!$clear} continue
+  if {$corridor_box eq {} || abs(($y1 + $y2) / 2 - $centre) < abs(([lindex $corridor_box 1] + [lindex $corridor_box 3]) / 2 - $centre)} {
+    set corridor_box [list $keepout_x1 $y1 [[$block getDieArea] xMax] $y2]
+  }
+}
+if {$corridor_edge ne "east" || $corridor_box eq {}} {
+  error "floorplan: no room for $corridor_tracks $corridor_layer tracks from the $corridor_edge edge between the straps"
+}
+odb::dbObstruction_create $block $corridor {*}$corridor_box
+puts [format "floorplan: monitor corridor on %s, %.3f %.3f %.3f %.3f, %d tracks and %d free each side" \
+        $corridor_layer {*}[lmap value $corridor_box {expr {double($value) / $dbu}}] $corridor_tracks $corridor_spacing_tracks]
+
 source $flow_dir/pins.tcl
 
 write_db $build_dir/floorplan.odb

@@ -34,6 +34,12 @@ set keepout_size 14.0
 set keepout_centre {0.65 0.55}
 set keepout_layers {M1 M2 M3 M4 M5}
 
+# monitor signal corridor, from the east edge across the keep-out, with one free track each side
+set corridor_layer M6
+set corridor_edge east
+set corridor_tracks 16
+set corridor_spacing_tracks 1
+
 # payload macros
 set macro_orient MY
 set macro_clearance 1.0

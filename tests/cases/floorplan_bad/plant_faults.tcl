@@ -84,4 +84,11 @@ while {$first eq "" && $nets ne {}} {
 $first disconnect
 $first connect [[$block findBTerm {scan_in[5]}] getNet]
 
+# the monitor corridor taken out
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $corridor_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 write_def $::env(BAD_DIR)/place.def
