@@ -31,6 +31,9 @@ check-vt: $(FINAL_DEF)
 $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
+# the views are checked against the whole run's figures, never timed again into its folder
+FULL_REPORT = SIGNOFF_REPORT=build/signoff/fprs/report.json -o build/signoff/fprs/report.json
+
 # the project's own checks first, then the sign-off command on the whole block
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the hand-off views
 # checked against its figures.
@@ -48,8 +51,7 @@ signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml view
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) handoff-check-bad || status=1; \
+	$(MAKE) handoff handoff-check-bad $(FULL_REPORT) || status=1; \
 	exit $$status
 
 clean:

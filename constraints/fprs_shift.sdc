@@ -14,11 +14,17 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
-# shift holds scan_en high, which also opens the AXI clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# mode
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    # shift holds scan_en high, which also opens the AXI clock gate through its test enable.
+    # The shift views leave it free, so that they carry its setup and hold arcs.
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists ::env(VIEWS_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # budgets count from the mean clock arrival at the port registers
@@ -26,8 +32,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # scan chains
-set_input_delay {*}$core -max 2000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 2000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

@@ -3,6 +3,7 @@ set item $::env(CHECK)
 set views_dir $::env(VIEWS_DIR)
 set check_dir $::env(CHECK_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 file mkdir $check_dir
 set misses 0
 set budgets {}
@@ -27,30 +28,23 @@ proc ps {value} {
   format %.1f $value
 }
 
-# abstract view against the final layout and the pin script
+# abstract view against the final DEF and the pin script
 proc check_lef {} {
-  global flow_dir views_dir build_dir signal_layers site_name
+  global flow_dir views_dir build_dir signal_layers site_name tech_lef cell_lefs macro_lef
+  global corridor_layer corridor_tracks corridor_spacing_tracks
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
+  read_def $build_dir/final.def
   set db [ord::get_db]
   set block [ord::get_db_block]
   set tech [$db getTech]
   set dbu [$block getDbUnitsPerMicron]
-
-  # die of the final DEF
-  set def [open $build_dir/final.def]
-  set def_dbu 0
-  set die {}
-  while {[gets $def line] >= 0 && $die eq {}} {
-    regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_dbu
-    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x1 y1 x2 y2]} {
-      set die [list $x1 $y1 $x2 $y2]
-    }
-  }
-  close $def
-  if {$die eq {} || $def_dbu == 0} {
-    fail lef_size "no DIEAREA or UNITS in the final DEF"
-    return
-  }
-  set die [lmap value $die {expr {round(double($value) * $dbu / $def_dbu)}}]
+  set ::dbu $dbu
+  set die_area [$block getDieArea]
+  set die [list [$die_area xMin] [$die_area yMin] [$die_area xMax] [$die_area yMax]]
 
   # abstract, every line accounted for
   set pins {}
@@ -186,6 +180,33 @@ proc check_lef {} {
     pass lef_pins "[join $counts {, }], each on its side and layer, in the pin script's order"
   }
 
+  # every signal pin's shapes exactly as in the final DEF
+  set differ {}
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend want [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set found [expr {[dict exists $pins $name] ? [dict get $pins $name] : {}}]
+    incr compared
+    if {[lsort $want] ne [lsort $found]} {
+      lappend differ $name "LEF [join [lmap shape $found {shape_text $shape}] ,], DEF [join [lmap shape $want {shape_text $shape}] ,]"
+    }
+  }
+  if {$differ ne {}} {
+    fail lef_pin_shapes "[dict size $differ] of $compared signal pins differ from the final DEF ([join [dict keys $differ] {, }]),\
+      such as [lindex $differ 0] [lindex $differ 1]"
+  } else {
+    pass lef_pin_shapes "$compared signal pins, each on the final DEF's layer and rectangle"
+  }
+  set ::lef_pins $pins
+  set ::lef_obstructions $obstructions
+
   # nothing above the block's top signal layer
   set top_level [[$tech findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]
   set high {}
@@ -242,24 +263,180 @@ proc check_lef {} {
   }
 }
 
-# port budgets, as the chip's registers see them
+proc shape_text {shape} {
+  global dbu
+  lassign $shape layer x1 y1 x2 y2
+  return "$layer [join [lmap value [list $x1 $y1 $x2 $y2] {format %.3f [expr {double($value) / $dbu}]}] " "]"
+}
+
+proc overlaps {box other} {
+  lassign $box x1 y1 x2 y2
+  lassign $other ox1 oy1 ox2 oy2
+  expr {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1}
+}
+
+# monitor corridor: one obstruction of the floorplan on its layer, from the
+# keep-out to the east edge, with no block shape in it in the final DEF or the LEF
+proc check_corridor {} {
+  global corridor_layer corridor_tracks corridor_spacing_tracks dbu
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set blockages [$block getBlockages]
+  set keepout [[lindex $blockages 0] getBBox]
+  set corridors {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $corridor_layer} {
+      lappend corridors [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $corridors] != 1} {
+    fail lef_corridor "[llength $corridors] routing blockages on $corridor_layer in the final DEF, expected the corridor alone"
+    return
+  }
+  set corridor [lindex $corridors 0]
+  lassign $corridor x1 y1 x2 y2
+  set layer [[[ord::get_db] getTech] findLayer $corridor_layer]
+  set tracks [llength [lmap track [[$block findTrackGrid $layer] getGridY] {
+    if {$track <= $y1 || $track >= $y2} continue
+    set track
+  }]]
+  set text "$corridor_layer [join [lmap value $corridor {format %.3f [expr {double($value) / $dbu}]}] " "]"
+  set wanted [expr {$corridor_tracks + 2 * $corridor_spacing_tracks}]
+  if {$x1 != [$keepout xMin] || $x2 != [$die xMax] || $y1 < [$keepout yMin] || $y2 > [$keepout yMax] || $tracks != $wanted} {
+    fail lef_corridor "corridor $text holds $tracks tracks from x [format %.3f [expr {double($x1) / $dbu}]],\
+      expected $wanted from the keep-out's west side to the east edge"
+    return
+  }
+
+  # routed wires and vias on the corridor's layer
+  set inside {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $corridor]} continue
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {$corridor_layer in $layers} {
+          lappend inside [$net getName]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set bounds [$wire getBBox]
+    if {![overlaps [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] $corridor]} continue
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $corridor]} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      if {$corridor_layer in $layers} {
+        lappend inside [$net getName]
+      }
+    }
+  }
+  set lef_inside {}
+  foreach item [concat $::lef_obstructions [concat {*}[dict values $::lef_pins]]] {
+    if {[lindex $item 0] eq $corridor_layer && [overlaps [lrange $item 1 4] $corridor]} {
+      lappend lef_inside [shape_text $item]
+    }
+  }
+  if {$inside ne {} || $lef_inside ne {}} {
+    set reasons {}
+    if {$inside ne {}} { lappend reasons "[llength $inside] routed shapes in the final DEF, of [lindex $inside 0]" }
+    if {$lef_inside ne {}} { lappend reasons "[llength $lef_inside] LEF shapes, such as [lindex $lef_inside 0]" }
+    fail lef_corridor "corridor $text is not clear: [join $reasons {; }]"
+  } else {
+    pass lef_corridor "corridor $text, $tracks tracks, clear of block shapes in the final DEF and the LEF"
+  }
+
+  # strap segments over the keep-out, offered as supply pins on the corridor's layer
+  set keepout_box [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+  set misses {}
+  set offered 0
+  foreach name {VDD VSS} {
+    set want {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $corridor_layer} continue
+        if {![overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout_box]} continue
+        lappend want [list $corridor_layer [expr {max([$box xMin], [$keepout xMin])}] [expr {max([$box yMin], [$keepout yMin])}] \
+                        [expr {min([$box xMax], [$keepout xMax])}] [expr {min([$box yMax], [$keepout yMax])}]]
+      }
+    }
+    set found [lsearch -all -inline -index 0 [expr {[dict exists $::lef_pins $name] ? [dict get $::lef_pins $name] : {}}] $corridor_layer]
+    if {$want eq {} || [lsort $want] ne [lsort $found]} {
+      lappend misses "$name has [llength $found] $corridor_layer shapes in the LEF for [llength $want] strap segments"
+    }
+    foreach shape $found {
+      foreach obstruction $::lef_obstructions {
+        if {[lindex $obstruction 0] eq $corridor_layer && [overlaps [lrange $obstruction 1 4] [lrange $shape 1 4]]} {
+          lappend misses "$name [shape_text $shape] under an obstruction"
+        }
+      }
+    }
+    incr offered [llength $found]
+  }
+  if {$misses ne {}} {
+    fail lef_supply "[join $misses {; }]"
+  } else {
+    pass lef_supply "$offered $corridor_layer strap segments over the keep-out are VDD and VSS pin shapes, none obstructed"
+  }
+}
+
+# port budgets, as the chip's registers see them. Shift times every port
+# against the core clock, and scan_en, free in the shift views, takes the
+# scan inputs' budget.
 proc port_budgets {launch_clk launch_axi resets} {
-  set groups {
-    disp_*     in   445   core
-    disp_ready out  500   core
-    add_iss_*  out  500   core
-    mul_iss_*  out  500   core
-    pipe_hold  out  500   core
-    add_res_*  in   555   core
-    mul_res_*  in   555   core
-    ld_*       in   610   core
-    ld_hold    out  500   core
-    s_axi_*    in   1110  axi
-    s_axi_*    out  1110  axi
-    axi_clk_en in   555   core
-    scan_en    in   500   core
-    scan_in*   in   500   core
-    scan_out*  out  500   core
+  global mode
+  if {$mode eq "shift"} {
+    set launch_axi $launch_clk
+    set groups {
+      scan_en    in   2000  core
+      scan_in*   in   2000  core
+      scan_out*  out  2000  core
+      disp_*     in   610   core
+      add_res_*  in   610   core
+      mul_res_*  in   610   core
+      ld_*       in   610   core
+      axi_clk_en in   610   core
+      s_axi_*    in   1110  core
+      disp_ready out  500   core
+      add_iss_*  out  500   core
+      mul_iss_*  out  500   core
+      pipe_hold  out  500   core
+      ld_hold    out  500   core
+      s_axi_*    out  1110  core
+    }
+  } else {
+    set groups {
+      disp_*     in   445   core
+      disp_ready out  500   core
+      add_iss_*  out  500   core
+      mul_iss_*  out  500   core
+      pipe_hold  out  500   core
+      add_res_*  in   555   core
+      mul_res_*  in   555   core
+      ld_*       in   610   core
+      ld_hold    out  500   core
+      s_axi_*    in   1110  axi
+      s_axi_*    out  1110  axi
+      axi_clk_en in   555   core
+      scan_en    in   500   core
+      scan_in*   in   500   core
+      scan_out*  out  500   core
+    }
   }
   foreach {pattern direction budget clock} $groups {
     set ports [get_ports -quiet -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]" $pattern]
@@ -311,8 +488,13 @@ proc port_figures {} {
   return $figures
 }
 
-# the cell's clock pin carries both clocks, and the AXI clock's edges are every second core edge.
+# in func the cell's clock pin carries both clocks, and the AXI clock's edges are every second core edge.
 proc harness_clocks {} {
+  global mode
+  if {$mode eq "shift"} {
+    create_clock -name clk -period 5000 [get_ports clk]
+    return
+  }
   create_clock -name clk -period 1111 [get_ports clk]
   create_clock -name axi_clk -period 2222 -add [get_ports clk]
 }
@@ -326,7 +508,7 @@ proc chip_derates {} {
 
 # one harness cell: the view's ports wired to top ports of the same name
 proc read_harness {lib_file} {
-  global check_dir corner
+  global check_dir corner mode
   read_liberty $lib_file
   set ports {}
   set bits {}
@@ -342,7 +524,7 @@ proc read_harness {lib_file} {
   if {[llength $ports] == 0} {
     error "no cell fprs in $lib_file"
   }
-  set netlist $check_dir/harness_$corner.v
+  set netlist $check_dir/harness_${mode}_$corner.v
   set channel [open $netlist w]
   puts $channel "module harness ([join $ports {, }]);"
   foreach name $ports {
@@ -361,7 +543,7 @@ proc read_harness {lib_file} {
 
 # the routed block's own port timing, one corner, reference to the clock port
 proc check_block {} {
-  global flow_dir views_dir check_dir corner build_dir liberty_files fast_liberty_files
+  global flow_dir views_dir check_dir corner mode build_dir liberty_files fast_liberty_files
   if {$corner eq "fast"} {
     set liberty_files $fast_liberty_files
   }
@@ -371,52 +553,55 @@ proc check_block {} {
   # port budgets are taken from the clock's edge at the clock port, as a view's
   # arcs are, so at_mean_arrival is replaced by a procedure that names the
   # clock alone and keeps the AXI clock's latency off its ports.
-  set text [read_text $::env(FUNC_SDC)]
+  set template [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
+  set text [read_text $template]
   set replacement "proc at_mean_arrival {clock} { list -clock \$clock -source_latency_included -network_latency_included }"
   if {[regsub -line {^source \S*sdc\.tcl$} $text $replacement text] != 1
       || [regsub -all -line {^set_(max_delay|false_path) .*\{rst_n axi_rst_n\}.*$} $text "" text] != 2} {
-    fail block_$corner "no at_mean_arrival source or reset bound to replace in $::env(FUNC_SDC)"
+    fail block_${mode}_$corner "no at_mean_arrival source or reset bound to replace in $template"
     return
   }
-  set sdc $check_dir/block_$corner.sdc
+  set sdc $check_dir/block_${mode}_$corner.sdc
   set channel [open $sdc w]
   puts -nonewline $channel $text
   close $channel
   set ::env(FUNC_SDC) $sdc
   uplevel #0 [list source $flow_dir/timing.tcl]
   set_propagated_clock [all_clocks]
-  reset_budgets clk axi_clk clocked
+  reset_budgets clk [expr {$mode eq "shift" ? "clk" : "axi_clk"}] clocked
   read_spef $views_dir/fprs.spef
   set figures [port_figures]
-  set channel [open $check_dir/block_$corner.tsv w]
+  set channel [open $check_dir/block_${mode}_$corner.tsv w]
   dict for {name values} $figures {
     puts $channel [join [list $name {*}$values] \t]
   }
   close $channel
-  pass block_$corner "[dict size $figures] ports timed on the routed block"
+  pass block_${mode}_$corner "[dict size $figures] ports timed on the routed block in $mode"
 }
 
 # the view's arcs against the block's port timing, under the same budgets
 proc check_liberty {} {
-  global views_dir check_dir corner
-  read_harness $views_dir/fprs_$corner.lib
+  global views_dir check_dir corner mode
+  read_harness $views_dir/fprs_${mode}_$corner.lib
   harness_clocks
   set_propagated_clock [all_clocks]
-  set_false_path -from clk -to axi_clk
-  set_false_path -from axi_clk -to clk
+  if {$mode eq "func"} {
+    set_false_path -from clk -to axi_clk
+    set_false_path -from axi_clk -to clk
+  }
   set_clock_uncertainty -setup 33 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
   chip_derates
   port_budgets clk axi_clk clocked
   set view [port_figures]
-  set channel [open $check_dir/view_$corner.tsv w]
+  set channel [open $check_dir/view_${mode}_$corner.tsv w]
   dict for {name values} $view {
     puts $channel [join [list $name {*}$values] \t]
   }
   close $channel
 
   set block {}
-  foreach line [split [string trim [read_text $check_dir/block_$corner.tsv]] \n] {
+  foreach line [split [string trim [read_text $check_dir/block_${mode}_$corner.tsv]] \n] {
     lassign [split $line \t] name direction late early
     dict set block $name [list $direction $late $early]
   }
@@ -462,43 +647,51 @@ proc check_liberty {} {
     }
   }
   if {[dict size $block] == 0} {
-    fail liberty_$corner "no block port timing in block_$corner.tsv"
+    fail liberty_${mode}_$corner "no block port timing in block_${mode}_$corner.tsv"
   } elseif {$misses ne {}} {
-    fail liberty_$corner "[llength $misses] port figures disagree, such as [lindex $misses 0]; worst $worst"
+    fail liberty_${mode}_$corner "[llength $misses] port figures disagree, such as [lindex $misses 0]; worst $worst"
   } else {
-    pass liberty_$corner "[dict size $block] ports within 2% or 5 ps, worst gap [ps $worst_gap] ps ($worst)"
+    pass liberty_${mode}_$corner "[dict size $block] ports within 2% or 5 ps, worst gap [ps $worst_gap] ps ($worst)"
   }
 }
 
 # budgets count from the registers' clock arrival, so the chip's clocks
 # carry the view's own clock insertion as source latency.
 proc check_harness {} {
-  global views_dir corner
-  set lib_file $views_dir/fprs_$corner.lib
+  global views_dir corner mode
+  set check harness_${mode}_$corner
+  set lib_file $views_dir/fprs_${mode}_$corner.lib
   read_harness $lib_file
   set text [read_text $lib_file]
   foreach kind {min max} {
     set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}]
     if {![regexp $pattern $text -> tree($kind)]} {
-      fail harness_$corner "no ${kind}_clock_tree_path in fprs_$corner.lib"
+      fail $check "no ${kind}_clock_tree_path in [file tail $lib_file]"
       return
     }
   }
   harness_clocks
-  create_clock -name chip_clk -period 1111
-  create_clock -name chip_axi_clk -period 2222
-  set_propagated_clock [get_clocks {clk axi_clk}]
-  foreach clock {chip_clk chip_axi_clk} {
+  if {$mode eq "shift"} {
+    create_clock -name chip_clk -period 5000
+    set_propagated_clock [get_clocks clk]
+    set chip_clocks chip_clk
+  } else {
+    create_clock -name chip_clk -period 1111
+    create_clock -name chip_axi_clk -period 2222
+    set_propagated_clock [get_clocks {clk axi_clk}]
+    set chip_clocks {chip_clk chip_axi_clk}
+    foreach {from to} {chip_clk axi_clk chip_axi_clk clk axi_clk chip_clk clk chip_axi_clk} {
+      set_false_path -from $from -to $to
+    }
+  }
+  foreach clock $chip_clocks {
     set_clock_latency -source -early $tree(min) [get_clocks $clock]
     set_clock_latency -source -late $tree(max) [get_clocks $clock]
-  }
-  foreach {from to} {chip_clk axi_clk chip_axi_clk clk axi_clk chip_clk clk chip_axi_clk} {
-    set_false_path -from $from -to $to
   }
   set_clock_uncertainty -setup 33 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
   chip_derates
-  port_budgets chip_clk chip_axi_clk bound
+  port_budgets chip_clk [lindex $chip_clocks end] bound
   set setup INF
   set hold INF
   dict for {name values} [port_figures] {
@@ -507,22 +700,62 @@ proc check_harness {} {
     if {$early ne "INF" && ($hold eq "INF" || $early < $hold)} { set hold $early; set hold_port $name }
   }
   if {$setup eq "INF" || $hold eq "INF"} {
-    fail harness_$corner "no timed port in the harness"
+    fail $check "no timed port in the harness"
   } elseif {$setup < 0 || $hold < 0} {
-    fail harness_$corner "setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
+    fail $check "setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
   } else {
-    pass harness_$corner "budgets met, setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
+    pass $check "$mode budgets met, setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
   }
 }
 
-# hand-off netlist, parasitics and constraints against the sign-off figures
-proc check_netlist {} {
-  global views_dir corner liberty_files fast_liberty_files macro_liberty
-  set mode $::env(MODE)
-  foreach lib [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}] {
-    read_liberty $lib
+proc count_sdc {args} {
+  incr ::sdc_count
+}
+
+# plain SDC: read in an interpreter that knows only the SDC commands, so
+# that a variable, procedure, source or any other Tcl stops it
+proc check_plain_sdc {file name} {
+  set commands {create_clock create_generated_clock set_clock_uncertainty set_timing_derate set_case_analysis
+                set_driving_cell set_load set_input_delay set_output_delay set_max_delay set_false_path
+                get_ports get_pins get_cells get_clocks get_lib_cells all_inputs all_outputs all_clocks}
+  set ::sdc_count 0
+  set reader [interp create -safe]
+  foreach command [$reader eval {info commands}] {
+    interp hide $reader $command
   }
-  read_liberty $macro_liberty
+  foreach command $commands {
+    interp alias $reader $command {} count_sdc
+  }
+  set status [catch {interp eval $reader [read_text $file]} message]
+  interp delete $reader
+  if {$status} {
+    fail $name "not plain SDC: $message"
+  } else {
+    pass $name "plain SDC, $::sdc_count commands and queries, no variable, source or procedure"
+  }
+}
+
+# hand-off netlist, parasitics and constraints against the sign-off figures,
+# read from the hand-off folder and the kit's Liberty alone
+proc check_netlist {} {
+  global views_dir corner mode
+  set name netlist_${mode}_$corner
+  set sdc $views_dir/fprs_$mode.sdc
+  if {$corner eq "slow"} {
+    check_plain_sdc $sdc sdc_$mode
+  }
+  set count 0
+  foreach line [split [read_text $views_dir/fprs_libraries.txt] \n] {
+    if {[lindex $line 0] eq $corner} {
+      read_liberty [file join $::env(PLATFORM_DIR) [lindex $line 1]]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail $name "no $corner Liberty in fprs_libraries.txt"
+    return
+  }
+  read_liberty $views_dir/fakeregfile_64x64.lib
   read_verilog $views_dir/fprs.v
   link_design fprs
   set spef $views_dir/fprs.spef
@@ -532,35 +765,59 @@ proc check_netlist {} {
   sta::set_path_divider $divider
   read_spef $spef
   sta::set_path_divider /
-  set ::clock_tree_built 1
-  read_sdc $views_dir/fprs_$mode.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
+  if {[info commands at_mean_arrival] ne {} || [namespace exists ::clock_arrival]} {
+    fail $name "the session holds the sign-off command's procedures"
+    return
+  }
+
+  # every port constrained; the resets carry their bound in place of a budget
+  with_output_to_variable report {check_setup -verbose -no_input_delay -no_output_delay}
+  set unconstrained {}
+  foreach line [split $report \n] {
+    set line [string trim $line]
+    if {[regexp {^\S+$} $line] && $line ni {rst_n axi_rst_n}} {
+      lappend unconstrained $line
+    }
+  }
+  foreach port {rst_n axi_rst_n} {
+    if {[get_property [get_ports $port] slack_max] eq "INF"} {
+      lappend unconstrained $port
+    }
+  }
+  if {$unconstrained ne {}} {
+    fail $name "[llength $unconstrained] ports without a budget in fprs_$mode.sdc, such as [lindex $unconstrained 0]"
+    return
+  }
 
   package require json
   set figures [dict get [::json::json2dict [read_text $::env(SIGNOFF_REPORT)]] figures]
   set side [expr {$corner eq "fast" ? "hold" : "setup"}]
   set key ${side}_slack_${mode}_[expr {$corner eq "fast" ? "FF" : "SS"}]_ns
   if {![dict exists $figures $key]} {
-    fail netlist_${mode}_$corner "no $key in the sign-off report"
+    fail $name "no $key in the sign-off report"
     return
   }
   set signed [expr {[dict get $figures $key] * 1000.0}]
   set slack [sta::time_sta_ui [sta::worst_slack_cmd [expr {$side eq "hold" ? "min" : "max"}]]]
   set gap [expr {abs($slack - $signed)}]
-  set text "worst $side [ps $slack] ps, sign-off [ps $signed] ps, off by [ps $gap] ps"
+  set text "worst $side [ps $slack] ps, sign-off [ps $signed] ps, off by [ps $gap] ps, every port constrained"
   if {$gap <= 0.02 * abs($signed)} {
-    pass netlist_${mode}_$corner $text
+    pass $name $text
   } else {
-    fail netlist_${mode}_$corner "$text, over 2%"
+    fail $name "$text, over 2%"
   }
 }
 
 if {[catch {
-  source $flow_dir/settings.tcl
+  if {$item ne "netlist"} {
+    source $flow_dir/settings.tcl
+  }
   switch $item {
     lef {
-      read_db $build_dir/final.odb
       check_lef
+      check_corridor
     }
     block { check_block }
     liberty { check_liberty }

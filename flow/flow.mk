@@ -127,24 +127,54 @@ gds: $(BUILD_DIR)/final.gds
 # hand-off views, each Liberty corner in a session of its own
 VIEWS_DIR ?= $(BUILD_DIR)/handoff
 VIEW_LOGS = $(VIEWS_DIR)/logs
+ARRIVAL_DIR = $(BUILD_DIR)/arrival
+SHIFT_SDC ?= constraints/fprs_shift.sdc
+export SHIFT_SDC
 
 define view_session
 	@mkdir -p $(VIEW_LOGS)
-	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) $(2) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
-	  || (tail -20 $(VIEW_LOGS)/$(1).log; false)
-	@grep "^views:" $(VIEW_LOGS)/$(1).log
+	VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) $(3) flow/views.tcl > $(VIEW_LOGS)/$(2).log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/$(2).log; false)
+	@grep "^views:" $(VIEW_LOGS)/$(2).log
 endef
 
-$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt &: $(FINAL_DB) flow/views.tcl $(STAGE_COMMON)
-	$(call view_session,abstract,$(LAYOUT))
+$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt &: $(FINAL_DB) flow/views.tcl $(FLOW_COMMON)
+	$(call view_session,abstract,abstract,$(LAYOUT))
 
 # parasitics as sign-off extracts them, from the final DEF
 $(VIEWS_DIR)/fprs.spef: $(FINAL_DEF) flow/views.tcl $(FLOW_COMMON)
-	$(call view_session,parasitics,$(OPENROAD) -no_splash -threads 1 -exit)
+	$(call view_session,parasitics,parasitics,$(OPENROAD) -no_splash -threads 1 -exit)
 
-$(VIEWS_DIR)/fprs_slow.lib $(VIEWS_DIR)/fprs_fast.lib: $(VIEWS_DIR)/fprs_%.lib: \
-    $(FINAL_DB) $(VIEWS_DIR)/fprs.spef flow/views.tcl $(STAGE_COMMON)
-	$(call view_session,$*,VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT))
+# Liberty of each mode and corner; shift leaves scan_en free for its arcs
+VIEW_TIMING = $(FINAL_DB) $(VIEWS_DIR)/fprs.spef flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(VIEWS_DIR)/fprs_func_%.lib: $(VIEW_TIMING)
+	$(call view_session,liberty,func_$*,MODE=func CORNER=$* VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT))
+
+$(VIEWS_DIR)/fprs_shift_%.lib: $(VIEW_TIMING)
+	$(call view_session,liberty,shift_$*,MODE=shift CORNER=$* VIEWS_WITHOUT_DRIVERS=1 SCAN_EN_FREE=1 $(LAYOUT))
+
+# plain constraints, with the budgets' reference registers taken from the
+# routed block's clock arrivals at both corners
+$(ARRIVAL_DIR)/arrival_func_%.tsv: $(VIEW_TIMING)
+	@mkdir -p $(@D)
+	$(call view_session,arrival,arrival_func_$*,MODE=func CORNER=$* ARRIVAL_FILE=$@ $(LAYOUT))
+
+$(ARRIVAL_DIR)/arrival_shift_%.tsv: $(VIEW_TIMING)
+	@mkdir -p $(@D)
+	$(call view_session,arrival,arrival_shift_$*,MODE=shift CORNER=$* ARRIVAL_FILE=$@ $(LAYOUT))
+
+.SECONDARY: $(foreach item,func_slow func_fast shift_slow shift_fast,$(ARRIVAL_DIR)/arrival_$(item).tsv)
+$(VIEWS_DIR)/fprs_%.sdc: $(ARRIVAL_DIR)/arrival_%_slow.tsv $(ARRIVAL_DIR)/arrival_%_fast.tsv flow/handoff_sdc.tcl $(VIEW_TIMING)
+	$(call view_session,sdc,sdc_$*,MODE=$* ARRIVAL_DIR=$(ARRIVAL_DIR) $(LAYOUT))
+
+# the kit's Liberty that the views were timed with, and the SRAM's view
+$(VIEWS_DIR)/fprs_libraries.txt: flow/views.tcl flow/settings.tcl
+	$(call view_session,libraries,libraries,tclsh)
+
+$(VIEWS_DIR)/fakeregfile_64x64.lib: $(MACRO_LIB)
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS_DIR)/fprs.v: $(BUILD_DIR)/final.v
 	@mkdir -p $(@D)
@@ -154,13 +184,9 @@ $(VIEWS_DIR)/fprs.gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the modes' constraints as sign-off reads them
-$(VIEWS_DIR)/fprs_func.sdc $(VIEWS_DIR)/fprs_shift.sdc: $(VIEWS_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,fprs.gds fprs.lef fprs_keepout.rpt fprs_slow.lib fprs_fast.lib \
-  fprs.v fprs.spef fprs_func.sdc fprs_shift.sdc)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,fprs.gds fprs.lef fprs_keepout.rpt \
+  fprs_func_slow.lib fprs_func_fast.lib fprs_shift_slow.lib fprs_shift_fast.lib \
+  fprs.v fprs.spef fprs_func.sdc fprs_shift.sdc fprs_libraries.txt fakeregfile_64x64.lib)
 
 .PHONY: views
 views: $(VIEW_FILES)

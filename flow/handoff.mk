@@ -1,10 +1,12 @@
 TIMER ?= sta
-SIGNOFF_REPORT ?= build/signoff/fprs/report.json
+PYTHON_EXE ?= python3
+SIGNOFF_REPORT ?= build/signoff/handoff/report.json
 
-# sign-off's setup and hold figures, from a timing run of its own where no whole
-# sign-off run has left them for this layout
-$(SIGNOFF_REPORT): $(FINAL_DEF) $(FUNC_SDC) constraints/fprs_shift.sdc
+# sign-off's setup and hold figures, from a timing run in a folder of its own,
+# so that a whole sign-off run's report is never emptied by it
+$(SIGNOFF_REPORT): $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC)
 	signoff run signoff/fprs.toml --only slack --out $(@D)
+
 CHECK_DIR = $(VIEWS_DIR)/check
 HANDOFF_LIST = $(VIEWS_DIR)/MANIFEST
 
@@ -40,28 +42,38 @@ define check_session
 	@mv $@.new $@
 endef
 
-$(CHECK_DIR)/lef.log: $(VIEWS_DIR)/fprs.lef $(FINAL_DB) $(FINAL_DEF) flow/check_views.tcl flow/pins.tcl flow/settings.tcl
+$(CHECK_DIR)/lef.log: $(VIEWS_DIR)/fprs.lef $(FINAL_DEF) flow/check_views.tcl flow/pins.tcl flow/settings.tcl
 	$(call check_session,lef,$(LAYOUT))
 
-$(CHECK_DIR)/block_%.log: $(FINAL_DB) $(VIEWS_DIR)/fprs.spef $(FUNC_SDC) flow/check_views.tcl flow/timing.tcl
-	$(call check_session,block,CORNER=$* VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT))
+$(CHECK_DIR)/gds.log: $(VIEWS_DIR)/fprs.gds $(VIEWS_DIR)/fprs.lef $(FINAL_DEF) flow/check_gds.py
+	@mkdir -p $(@D)
+	-@$(PYTHON_EXE) flow/check_gds.py $(VIEWS_DIR) $(FINAL_DEF) $(PLATFORM_DIR)/KLayout/asap7.lyt > $@.new 2>&1; echo "exit $$?" >> $@.new
+	@mv $@.new $@
+
+# the routed block's own port timing, then its Liberty view and a harness of it, in each mode and corner
+$(CHECK_DIR)/block_func_%.log: $(FINAL_DB) $(VIEWS_DIR)/fprs.spef $(FUNC_SDC) flow/check_views.tcl flow/timing.tcl
+	$(call check_session,block,MODE=func CORNER=$* VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT))
+
+$(CHECK_DIR)/block_shift_%.log: $(FINAL_DB) $(VIEWS_DIR)/fprs.spef $(SHIFT_SDC) flow/check_views.tcl flow/timing.tcl
+	$(call check_session,block,MODE=shift CORNER=$* VIEWS_WITHOUT_DRIVERS=1 SCAN_EN_FREE=1 $(LAYOUT))
 
 $(CHECK_DIR)/liberty_%.log: $(VIEWS_DIR)/fprs_%.lib $(CHECK_DIR)/block_%.log flow/check_views.tcl
-	$(call check_session,liberty,CORNER=$* $(TIMER) -no_splash -exit)
+	$(call check_session,liberty,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(TIMER) -no_splash -exit)
 
 $(CHECK_DIR)/harness_%.log: $(VIEWS_DIR)/fprs_%.lib flow/check_views.tcl
-	$(call check_session,harness,CORNER=$* $(TIMER) -no_splash -exit)
+	$(call check_session,harness,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(TIMER) -no_splash -exit)
 
-$(CHECK_DIR)/netlist_func_%.log: $(VIEWS_DIR)/fprs.v $(VIEWS_DIR)/fprs.spef $(VIEWS_DIR)/fprs_func.sdc $(MACRO_LIB) \
-    $(SIGNOFF_REPORT) flow/check_views.tcl
-	$(call check_session,netlist,MODE=func CORNER=$* SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(TIMER) -no_splash -exit)
+# the hand-off netlist, parasitics and plain constraints against sign-off's figures
+NETLIST_CHECK_INPUTS = $(addprefix $(VIEWS_DIR)/,fprs.v fprs.spef fprs_libraries.txt fakeregfile_64x64.lib) \
+  $(SIGNOFF_REPORT) flow/check_views.tcl
 
-$(CHECK_DIR)/netlist_shift_%.log: $(VIEWS_DIR)/fprs.v $(VIEWS_DIR)/fprs.spef $(VIEWS_DIR)/fprs_shift.sdc $(MACRO_LIB) \
-    $(SIGNOFF_REPORT) flow/check_views.tcl
-	$(call check_session,netlist,MODE=shift CORNER=$* SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(TIMER) -no_splash -exit)
+$(CHECK_DIR)/netlist_%.log: $(NETLIST_CHECK_INPUTS) $(VIEWS_DIR)/fprs_func.sdc $(VIEWS_DIR)/fprs_shift.sdc
+	$(call check_session,netlist,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(TIMER) -no_splash -exit)
 
-CHECK_LOGS = $(addprefix $(CHECK_DIR)/,lef.log $(foreach corner,slow fast,block_$(corner).log liberty_$(corner).log \
-  harness_$(corner).log netlist_func_$(corner).log netlist_shift_$(corner).log))
+MODE_CORNERS = func_slow func_fast shift_slow shift_fast
+CHECK_LOGS = $(addprefix $(CHECK_DIR)/,lef.log gds.log \
+  $(foreach item,$(MODE_CORNERS),block_$(item).log liberty_$(item).log harness_$(item).log netlist_$(item).log))
 
 # every session's lines; a session with none, or one that failed without saying why, fails too
 define check_summary
@@ -82,26 +94,37 @@ handoff-check: $(CHECK_LOGS)
 
 handoff: $(HANDOFF_LIST) handoff-check
 
-# the same check on damaged copies must fail, and name each damage.
+# the same checks on damaged copies must fail, and name each damage.
 BAD_VIEWS_CASE = tests/cases/views_bad
 BAD_VIEWS_DIR = $(VIEWS_DIR)/bad
+BAD_CHECK_DIR = $(BAD_VIEWS_DIR)/check
+BAD_CHECKS = lef liberty_func_slow netlist_func_slow gds
 
-handoff-check-bad: $(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt $(VIEWS_DIR)/fprs_slow.lib \
-    $(CHECK_DIR)/block_slow.log $(BAD_VIEWS_CASE)/damage.py
-	@mkdir -p $(BAD_VIEWS_DIR)/check
+handoff-check-bad: $(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt $(VIEWS_DIR)/fprs_func_slow.lib \
+    $(VIEWS_DIR)/fprs_func.sdc $(VIEWS_DIR)/fprs.gds $(NETLIST_CHECK_INPUTS) $(CHECK_DIR)/block_func_slow.log \
+    $(BAD_VIEWS_CASE)/damage.py $(BAD_VIEWS_CASE)/damage_gds.py flow/check_gds.py
+	@rm -rf $(BAD_VIEWS_DIR)
+	@mkdir -p $(BAD_CHECK_DIR) $(BAD_VIEWS_DIR)/gds
 	python3 $(BAD_VIEWS_CASE)/damage.py $(VIEWS_DIR) $(BAD_VIEWS_DIR)
-	cp $(CHECK_DIR)/block_slow.tsv $(BAD_VIEWS_DIR)/check/
-	-@CHECK=lef VIEWS_DIR=$(BAD_VIEWS_DIR) CHECK_DIR=$(BAD_VIEWS_DIR)/check $(LAYOUT) flow/check_views.tcl \
-	  > $(BAD_VIEWS_DIR)/check/lef.log 2>&1; echo "exit $$?" >> $(BAD_VIEWS_DIR)/check/lef.log
-	-@CHECK=liberty CORNER=slow VIEWS_DIR=$(BAD_VIEWS_DIR) CHECK_DIR=$(BAD_VIEWS_DIR)/check $(TIMER) -no_splash -exit \
-	  flow/check_views.tcl > $(BAD_VIEWS_DIR)/check/liberty_slow.log 2>&1; echo "exit $$?" >> $(BAD_VIEWS_DIR)/check/liberty_slow.log
-	$(call check_summary,$(BAD_VIEWS_DIR)/check/lef.log $(BAD_VIEWS_DIR)/check/liberty_slow.log,$(BAD_VIEWS_DIR)/check/check.rpt)
-	@cat $(BAD_VIEWS_DIR)/check/check.rpt
-	@for log in lef liberty_slow; do \
-	  grep -qx 'exit 1' $(BAD_VIEWS_DIR)/check/$$log.log || { echo "the $$log check did not end with 1 on the damaged views"; exit 1; }; \
+	python3 $(BAD_VIEWS_CASE)/damage_gds.py $(VIEWS_DIR) $(BAD_VIEWS_DIR)/gds
+	cp $(CHECK_DIR)/block_func_slow.tsv $(BAD_CHECK_DIR)/
+	cd $(BAD_VIEWS_DIR) && ln -sf ../fprs.v ../fprs.spef ../fprs_libraries.txt ../fakeregfile_64x64.lib .
+	-@CHECK=lef VIEWS_DIR=$(BAD_VIEWS_DIR) CHECK_DIR=$(BAD_CHECK_DIR) $(LAYOUT) flow/check_views.tcl \
+	  > $(BAD_CHECK_DIR)/lef.log 2>&1; echo "exit $$?" >> $(BAD_CHECK_DIR)/lef.log
+	-@CHECK=liberty MODE=func CORNER=slow VIEWS_DIR=$(BAD_VIEWS_DIR) CHECK_DIR=$(BAD_CHECK_DIR) $(TIMER) -no_splash -exit \
+	  flow/check_views.tcl > $(BAD_CHECK_DIR)/liberty_func_slow.log 2>&1; echo "exit $$?" >> $(BAD_CHECK_DIR)/liberty_func_slow.log
+	-@CHECK=netlist MODE=func CORNER=slow VIEWS_DIR=$(BAD_VIEWS_DIR) CHECK_DIR=$(BAD_CHECK_DIR) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  $(TIMER) -no_splash -exit flow/check_views.tcl > $(BAD_CHECK_DIR)/netlist_func_slow.log 2>&1; \
+	  echo "exit $$?" >> $(BAD_CHECK_DIR)/netlist_func_slow.log
+	-@$(PYTHON_EXE) flow/check_gds.py $(BAD_VIEWS_DIR)/gds $(FINAL_DEF) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(BAD_CHECK_DIR)/gds.log 2>&1; echo "exit $$?" >> $(BAD_CHECK_DIR)/gds.log
+	$(call check_summary,$(addprefix $(BAD_CHECK_DIR)/,$(addsuffix .log,$(BAD_CHECKS))),$(BAD_CHECK_DIR)/check.rpt)
+	@cat $(BAD_CHECK_DIR)/check.rpt
+	@for log in $(BAD_CHECKS); do \
+	  grep -qx 'exit 1' $(BAD_CHECK_DIR)/$$log.log || { echo "the $$log check did not end with 1 on the damaged views"; exit 1; }; \
 	done
 	@missed=0; while read -r line; do \
 	  case "$$line" in ''|'#'*) continue;; esac; \
-	  grep -qF -- "$$line" $(BAD_VIEWS_DIR)/check/check.rpt || { echo "damage not found: $$line"; missed=1; }; \
+	  grep -qF -- "$$line" $(BAD_CHECK_DIR)/check.rpt || { echo "damage not found: $$line"; missed=1; }; \
 	done < $(BAD_VIEWS_CASE)/expected_failures; \
 	[ $$missed -eq 0 ] && echo "every damage was found"

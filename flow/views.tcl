@@ -4,6 +4,19 @@ set view $::env(VIEW)
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/handoff"}]
 file mkdir $views_dir
 
+# the kit's Liberty of each corner, relative to the platform, as the views were timed
+if {$view eq "libraries"} {
+  set channel [open $views_dir/fprs_libraries.txt w]
+  foreach corner {slow fast} files [list $liberty_files $fast_liberty_files] {
+    foreach file $files {
+      puts $channel "$corner [string range $file [string length $platform_dir/] end]"
+    }
+  }
+  close $channel
+  puts "views: [llength $liberty_files] Liberty files a corner listed"
+  exit
+}
+
 # the parasitics are extracted as sign-off extracts them, from the final DEF
 # with the platform's via resistances. The layout's own extraction put the
 # worst setup 11 ps below sign-off's, so the views are timed on this one.
@@ -28,20 +41,57 @@ if {$view eq "parasitics"} {
 }
 
 # one corner a session, so that no view takes another corner's delays
-if {$view eq "fast"} {
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {$corner eq "fast"} {
   set liberty_files $fast_liberty_files
 }
 source $flow_dir/libraries.tcl
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-source $flow_dir/timing.tcl
-set_propagated_clock [all_clocks]
+
+if {$view eq "sdc"} {
+  source $flow_dir/handoff_sdc.tcl
+  exit
+}
+
+if {$view in {liberty arrival}} {
+  read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
+  source $platform_dir/setRC.tcl
+  set_propagated_clock [all_clocks]
+  read_spef $views_dir/fprs.spef
+}
+
+if {$view eq "liberty"} {
+  write_timing_model -library_name fprs_${mode}_$corner $views_dir/fprs_${mode}_$corner.lib
+  puts "views: $mode $corner written"
+  exit
+}
+
+# clock arrival of every rising-edge register, midway between early and late;
+# clock gates and the payload macros are no sinks of the tree
+if {$view eq "arrival"} {
+  set channel [open $::env(ARRIVAL_FILE) w]
+  set count 0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_property [get_property $pin instance] ref_name]
+      if {[string match ICG* $cell] || $cell eq $macro_cell} continue
+      with_output_to_variable text {report_arrival -digits 3 $pin}
+      if {[regexp [format {\(%s \^\) r (\S+):(\S+)} $name] $text -> early late] && [string is double -strict $early]} {
+        puts $channel [join [list $name [get_full_name $pin] [expr {($early + $late) / 2.0}]] \t]
+        incr count
+      }
+    }
+  }
+  close $channel
+  puts "views: $count register clock arrivals in $mode at $corner"
+  exit
+}
 
 if {$view ne "abstract"} {
-  read_spef $views_dir/fprs.spef
-  write_timing_model -library_name fprs_$view $views_dir/fprs_$view.lib
-  puts "views: $view written"
-  exit
+  error "views: no view named $view"
 }
 
 set block [ord::get_db_block]
@@ -73,18 +123,55 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# monitor corridor, the one obstruction on its layer
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $corridor_layer} {
+    lappend corridors [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $corridors] != 1} {
+  error "views: [llength $corridors] obstructions on $corridor_layer, expected the monitor corridor alone"
+}
+set corridor_box [lindex $corridors 0]
+
+proc overlaps {box other} {
+  lassign $box x1 y1 x2 y2
+  lassign $other ox1 oy1 ox2 oy2
+  expr {$x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1}
+}
+
 proc over_hole {x1 y1 x2 y2} {
   upvar #0 hole_x1 hx1 hole_y1 hy1 hole_x2 hx2 hole_y2 hy2
   expr {$x1 < $hx2 && $x2 > $hx1 && $y1 < $hy2 && $y2 > $hy1}
 }
 
-# block wires over the keep-out, by layer
+proc via_layers {shape} {
+  set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+  list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
+# block wires over the keep-out, by layer, and any in the corridor
+set in_corridor {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
+        set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[overlaps $bounds $corridor_box]} {
+          if {[$box isVia]} {
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set layers [list [[$box getTechLayer] getName]]
+          }
+          if {$corridor_layer in $layers} {
+            lappend in_corridor [$net getName]
+          }
+        }
         if {[$box isVia] || ![over_hole [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
         set layer [[$box getTechLayer] getName]
         lappend straps($layer) [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -95,9 +182,17 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set bounds [$wire getBBox]
-  if {![over_hole [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]} continue
+  set box [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+  if {![overlaps $box $hole_box] && ![overlaps $box $corridor_box]} continue
   $shapes begin $wire
   while {[$shapes next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[overlaps $box $corridor_box]} {
+      set layers [expr {[$shape isVia] ? [via_layers $shape] : [list [[$shape getTechLayer] getName]]}]
+      if {$corridor_layer in $layers} {
+        lappend in_corridor [$net getName]
+      }
+    }
     if {[$shape isVia]} continue
     set x1 [expr {max([$shape xMin], $hole_x1)}]
     set x2 [expr {min([$shape xMax], $hole_x2)}]
@@ -112,6 +207,20 @@ foreach layer $open_layers {
   if {[info exists wires($layer)] || [info exists straps($layer)]} {
     error "views: the block has shapes on $layer over the keep-out"
   }
+}
+if {$in_corridor ne {}} {
+  error "views: [llength $in_corridor] block shapes in the monitor corridor, of [lindex $in_corridor 0]"
+}
+
+# strap segments over the keep-out on the corridor's layer, offered to the monitor as supply pins
+set supply_shapes {}
+foreach item [expr {[info exists straps($corridor_layer)] ? $straps($corridor_layer) : {}}] {
+  lassign $item net x1 y1 x2 y2
+  dict lappend supply_shapes $net [list [expr {max($x1, $hole_x1)}] [expr {max($y1, $hole_y1)}] \
+                                         [expr {min($x2, $hole_x2)}] [expr {min($y2, $hole_y2)}]]
+}
+if {![dict exists $supply_shapes VDD] || ![dict exists $supply_shapes VSS]} {
+  error "views: no VDD and VSS straps on $corridor_layer over the keep-out"
 }
 
 proc covered {track spans} {
@@ -176,29 +285,56 @@ foreach layer [lsort [array names straps]] {
                     {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {double($value) / $dbu}}]]
   }
 }
+set layer [$tech findLayer $corridor_layer]
+set corridor_tracks {}
+foreach track [[$block findTrackGrid $layer] getGridY] {
+  if {$track > [lindex $corridor_box 1] && $track < [lindex $corridor_box 3]} {
+    lappend corridor_tracks $track
+  }
+}
+puts $report [format "corridor %s %.3f %.3f %.3f %.3f um, %d tracks from y %.3f to %.3f, east edge, no block shapes" \
+                $corridor_layer {*}[lmap value $corridor_box {expr {double($value) / $dbu}}] [llength $corridor_tracks] \
+                [expr {double([lindex $corridor_tracks 0]) / $dbu}] [expr {double([lindex $corridor_tracks end]) / $dbu}]]
+dict for {net boxes} $supply_shapes {
+  foreach box $boxes {
+    puts $report [format "supply %s %s %.3f %.3f %.3f %.3f" $net $corridor_layer \
+                    {*}[lmap value $box {expr {double($value) / $dbu}}]]
+  }
+}
 close $report
 
-# occupied layers are blocked over the whole die, and the keep-out is then
-# cut out of the layers it opens, so that the chip can place its monitor there.
+# occupied layers are blocked over the whole die. The keep-out is then cut
+# out of the layers it opens, so that the chip can place its monitor there, and
+# the corridor and the strap segments over the keep-out out of the corridor's
+# layer, so that the chip can route to the monitor and drop onto its supply.
 set bloated $views_dir/fprs.bloated.lef
 write_abstract_lef -bloat_occupied_layers $bloated
 
-proc cut_hole {box} {
-  upvar #0 hole_box hole
+proc subtract {box cut} {
   lassign $box x1 y1 x2 y2
-  lassign $hole hx1 hy1 hx2 hy2
-  if {!($x1 < $hx2 && $x2 > $hx1 && $y1 < $hy2 && $y2 > $hy1)} {
+  lassign $cut cx1 cy1 cx2 cy2
+  if {!($x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1)} {
     return [list $box]
   }
   set pieces {}
-  if {$y1 < $hy1} { lappend pieces [list $x1 $y1 $x2 $hy1] }
-  if {$y2 > $hy2} { lappend pieces [list $x1 $hy2 $x2 $y2] }
-  set band_y1 [expr {max($y1, $hy1)}]
-  set band_y2 [expr {min($y2, $hy2)}]
-  if {$x1 < $hx1} { lappend pieces [list $x1 $band_y1 $hx1 $band_y2] }
-  if {$x2 > $hx2} { lappend pieces [list $hx2 $band_y1 $x2 $band_y2] }
+  if {$y1 < $cy1} { lappend pieces [list $x1 $y1 $x2 $cy1] }
+  if {$y2 > $cy2} { lappend pieces [list $x1 $cy2 $x2 $y2] }
+  set band_y1 [expr {max($y1, $cy1)}]
+  set band_y2 [expr {min($y2, $cy2)}]
+  if {$x1 < $cx1} { lappend pieces [list $x1 $band_y1 $cx1 $band_y2] }
+  if {$x2 > $cx2} { lappend pieces [list $cx2 $band_y1 $x2 $band_y2] }
   return $pieces
 }
+
+proc rect_line {box} {
+  global dbu
+  format "     RECT  %s ;" [join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}] " "]
+}
+
+foreach layer $open_layers {
+  set cuts($layer) [list $hole_box]
+}
+set cuts($corridor_layer) [list $corridor_box {*}[concat {*}[dict values $supply_shapes]]]
 
 set in [open $bloated]
 set out [open $views_dir/fprs.lef w]
@@ -211,6 +347,14 @@ while {[gets $in line] >= 0} {
   if {!$in_obs} {
     if {$text eq "OBS"} {
       set in_obs 1
+    } elseif {[regexp {^END (\S+)$} $text -> pin] && [dict exists $supply_shapes $pin]} {
+      puts $out "    PORT"
+      puts $out "      LAYER $corridor_layer ;"
+      foreach box [dict get $supply_shapes $pin] {
+        puts $out [rect_line $box]
+      }
+      puts $out "    END"
+      dict set supply_shapes $pin written
     }
     puts $out $line
     continue
@@ -222,16 +366,19 @@ while {[gets $in line] >= 0} {
     puts $out $line
   } elseif {[lindex $words 0] eq "RECT" && [llength $words] == 6 && [lindex $words 5] eq ";"} {
     set box [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
-    if {$layer ni $open_layers} {
+    if {![info exists cuts($layer)]} {
       puts $out $line
       continue
     }
-    set pieces [cut_hole $box]
+    set pieces [list $box]
+    foreach hole $cuts($layer) {
+      set pieces [concat {*}[lmap piece $pieces {subtract $piece $hole}]]
+    }
     if {[llength $pieces] != 1 || [lindex $pieces 0] ne $box} {
       incr cut
     }
     foreach piece $pieces {
-      puts $out [format "     RECT  %s ;" [join [lmap value $piece {format %.3f [expr {double($value) / $dbu}]}] " "]]
+      puts $out [rect_line $piece]
     }
   } else {
     error "views: unexpected line in the abstract's obstructions: $line"
@@ -240,4 +387,9 @@ while {[gets $in line] >= 0} {
 close $in
 close $out
 file delete $bloated
-puts "views: abstract written, keep-out cut from $cut obstructions on [join $open_layers " "]"
+dict for {net state} $supply_shapes {
+  if {$state ne "written"} {
+    error "views: no pin $net in the abstract for its strap segments"
+  }
+}
+puts "views: abstract written, keep-out cut from $cut obstructions on [join $open_layers " "] $corridor_layer"
