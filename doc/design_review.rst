@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the
 plan alone, and again after the specification changed. Rows R21 to R26 were
-found in the signed-off layout of run r08. Each finding was worked as a
+found in the signed-off layout of run r08, and rows R27 to R31 in the views of
+release 1.0, read as chip integration reads them. Rows R21 and R26 were run
+again on the layout of run r13. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -147,3 +149,28 @@ covers the finding.
      - serious
      - The LEF is written with the keep-out open on M1 to M5; the integration notes give the rectangle and what the block uses above it.
      - view check of ``make handoff``; its bad case with an obstruction over the keep-out fails
+   * - R27
+     - The chip places its monitor in the keep-out and cannot reach it: the block fills M1 to M5 all round the rectangle, the LEF obstructs M6 and M7 over the whole die, and M8 and M9 carry only the chip's grid.
+     - serious
+     - A corridor of 16 M6 tracks with a free track on each side runs from the east edge across the keep-out, kept free by a routing blockage of the floorplan and open in the LEF; the M6 strap segments over the keep-out are supply pin shapes in the LEF.
+     - floorplan check (``corridor``) and view check (``lef_corridor``, ``lef_supply``); their bad cases, with the blockage taken out and with the corridor obstructed in the LEF, fail; run r13
+   * - R28
+     - The hand-off constraints source a file of the sign-off command and call its procedure, so no other timer or chip flow can read them.
+     - serious
+     - The constraints are generated on the routed layout as plain SDC, every budget against a named register clock pin; the check reads them from the hand-off folder alone.
+     - view check (``sdc_func``, ``sdc_shift``, ``netlist_*``); its bad case, with one port's budget taken out and a variable added, fails on both
+   * - R29
+     - Chip test timing has no view of shift: ``scan_en`` has no arcs in the func views, and no view is timed with the shift constraints.
+     - serious
+     - Liberty of ``shift`` at SS and FF, each in a session of its own, written with ``scan_en`` free.
+     - view check (``block_shift_*``, ``liberty_shift_*``, ``harness_shift_*``)
+   * - R30
+     - The LEF check compares only each pin's side, layer and order, and the GDS is only copied, so a pin off by one track or a label on the wrong layer goes out.
+     - minor
+     - The LEF check compares every pin's layer and rectangle with the final DEF; a GDS check holds the top cell, its box and every pin label.
+     - view check (``lef_pin_shapes``, ``gds_*``); its bad cases, a pin moved one track and a damaged GDS, fail
+   * - R31
+     - ``make handoff`` times sign-off's figures into ``build/signoff/fprs`` and empties the report of a whole sign-off run kept there.
+     - minor
+     - Its timing run has a folder of its own, and ``make signoff`` checks the views against its own run.
+     - ``make handoff`` after ``make signoff``: the whole run's report stays

@@ -2,12 +2,12 @@ Integration notes
 =================
 
 FPRS is one hard macro of 101.736 x 152.550 um, placed once in each core. It
-is delivered as GDS, LEF, Liberty of the functional mode at the slow and fast
-corners, the routed netlist with its parasitics, the constraints of both
-modes, the slice script with its displacement report and the scan chain list.
-The core and the chip around the block must meet the conditions below for the
-block to work as specified. They are written for a reader who places the
-block and does not read its RTL.
+is delivered as GDS, LEF, Liberty of the functional and shift modes at the
+slow and fast corners, the routed netlist with its parasitics, plain SDC of
+both modes, the SRAM's timing view, the slice script with its displacement
+report and the scan chain list. The core and the chip around the block must
+meet the conditions below for the block to work as specified. They are
+written for a reader who places the block and does not read its RTL.
 
 Pins
 ----
@@ -48,7 +48,9 @@ whole number of ``axi_clk`` periods), so that both ends of the port see one
 pipe results' input budget of 555 ps.
 
 Port budgets count from the mean clock arrival at the port registers of the
-block, which its clock tree keeps within 30 ps of their mean.
+block, which its clock tree keeps within 30 ps of their mean. The hand-off
+constraints name the register whose clock arrival is nearest that mean at
+both corners and count every budget of the clock from its clock pin.
 
 Resets
 ------
@@ -135,7 +137,7 @@ cross the block with horizontal M8 straps every 20 um for each rail, VDD 5 um
 and VSS 15 um above the block's south edge and every 20 um from there, with
 vias at every crossing with the block's M7 straps. Static IR drop was signed
 off with the supply sources at those 142 crossings and 1.5 mW for each SRAM.
-The drop within the block in run r11 is 0.64% of VDD and 0.66% of VSS, so the
+The drop within the block in run r13 is 0.60% of VDD and 0.54% of VSS, so the
 chip's grid down to the M8 straps may take the rest of the 2% of each rail. A
 chip grid with a wider pitch must be checked again.
 
@@ -147,16 +149,46 @@ The chip's process and temperature monitor goes in the rectangle x 59.128 to
 um, centred 65% across and 55% up). The block has no cell, row or shape on
 M1 to M5 there, and the LEF leaves the rectangle open on M1 to M5 and on the
 implant layers. Above it the block uses M6 and M7 for its routes and grid,
-so the LEF obstructs those layers over the whole block.
+and the LEF obstructs those layers over the block except where the monitor
+is reached.
+
+The monitor's signals reach it through a corridor of M6 from the east edge.
+No shape of the block lies on M6 in the corridor, and the LEF leaves it open,
+so the chip can route up to 16 signals along it and drop a V5 cut onto a
+monitor pin anywhere over the rectangle. The monitor's supply comes from the
+block's M6 straps over the rectangle, which the LEF gives as shapes of the
+``VDD`` and ``VSS`` pins, unobstructed, so that the monitor meets them with V5
+cuts from below.
 
 .. list-table::
    :header-rows: 1
 
-   * - layer over the keep-out (run r11)
+   * - item
+     - value
+   * - corridor box
+     - x 59.128 to 101.736 um, y 83.328 to 84.448 um
+   * - layer
+     - M6 (horizontal, 0.064 um pitch)
+   * - tracks
+     - 18, y 83.344 to 84.432 um: 16 for the monitor's signals and one free track on each side
+   * - edge
+     - east, across the bypass band and the region between it and the keep-out
+   * - ``VDD`` shapes offered
+     - M6, x 59.128 to 73.128 um, y 77.433 to 77.721, 82.833 to 83.121 and 88.233 to 88.521 um
+   * - ``VSS`` shapes offered
+     - M6, x 59.128 to 73.128 um, y 77.049 to 77.337, 82.449 to 82.737 and 87.849 to 88.137 um
+
+The rest of M6 and M7 over the rectangle carries the block's routes and
+straps, and is obstructed in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer over the keep-out (run r13)
      - tracks
      - with block signal wires
      - under block straps
-     - free across the rectangle
+     - free across the rectangle, the corridor included
    * - M6
      - 219
      - 134
@@ -164,15 +196,12 @@ so the LEF obstructs those layers over the whole block.
      - 59
    * - M7
      - 219
-     - 148
+     - 150
      - 17
-     - 54
+     - 52
 
-The block's straps over the rectangle are three VDD and three VSS straps of
-M6 and one of each rail on M7 (VSS at x 67.608 to 68.152 um, VDD at x 68.920
-to 69.464 um). The LEF obstructs M6 and M7 over the whole block, so any use
-of those layers over the rectangle, including the supply connection of the
-monitor, needs the block's routes moved there first.
+Besides the M6 straps, one M7 strap of each rail crosses the rectangle (VSS
+at x 67.608 to 68.152 um, VDD at x 68.920 to 69.464 um).
 
 Scan
 ----
@@ -191,12 +220,21 @@ an SRAM row nor reads and writes one row at one edge. The SRAMs are not
 scanned. Shift is timed at 5.0 ns (200 MHz) with the scan ports at a 2.0 ns
 budget. In the functional mode ``scan_en`` must be held at 0.
 
+The shift views (``fprs_shift_slow.lib`` and ``fprs_shift_fast.lib``) give the
+chip's test timing the setup and hold of ``scan_in`` and ``scan_en`` and the
+clock to output of ``scan_out``, and every other port as timed in shift. They
+are written with ``scan_en`` free, so that its arcs are there. The func views
+also carry ``scan_in`` and ``scan_out`` arcs, timed with ``scan_en`` at 0, but
+none for ``scan_en``.
+
 Views
 -----
 
 ``make handoff`` writes every view into ``build/fprs/handoff`` with a
 ``MANIFEST`` of their md5 sums and the commit they come from, and then runs
-the view check, which fails on any miss.
+the view check, which fails on any miss. The check reads sign-off's figures
+from a timing run of its own in ``build/signoff/handoff``, or from the whole
+sign-off run when ``make signoff`` calls it.
 
 .. list-table::
    :header-rows: 1
@@ -206,19 +244,25 @@ the view check, which fails on any miss.
      - how it is checked
    * - ``fprs.gds``
      - merged from the final DEF and the platform's cell layouts; the SRAMs are empty cells of their name
-     - sign-off DRC and LVS
+     - sign-off DRC and LVS; one top cell ``fprs`` whose box is the die, and every signal pin's label on its layer inside its LEF rectangle (KLayout)
    * - ``fprs.lef``
-     - abstract of the final database with occupied layers obstructed, then the keep-out cut out of M1 to M5
-     - size equal to the die, every pin on its edge, layer and place in the order above, nothing on M8 or M9, keep-out open
-   * - ``fprs_slow.lib``, ``fprs_fast.lib``
+     - abstract of the final database with occupied layers obstructed, then the keep-out cut out of M1 to M5 and the corridor and the strap segments over the keep-out out of M6, the segments given as supply pin shapes
+     - size equal to the die, every pin's layer and rectangle equal to the final DEF's and in the order above, nothing on M8 or M9, keep-out open, no obstruction and no routed shape of the block in the corridor, the supply shapes equal to the straps and unobstructed
+   * - ``fprs_func_slow.lib``, ``fprs_func_fast.lib``
      - timing model of ``func`` at SS and at FF, each in a session with only its corner loaded, from constraints without driving cells
      - every input's setup and hold and every output's clock-to-output within 2% or 5 ps of the routed block's own timing of the port at that corner; a harness of the model meets the specification's port budgets
+   * - ``fprs_shift_slow.lib``, ``fprs_shift_fast.lib``
+     - timing model of ``shift`` in the same way, with ``scan_en`` free
+     - as for ``func``, against the routed block's shift timing and the shift budgets (2.0 ns for the scan ports and ``scan_en`` in a 5.0 ns cycle)
+   * - ``fprs_func.sdc``, ``fprs_shift.sdc``
+     - the project's constraints of each mode applied to the routed block and written as plain SDC, every object by name and every budget against a named register clock pin
+     - read by a reader that knows only SDC commands; with the netlist, the parasitics, the SRAM view and the kit's Liberty alone, every port has a budget and the timer gives sign-off's worst setup and hold of each mode within 2%
    * - ``fprs.v``, ``fprs.spef``
      - the final netlist, and parasitics extracted from the final DEF as sign-off extracts them
-     - read with the constraints in the timer, they give sign-off's worst setup and hold within 2%
-   * - ``fprs_func.sdc``, ``fprs_shift.sdc``
-     - the constraints of the two modes, as sign-off reads them
      - as above
+   * - ``fakeregfile_64x64.lib``, ``fprs_libraries.txt``
+     - the SRAM's typical timing view as the block was timed with it, and the kit's Liberty files of each corner
+     - read by the check above
    * - ``slice_place.tcl``, ``fprs_slice.rpt``
      - the slice script, and its displacement report with the result-to-operand slack from the routed database
      - every slice register within 2 um of its site, in bit order
@@ -226,16 +270,16 @@ the view check, which fails on any miss.
      - the chain list written when the chains are stitched
      - the scan shift simulation of the final netlist
 
-The constraints call ``at_mean_arrival``, a procedure of the sign-off command,
-for budgets that follow the clock tree. A chip flow that does not have it must
-replace those lines with equivalent port timing.
+The constraints keep the block's driving cells (``BUFx2_ASAP7_75t_L`` at
+every input), loads (5 fF) and derates, as sign-off times them. A chip flow
+replaces the driving cells and loads with its own.
 
 Estimates
 ---------
 
 The payload SRAMs have only a typical Liberty view, used at every corner with
 a 10% derate. Every figure that rests on it is an estimate: the timing of
-paths into and out of the SRAMs in every view, the block's power (26.8 mW in
-the workload of run r11) and the IR drop, which takes 1.5 mW for each SRAM.
+paths into and out of the SRAMs in every view, the block's power (26.9 mW in
+the workload of run r13) and the IR drop, which takes 1.5 mW for each SRAM.
 The SRAMs have no layout in the GDS. DRC and LVS take them as their LEF pins
 and obstructions, and the chip must merge their layout.

@@ -678,6 +678,22 @@ the bypass band. The payload read crosses from the SRAM pins, over the
 keep-out on M6 and M7, to the payload data registers in the band in a
 separate cycle (S+2).
 
+The chip reaches its monitor through a corridor of M6 from the east edge
+across the keep-out, and takes the monitor's supply from the block's M6
+straps over it. M6 is the lowest layer above the open M1 to M5, so the chip
+can drop a V5 cut from a corridor track onto a monitor pin anywhere over the
+rectangle. A corridor on M7 would need M6 cleared under it across the whole
+rectangle, which would close every M6 track that crosses the keep-out. M6
+runs east and west, so the corridor starts at the east or the west edge, and
+either way it crosses the payload read where that passes over the keep-out.
+From the west it would also cross both SRAM stacks, where M6 is the only
+horizontal layer and carries copy 0's pins across copy 1. From the east it
+crosses the bypass band, whose slice registers reach their pins on M4 and use
+little M6. In the layout of release 1.0 (run r12) the corridor's tracks
+carried 11 um of M6 wire over the band and 66 um between the band and the
+keep-out, against 371 um over the two stacks. The corridor is kept free by a
+routing blockage of the floorplan script, and the LEF leaves it open.
+
 The bypass band holds bit-ordered slice columns for the result input
 registers, the history, the payload data registers and the operand output
 registers, with bit 0 at the south. The east pins are placed in the same bit
@@ -725,6 +741,12 @@ the keep-out's rows, as it would anywhere. Both stacks stand west of the
 keep-out, mirrored so that their pins face east. Copy 0 stands at x 29.408 um
 and copy 1 at x 43.768 um, each 8.36 um wide with a 6 um pin channel east of
 it, and the channel of copy 1 ends at x 58.128 um, 1 um west of the keep-out.
+
+The monitor corridor holds 16 M6 tracks for the monitor's signals and one
+free track on each side, 18 tracks at the 0.064 um pitch (1.12 um). It takes
+the gap between M6 straps nearest the keep-out's centre, with its edges at
+least two pitches from the straps, which puts it at y 83.328 to 84.448 um,
+from the keep-out's west side at x 59.128 um to the east edge at 101.736 um.
 
 Each of the 82 bits owns six cell rows (1.62 um) of the east edge, and its
 sixteen slice registers (result input, three history stages and two operand

@@ -173,6 +173,54 @@ beside this table.
      - 0 (router)
      - 7,429
      - `r12_release`_
+   * - r13a
+     - work tree
+     - route, sign-off timing only
+     - 64
+     - 54,917 (layout)
+     - +0.072
+     - 0
+     - +0.024
+     - 0
+     - 0 (router)
+     - n/a
+     - `r13_monitor_access`_
+   * - r13b
+     - work tree
+     - route, sign-off timing only
+     - 64
+     - 55,755 (layout)
+     - +0.071
+     - 0
+     - +0.023
+     - 0
+     - 0 (router)
+     - n/a
+     - `r13_monitor_access`_
+   * - r13c
+     - work tree
+     - route, sign-off timing only
+     - 64
+     - 55,018 (layout)
+     - +0.065
+     - 0
+     - +0.025
+     - 0
+     - 0 (router)
+     - n/a
+     - `r13_monitor_access`_
+   * - r13
+     - 56802d4
+     - sign-off, SIGNOFF PASS
+     - 64
+     - 55,688
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0 (router)
+     - 7,510
+     - `r13_monitor_access`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -185,3 +233,4 @@ beside this table.
 .. _r10_four_state_start: r10_four_state_start.rst
 .. _r11_closure: r11_closure.rst
 .. _r12_release: r12_release.rst
+.. _r13_monitor_access: r13_monitor_access.rst
