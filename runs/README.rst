@@ -221,6 +221,18 @@ beside this table.
      - 0 (router)
      - 7,510
      - `r13_monitor_access`_
+   * - r14
+     - b9d478a
+     - release 1.1, SIGNOFF PASS and ``--release`` PASS
+     - 64
+     - 55,688
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0 (router)
+     - 7,510
+     - `r14_release`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -234,3 +246,4 @@ beside this table.
 .. _r11_closure: r11_closure.rst
 .. _r12_release: r12_release.rst
 .. _r13_monitor_access: r13_monitor_access.rst
+.. _r14_release: r14_release.rst

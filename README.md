@@ -42,7 +42,8 @@ The block is **signed off**. `make signoff SIGNOFF_FLAGS=--record` on commit
 56802d4, from a clean clone and an empty build folder, gave `SIGNOFF PASS
 fprs: 30 passed; not applicable: frozen, antenna, levels, record`, and all of
 the project checks and the hand-off check passed (run r13). The record check
-does not apply in the run that writes the record. Figures that rest on the
+does not apply in the run that writes the record. The release run on commit
+b9d478a (r14) passed the same checks, the record included. Figures that rest on the
 SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
@@ -78,10 +79,15 @@ with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
 
-Release 1.1 is made from the commit that records run r13, and its release
-run from a clean checkout is recorded next in runs/.
+Release 1.1 is commit b9d478a (run r14). On that commit, from a clean
+checkout and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs:
+31 passed; not applicable: frozen, antenna, levels` with every project check
+and the hand-off check passing, and `signoff run signoff/fprs.toml
+--release` gave the same verdict. The build repeated r13's netlist and DEF
+byte for byte, and the synthesized netlist is that of release 1.0. CI passed
+9 of 9 steps on a clean clone of it in 5 minutes.
 
-Release 1.0 was commit a975b79 (run r12). Since then:
+Release 1.0 was commit a975b79 (run r12). Changed in release 1.1:
 
 - the monitor is reached through a corridor of 16 M6 tracks from the east
   edge and takes its supply from the M6 straps over the keep-out, which the
