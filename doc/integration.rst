@@ -244,7 +244,7 @@ sign-off run when ``make signoff`` calls it.
      - how it is checked
    * - ``fprs.gds``
      - merged from the final DEF and the platform's cell layouts; the SRAMs are empty cells of their name
-     - sign-off DRC and LVS; one top cell ``fprs`` whose box is the die, and every signal pin's label on its layer inside its LEF rectangle (KLayout)
+     - sign-off DRC and LVS; one top cell ``fprs`` whose box is the die, and every pin's label, the supply pins' included, on its layer inside one of its LEF rectangles (KLayout)
    * - ``fprs.lef``
      - abstract of the final database with occupied layers obstructed, then the keep-out cut out of M1 to M5 and the corridor and the strap segments over the keep-out out of M6, the segments given as supply pin shapes
      - size equal to the die, every pin's layer and rectangle equal to the final DEF's and in the order above, nothing on M8 or M9, keep-out open, no obstruction and no routed shape of the block in the corridor, the supply shapes equal to the straps and unobstructed

@@ -691,7 +691,8 @@ horizontal layer and carries copy 0's pins across copy 1. From the east it
 crosses the bypass band, whose slice registers reach their pins on M4 and use
 little M6. In the layout of release 1.0 (run r12) the corridor's tracks
 carried 11 um of M6 wire over the band and 66 um between the band and the
-keep-out, against 371 um over the two stacks. The corridor is kept free by a
+keep-out, against 371 um on the same tracks west of the keep-out, where the
+two stacks stand. The corridor is kept free by a
 routing blockage of the floorplan script, and the LEF leaves it open.
 
 The bypass band holds bit-ordered slice columns for the result input

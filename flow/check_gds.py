@@ -164,7 +164,7 @@ def check(views_dir, def_file, tech_file):
     supplies = [name for name in pins if uses[name] in ("POWER", "GROUND")]
     signals = [name for name in pins if name not in supplies]
     missing, unmapped, wrong_layer, off_pin = [], [], [], []
-    for name in signals:
+    for name in signals + supplies:
         wanted = sorted({layer for layer, _ in pins[name]})
         if name not in labels:
             missing.append(name)
@@ -181,7 +181,8 @@ def check(views_dir, def_file, tech_file):
     strangers = sorted(name for name in labels if name not in pins)
     faulty = {entry.split()[0] for entry in missing + unmapped + wrong_layer + off_pin}
 
-    summary = f"{len(signals) - len(faulty)} of {len(signals)} signal pins labelled on their layer and rectangle"
+    summary = (f"{len(pins) - len(faulty)} of {len(pins)} pins ({len(supplies)} of them supply pins) "
+               "labelled on their layer and rectangle")
     reasons = []
     if missing:
         reasons.append(f"{len(missing)} without a label ({first(missing)})")
@@ -195,19 +196,11 @@ def check(views_dir, def_file, tech_file):
         reasons.append(f"{len(strangers)} labels of no LEF pin ({first(strangers)})")
 
     tally = {}
-    for name in signals:
+    for name in pins:
         for pair, _ in labels.get(name, []):
             tally[pair] = tally.get(pair, 0) + 1
     counts = ", ".join(f"{count} on {layer_text(pair)}" for pair, count in sorted(tally.items()))
-    # power labels are reported, not judged
-    power = []
-    for name in supplies:
-        for pair, point in labels.get(name, []):
-            inside = any(label_layers.get(layer) == pair and box.contains(point) for layer, box in pins[name])
-            power.append(f"{name} on {layer_text(pair)} {'on' if inside else 'off'} its pin")
-        if name not in labels:
-            power.append(f"{name} without a label")
-    notes = f"signal labels {counts or 'none'}, power labels {first(power, 4) or 'none'}"
+    notes = f"labels {counts or 'none'}"
     verdict("gds_labels", not reasons, "; ".join(reasons + [summary, notes]))
 
 

@@ -128,9 +128,7 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - The scan shift simulation runs in the simulator only. Its Verilator build
   did not finish in 10 minutes.
 - The harness of the view check takes the view's own clock path as the
-  chip's clock latency, and compares the reset arcs as clocked inputs. The
-  GDS check judges the signal pins' labels, and reports the supply labels
-  without judging them.
+  chip's clock latency, and compares the reset arcs as clocked inputs.
 - The shift views are written with `scan_en` free, so they also time the
   functional ports in shift. The func views have `scan_in` and `scan_out`
   arcs with `scan_en` at 0, and none for `scan_en`.
