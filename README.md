@@ -101,6 +101,10 @@ Release 1.0 was commit a975b79 (run r12). Changed in release 1.1:
 - the layout repairs input hold 5 ps past the budgets and runs a second ECO
   round when the first ends short of its margins (run r13).
 
+After the release, commit c0a2999 made the GDS check judge the supply pins'
+labels too. On the r13 layout all 1,023 pins pass, and the damaged copy
+still fails.
+
 Open, with no sign-off item pending (there is no signoff/pending):
 
 - Setup is 2 ps below r11's (+0.068 against +0.070 ns). The worst path,
@@ -119,14 +123,15 @@ Open, with no sign-off item pending (there is no signoff/pending):
   power, IR drop) are estimates. The SRAMs have no layout in the GDS, and the
   DRC deck ran on 36 of the die's 176 windows (r13).
 - The sign-off command lists control mutant 98 as a survivor, within the
-  bars. `make proof-mutant98` proves that it changes no output, from the
+  bars (r13, r14). `make proof-mutant98` proves that it changes no output, from the
   all-zero start that the mutant check uses.
 - `test=start` passes in four-state simulation from all-X only because the
   testbench then gives the power-up reset. The simulator holds the core
   reset sequencer unknown after a minimum-length pulse, while all two-state
   starts reach reset (`make reset-sweep`, run r10).
 - The scan shift simulation runs in the simulator only. Its Verilator build
-  did not finish in 10 minutes.
+  did not finish in 10 minutes when the script was written, which no run
+  record keeps.
 - The harness of the view check takes the view's own clock path as the
   chip's clock latency, and compares the reset arcs as clocked inputs.
 - The shift views are written with `scan_en` free, so they also time the
@@ -138,7 +143,7 @@ Open, with no sign-off item pending (there is no signoff/pending):
   `add_opnd1_q`, `req_addr`, `rsp_rdata`, `lat_write`). They stay, because
   the slice script and the signed-off netlist use them.
 - Which paths keep SLVT cells from placement (7.6%) to the routed block
-  (1.4%) was not traced.
+  (1.4%) was not traced (r13).
 
 The locked cell limit of 100,000 is a ceiling at twice the size estimate, and
 the targets table sets the measured count beside the requirements' "about
