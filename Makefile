@@ -9,6 +9,7 @@ include tools/scan.mk
 include tools/xcheck.mk
 include tools/contract.mk
 include tests/proofs/proofs.mk
+include eco/eco.mk
 
 .PHONY: all ci early check-vt signoff clean
 all: place
