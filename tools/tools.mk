@@ -9,13 +9,14 @@ EQUIV_DIR = $(BUILD_DIR)/equiv
 SYNTH_VTS ?= L SL
 
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # slow-corner Liberty of every flavour, for the reference and the proofs
 SS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
               $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl design.json
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl $(DESIGN_FILE)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) constraints/fprs_func.sdc "$(SYNTH_VTS)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
@@ -24,7 +25,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl design.
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(EQUIV_DIR)/reference.v: $(RTL_FILES) design.json
+$(EQUIV_DIR)/reference.v: $(RTL_FILES) $(DESIGN_FILE)
 	mkdir -p $(EQUIV_DIR)
 	$(SYNTH_EXE) ref --top fprs $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
 	  --findings $@.findings -o $@ $(RTL_FILES)

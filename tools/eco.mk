@@ -1,0 +1,22 @@
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+FROZEN_SYNTH = build/fprs/synth/fprs.v
+ECO_SYNTH = $(ECO_DIR)/synth/fprs.v
+
+# the patched RTL, synthesized by the frozen script
+$(ECO_SYNTH): $(ECO_SRC)/sources.sum tools/synth.tcl constraints/fprs_func.sdc eco/design.json
+	$(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json synth
+
+# registers whose next state differs between the frozen and the patched netlists
+$(ECO_DIR)/changed_registers.txt: $(FROZEN_SYNTH) $(ECO_SYNTH) tools/eco_equiv.tcl
+	tclsh tools/eco_equiv.tcl diff $(ECO_DIR)/diff $(FROZEN_SYNTH) $(ECO_SYNTH) $@ $(SS_LIBERTY) \
+	  > $(ECO_DIR)/diff.log 2>&1 || (tail -20 $(ECO_DIR)/diff.log; false)
+	@grep -E "^(eco diff|FAIL)" $(ECO_DIR)/diff.log
+
+# the ECO's final netlist against the patched synthesized netlist, scan held off
+.PHONY: eco-equiv
+eco-equiv: $(ECO_DIR)/final.v $(ECO_SYNTH) tools/eco_equiv.tcl
+	@tclsh tools/eco_equiv.tcl prove $(ECO_DIR)/equiv $(ECO_SYNTH) $(ECO_DIR)/final.v $(ECO_DIR)/equiv.rpt $(SS_LIBERTY) \
+	  > $(ECO_DIR)/equiv.log 2>&1; status=$$?; grep -E "^(pass|FAIL)" $(ECO_DIR)/equiv.log || tail -20 $(ECO_DIR)/equiv.log; \
+	  exit $$status
+
+endif
