@@ -10,6 +10,7 @@ include tools/xcheck.mk
 include tools/contract.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: all ci early check-vt signoff clean
 all: place
@@ -32,14 +33,12 @@ check-vt: $(FINAL_DEF)
 $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
-# the views are checked against the whole run's figures, never timed again into its folder
-FULL_REPORT = SIGNOFF_REPORT=build/signoff/fprs/report.json -o build/signoff/fprs/report.json
-
-# the project's own checks first, then the sign-off command on the whole block
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the hand-off views
-# checked against its figures.
+# the project's own checks first, then the sign-off command on release 1.1's
+# layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the same for
+# the ECO of release 1.2 and the hand-off views of the ECO, checked against
+# its whole run's figures, never timed again into its folder.
 # there is one level, so there is no flat timing across a hierarchy to run.
-signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml views
+signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml eco-layout
 	status=0; \
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) slice-check || status=1; \
@@ -52,7 +51,9 @@ signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml view
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) handoff handoff-check-bad $(FULL_REPORT) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	signoff run signoff/fprs_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff eco-handoff-check-bad ECO_SIGNOFF_REPORT=build/signoff/fprs_eco/report.json || status=1; \
 	exit $$status
 
 clean:

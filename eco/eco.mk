@@ -19,3 +19,95 @@ $(ECO_SRC)/sources.sum: $(ECO_PATCHES) $(FROZEN_SOURCES) FORCE
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/sources.sum
+
+# the rules below belong to the release's folder; the ECO's own sub-makes leave them out
+ifneq ($(BUILD_DIR),$(ECO_DIR))
+
+# the changed registers' cones, on the layout's own nets where it has them
+ECO_DERIVE_LOG = $(ECO_DIR)/logs/derive.log
+$(ECO_DIR)/edits.tsv: eco/derive.py $(BUILD_DIR)/final.v $(ECO_SYNTH) $(ECO_DIR)/changed_registers.txt
+	@mkdir -p $(ECO_DIR)/logs
+	python3 eco/derive.py --gate-old --layout $(BUILD_DIR)/final.v --patched $(ECO_SYNTH) \
+	  --changed $(ECO_DIR)/changed_registers.txt --liberty $(SS_LIBERTY) --hold scan_en=0 \
+	  --edits $@ --summary $(ECO_DIR)/derive.json > $(ECO_DERIVE_LOG) 2>&1 || (tail -20 $(ECO_DERIVE_LOG); false)
+	@grep "^derive:" $(ECO_DERIVE_LOG)
+
+# the ECO stage on release 1.1's final DEF, in a folder of its own
+ECO_LAYOUT_INPUTS = eco/layout.tcl $(STAGE_COMMON) $(FINAL_DEF) $(ECO_DIR)/edits.tsv $(MACRO_LIB)
+$(ECO_DIR)/layout.sum: $(ECO_LAYOUT_INPUTS) FORCE
+	$(input_sums)
+
+ECO_FINAL = $(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef)
+$(ECO_FINAL) &: $(ECO_DIR)/layout.sum
+	@mkdir -p $(ECO_DIR)/logs
+	BUILD_DIR=$(ECO_DIR) FROZEN_DEF=$(FINAL_DEF) ECO_EDITS=$(ECO_DIR)/edits.tsv SCAN_EN_FREE=1 PORT_HOLD_MARGIN=5 \
+	  $(LAYOUT) eco/layout.tcl > $(ECO_DIR)/logs/layout.log 2>&1 || (tail -30 $(ECO_DIR)/logs/layout.log; false)
+	@grep "^eco:" $(ECO_DIR)/logs/layout.log
+
+# the floorplan, chains and slice sites are the release's
+$(ECO_DIR)/floorplan.def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/slice_sites.tsv: $(ECO_DIR)/%: $(BUILD_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# what changed against the release, the router's neighbours included
+$(ECO_DIR)/reports/changes.rpt: eco/compare_def.py $(FINAL_DEF) $(ECO_DIR)/final.def
+	@mkdir -p $(@D)
+	python3 eco/compare_def.py $(FINAL_DEF) $(ECO_DIR)/final.def > $@
+	@cat $@
+
+# the flow's own rules run in the ECO's folder, on files that only this file makes
+ECO_BUILT = $(ECO_FINAL) $(ECO_DIR)/final.gds $(ECO_SYNTH) $(addprefix $(ECO_DIR)/,floorplan.def scan_chains.txt slice_sites.tsv)
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json MACRO_LIB=$(MACRO_LIB) $(addprefix -o ,$(filter-out $(ECO_DIR)/final.gds,$(ECO_BUILT)))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py flow/settings.tcl
+	$(ECO_MAKE) $@
+
+$(ECO_DIR)/fprs.sources.toml: $(ECO_DIR)/final.def signoff/power_sources.tcl
+	$(ECO_MAKE) $@
+
+# the four-state check reads the patched copy
+$(ECO_SRC)/fprs_xcheck.f: tb/fprs_xcheck.f $(ECO_SRC)/sources.sum
+	sed 's|^|$(ECO_SRC)/|' $< > $@
+
+.PHONY: eco-layout eco-checks eco-image
+eco-layout: $(ECO_BUILT) $(ECO_DIR)/reports/changes.rpt
+
+# the project's own checks on the ECO's layout and the patched RTL
+eco-checks: eco-layout $(ECO_DIR)/fprs.sources.toml $(ECO_SRC)/fprs_xcheck.f
+	status=0; \
+	$(MAKE) eco-equiv || status=1; \
+	$(ECO_MAKE) floorplan-check CHECK_DEF=$(ECO_DIR)/final.def || status=1; \
+	$(ECO_MAKE) slice-check || status=1; \
+	$(ECO_MAKE) check-vt || status=1; \
+	$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=$(ECO_DIR)/scan || status=1; \
+	$(MAKE) xcheck XCHECK_FILES=$(ECO_SRC)/fprs_xcheck.f XCHECK_DIR=$(ECO_DIR)/xcheck || status=1; \
+	cmp -s $(ECO_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
+	  || echo "signoff/fprs.sources.toml differs from the one built from the ECO's layout"; \
+	exit $$status
+
+# the hand-off is the ECO's, checked against its configuration's own timing
+ECO_SIGNOFF_REPORT ?= build/signoff/handoff_eco/report.json
+ECO_LAYOUT_START = started from release 1.1, $(FINAL_DEF) $$(md5sum < $(FINAL_DEF) | cut -d' ' -f1), by the ECO stage
+ECO_HANDOFF = $(ECO_MAKE) SIGNOFF_CONFIG=signoff/fprs_eco.toml SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) \
+  LAYOUT_START="$(ECO_LAYOUT_START)" $(if $(filter build/signoff/fprs_eco/%,$(ECO_SIGNOFF_REPORT)),-o $(ECO_SIGNOFF_REPORT))
+
+.PHONY: handoff eco-handoff-check-bad
+handoff: eco-layout
+	$(ECO_HANDOFF) block-handoff
+
+eco-handoff-check-bad: eco-layout
+	$(ECO_HANDOFF) handoff-check-bad
+
+eco-image: $(ECO_DIR)/reports/eco.png
+
+$(ECO_DIR)/reports/eco.png: $(ECO_DIR)/final.def $(ECO_DIR)/slice_sites.tsv $(ECO_DIR)/reports/changes.rpt eco/image.tcl
+	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_FILE=$(abspath $@) ZOOM_FILE=$(abspath $(ECO_DIR)/reports/eco_zoom.png) \
+	  SLICE_SITES=$(ECO_DIR)/slice_sites.tsv ECO_CHANGES=$(ECO_DIR)/reports/changes.rpt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -gui eco/image.tcl > $(ECO_DIR)/logs/image.log 2>&1 || (tail -20 $(ECO_DIR)/logs/image.log; false)
+	@grep "^image:" $(ECO_DIR)/logs/image.log
+
+# the pictures of runs/
+runs/layout_eco.png: $(ECO_DIR)/reports/eco.png
+	convert $(ECO_DIR)/reports/eco_zoom.png -resize 480x -colors 64 PNG8:$@
+
+endif

@@ -1,11 +1,12 @@
 TIMER ?= sta
 PYTHON_EXE ?= python3
 SIGNOFF_REPORT ?= build/signoff/handoff/report.json
+SIGNOFF_CONFIG ?= signoff/fprs.toml
 
 # sign-off's setup and hold figures, from a timing run in a folder of its own,
 # so that a whole sign-off run's report is never emptied by it
 $(SIGNOFF_REPORT): $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC)
-	signoff run signoff/fprs.toml --only slack --out $(@D)
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(@D)
 
 CHECK_DIR = $(VIEWS_DIR)/check
 HANDOFF_LIST = $(VIEWS_DIR)/MANIFEST
@@ -30,6 +31,8 @@ HANDOFF_FILES = $(VIEW_FILES) $(VIEWS_DIR)/slice_place.tcl $(VIEWS_DIR)/fprs_sli
 
 $(HANDOFF_LIST): $(HANDOFF_FILES) FORCE
 	@echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' modified')" > $@.new
+	@echo "layout $(FINAL_DEF) $$(md5sum < $(FINAL_DEF) | cut -d' ' -f1)" >> $@.new
+	@$(if $(LAYOUT_START),echo "$(LAYOUT_START)" >> $@.new,true)
 	@cd $(VIEWS_DIR) && md5sum $(notdir $(HANDOFF_FILES)) >> $(notdir $@).new
 	@mv $@.new $@
 	@head -1 $@
@@ -84,7 +87,7 @@ define check_summary
 	done > $(2)
 endef
 
-.PHONY: handoff handoff-check handoff-check-bad
+.PHONY: block-handoff handoff-check handoff-check-bad
 # a failed session's log is set aside, so that the next run times it again.
 handoff-check: $(CHECK_LOGS)
 	$(call check_summary,$^,$(CHECK_DIR)/check.rpt)
@@ -92,7 +95,7 @@ handoff-check: $(CHECK_LOGS)
 	@for log in $^; do grep -qx 'exit 0' $$log || mv $$log $$log.failed; done
 	@! grep -q '^FAIL' $(CHECK_DIR)/check.rpt
 
-handoff: $(HANDOFF_LIST) handoff-check
+block-handoff: $(HANDOFF_LIST) handoff-check
 
 # the same checks on damaged copies must fail, and name each damage.
 BAD_VIEWS_CASE = tests/cases/views_bad

@@ -34,6 +34,9 @@ after() {
 }
 
 step function signoff run signoff/fprs.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step eco-source make eco-src
+step eco-function after eco-source signoff run signoff/fprs_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-eco-function
 step synthesis make synth
 step placement after synthesis make place
 step equivalence after placement make equiv

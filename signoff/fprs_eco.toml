@@ -9,6 +9,41 @@ synth = "build/eco/synth/fprs.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# release 1.1's routed layout is the start: nothing of it may move, and the
+# ECO's own bounds come from the trial run of its stage
+[frozen]
+start = "build/fprs/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.2 is a functional ECO made on release 1.1's routed layout"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.060
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.025
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fprs_func.sdc"]
@@ -95,3 +130,23 @@ reason = "every register is a 32-bit word, so the byte offset of an address is n
 
 [power]
 mode = "func"
+
+[[rebuilt]]
+committed = "signoff/fprs.sources.toml"
+built = "build/eco/fprs.sources.toml"
+
+# the ECO's own checks, each seen to fail on a damaged copy
+[[fault]]
+name = "eco_gate_swapped"
+build = "sed -i '0,/AND2x2_ASAP7_75t_L eco_/s//OR2x2_ASAP7_75t_L eco_/' build/eco/final.v"
+# the damaged netlist is taken as it stands, so make must not rebuild it from the layout
+command = "make -o build/eco/final.v -o build/eco/synth/fprs.v eco-equiv"
+says = "FAIL eco equivalence"
+needs = ["build/eco/final.v", "build/eco/synth/fprs.v"]
+
+[[fault]]
+name = "eco_patch_lost"
+build = "cp build/fprs/synth/fprs.v build/eco/synth/fprs.v && rm -f build/eco/changed_registers.txt"
+command = "make -o build/eco/synth/fprs.v -o build/fprs/synth/fprs.v build/eco/changed_registers.txt"
+says = "FAIL eco diff"
+needs = ["build/eco/synth/fprs.v", "build/fprs/synth/fprs.v"]
