@@ -5,7 +5,10 @@ The plan was reviewed before design work, from the requirements and the
 plan alone, and again after the specification changed. Rows R21 to R26 were
 found in the signed-off layout of run r08, and rows R27 to R31 in the views of
 release 1.0, read as chip integration reads them. Rows R21 and R26 were run
-again on the layout of run r13. Each finding was worked as a
+again on the layout of run r13. Rows E1 to E6 were found in the plan of the
+functional change of release 1.2 (the counters stop at 0xFFFF_FFFF), made as
+an ECO on release 1.1's layout, and rows R32 to R35 are that change's own
+hazards. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -174,3 +177,54 @@ covers the finding.
      - minor
      - Its timing run has a folder of its own, and ``make signoff`` checks the views against its own run.
      - ``make handoff`` after ``make signoff``: the whole run's report stays
+   * - E1
+     - A read of a counter whose pending count takes it to 0xFFFF_FFFF: saturating the sum puts an all-ones compare and a select behind the increment, on the path from ``counter_q`` through the read multiplexer to ``rsp_rdata_q``, the worst setup path of runs r07 and r08, and the plan had no repair and a timing goal that any loss would miss.
+     - serious
+     - The pending count is not set when the counter and its pending count read 0xFFFF_FFFF, which changes only the seven pending-count registers. The ECO stage keeps each old data net and gates it with the all-ones detection, and repairs the new cells to 60 and 25 ps. The goals stand at those margins.
+     - ECO sign-off run r16 (setup +0.068 ns, the release's figure); the ECO stage's log of run r15
+   * - E2
+     - The frozen comparison named the layout tool's own database as its start, which neither OpenROAD nor the sign-off command reads, so it could not run.
+     - serious
+     - ``start`` is release 1.1's final DEF, and the ECO stage reads the layout from that DEF.
+     - ECO sign-off run r16, ``frozen`` passing
+   * - E3
+     - An exception for the fill cells, which the placement comparison does not count, matches no change and fails the comparison.
+     - serious
+     - ``except`` lists only changes that the check reports. The ECO removes no cell, so it lists none.
+     - ECO sign-off run r16, ``frozen`` passing with no exception
+   * - E4
+     - A landing that drops the test of ``CYCLES`` held at the limit, or a mutant that compares with 0xFFFF_FFFE, passes CI, because only the frozen design's coverage and mutants run there.
+     - serious
+     - CI runs the ECO's configuration with ``lock,design,bench,coverage,mutants`` on the patched copy.
+     - CI step ``eco-function``
+   * - E5
+     - Release 1.2 goes out with the interface specification saying that the counters wrap, while the views are the ECO's.
+     - serious
+     - The interface specification and the specification describe the released design and say that release 1.1 wrapped. The RTL, model and testbench changes stay patches applied to a copy.
+     - interface specification, Control port and Where requests meet; the ECO bench (``test=axi``) is written from it
+   * - E6
+     - The plan left out the ECO's rows of the run record, the hand-off's timing reference, the source of the rerouting bound and the equivalence tool's limit on reported differences.
+     - minor
+     - ``runs/signoff.csv`` has the ECO's rows from a ``--record`` run before the release run. The views are checked against the ECO's own timing run. The bound of 400 rerouted nets comes from the trial's 345. The limit on reported differences is 1000, against 7 changed registers.
+     - runs r15 and r16
+   * - R32
+     - A read, or a write with some ``WSTRB`` bits clear, in the cycle after an event that took a counter to 0xFFFF_FFFF sees the pending count added to it, and would see zero if the sum wrapped.
+     - serious
+     - No count is made pending once the counter and its pending count read 0xFFFF_FFFF.
+     - ``test=axi``: ``CYCLES`` written 0xFFFF_FFFF less 0 to 7 and read, and merged under three strobes, each compared exactly; the same testbench fails on release 1.1's RTL (fault ``release_1_1_counters``)
+   * - R33
+     - A write or a clear of a counter at 0xFFFF_FFFF must take effect as in release 1.1, and the counter must count again below the limit.
+     - serious
+     - The write and clear paths of the counters are unchanged, and a write or clear also clears the pending count.
+     - ``test=axi``: writes at the limit under full, empty and partial strobes, counting again after a write of 0, a clear with every counter at the limit, and every counter taken across each value with one bit of 31:1 clear
+   * - R34
+     - The all-ones detection loads every counter bit, and bit 0 starts the increment on the counter read path.
+     - serious
+     - The detection reads the counter's inverted outputs through OR trees beside the read path, and the ECO's repair buffers the two most loaded counter bits away from it.
+     - ECO stage of run r15 (setup 37.2 ps before repair, 60.2 ps after, by its own extraction); ECO sign-off run r16
+   * - R35
+     - New cells placed into the slice band would sit among the slice registers, and wires of the ECO in the monitor corridor would block the chip's monitor signals.
+     - minor
+     - New cells are placed near their loads with every released cell locked; the router keeps to the corridor's blockage, which the ECO reads from the DEF.
+     - ECO stage log (no added cell east of the slice band's first site, none under the corridor); slice check (1,312 at 0.000 um); floorplan check ``corridor`` and view check ``lef_corridor`` on the ECO's layout
+

@@ -230,11 +230,12 @@ none for ``scan_en``.
 Views
 -----
 
-``make handoff`` writes every view into ``build/fprs/handoff`` with a
-``MANIFEST`` of their md5 sums and the commit they come from, and then runs
-the view check, which fails on any miss. The check reads sign-off's figures
-from a timing run of its own in ``build/signoff/handoff``, or from the whole
-sign-off run when ``make signoff`` calls it.
+``make handoff`` writes every view of the released design, the ECO of release
+1.2, into ``build/eco/handoff`` with a ``MANIFEST`` of their md5 sums, the
+commit and the layout they come from, and then runs the view check, which
+fails on any miss. The check reads sign-off's figures for the ECO's
+configuration from a timing run of its own in ``build/signoff/handoff_eco``,
+or from the whole sign-off run when ``make signoff`` calls it.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,37 @@ sign-off run when ``make signoff`` calls it.
 The constraints keep the block's driving cells (``BUFx2_ASAP7_75t_L`` at
 every input), loads (5 fF) and derates, as sign-off times them. A chip flow
 replaces the driving cells and loads with its own.
+
+Release 1.2
+-----------
+
+Release 1.2 changes only the seven counters of the control port, which stop
+at 0xFFFF_FFFF instead of wrapping (interface specification, Control port).
+Nothing changes at the pins: the outline, pin order and pin shapes, the
+keep-out, the monitor corridor and the supply shapes are those of release
+1.1, and so are the ports, addresses and reset values.
+
+The change was made as a functional ECO on release 1.1's routed layout. Each
+counter's pending count is no longer set once the counter and its pending
+count read 0xFFFF_FFFF, so only the seven pending-count registers
+(``u_regs.count_pending_q``) have a new next state. No register was added or
+removed, no cell of release 1.1 was moved, removed or resized, and the new
+cells lie outside the slice band and the keep-out. Run r15 gives the counts
+of added cells and rerouted nets.
+
+Every view was written again from the ECO's layout and passes the view check.
+``fprs_keepout.rpt``, ``fprs_libraries.txt``, ``fakeregfile_64x64.lib``,
+``slice_place.tcl``, ``fprs_slice.rpt`` and ``fprs_scan_chains.txt`` are the
+same as in release 1.1. ``fprs.lef`` has the same pins, shapes and
+obstructions, with the supply pins listed first. ``fprs.gds``, ``fprs.v`` and
+``fprs.spef`` carry the new cells and wires. In the Liberty views every
+port's timing is within 2 ps of release 1.1's but two. The worst path from
+``disp_valid`` now ends at a new gate in front of ``count_pending_q[6]``, and
+its slack at SS inside the block fell from 228.5 to 199.2 ps. ``scan_out[9]``
+leaves a counter bit that also drives a new gate, and its clock to output
+moved by up to 6 ps. The constraints count their
+budgets from ``u_bypass.add_opnd2_q[45]$_DFFE_PP_/CLK``, which now lies
+nearest the mean clock arrival, instead of ``u_bypass.add_res_q[63]$_DFFE_PP_/CLK``.
 
 Estimates
 ---------

@@ -360,13 +360,15 @@ whatever the data. With it, a value outside 2 to 8 is answered with SLVERR and
 changes nothing. Bits 11:8 and 16 of a latency register are not written by
 software. A write of ``CONTROL`` without ``WSTRB`` bit 0 changes nothing.
 
-The counters are free-running 32-bit counts that wrap. All seven can advance
-in one cycle. ``CYCLES`` and ``DISPATCH_STALLS`` count in the stop, quiet and
-run states of the core reset sequencer, not in its reset state. A write to a
-counter with some ``WSTRB`` bits set replaces those bytes with the written
-ones. The other bytes keep the value the counter had before the write, and
-that cycle's count is lost. A write with ``WSTRB`` zero changes nothing, and
-the counter counts as usual.
+The counters are 32-bit counts that stop at 0xFFFF_FFFF. A counter that
+holds 0xFFFF_FFFF keeps that value when its event occurs, and counts again
+once a write or a clear has set it below the limit. Release 1.1 wrapped the
+counters to zero. All seven can advance in one cycle. ``CYCLES`` and
+``DISPATCH_STALLS`` count in the stop, quiet and run states of the core reset
+sequencer, not in its reset state. A write to a counter with some ``WSTRB``
+bits set replaces those bytes with the written ones. The other bytes keep the
+value the counter had before the write, and that cycle's count is lost. A
+write with ``WSTRB`` zero changes nothing, and the counter counts as usual.
 
 Where requests meet
 -------------------
@@ -386,6 +388,14 @@ Where requests meet
      - the written value wins; that cycle's count is lost
    * - clear and count in one cycle
      - the counter is zero; that cycle's count is lost
+   * - event of a counter at 0xFFFF_FFFF
+     - the counter keeps 0xFFFF_FFFF
+   * - write of a counter at 0xFFFF_FFFF
+     - the bytes with their ``WSTRB`` bit set are replaced and the others stay 0xFF. The counter counts on from the new value unless that is 0xFFFF_FFFF
+   * - clear while counters are at 0xFFFF_FFFF
+     - every counter is zero and counts again from the next cycle
+   * - read, or write with some ``WSTRB`` bits clear, in the cycle after an event that took the counter to 0xFFFF_FFFF or found it there
+     - the read returns 0xFFFF_FFFF, and the bytes that the write keeps are 0xFF
    * - latency write while the pipe is busy
      - grants to the pipe stop; the new value takes effect once the pipe has drained (specification, Configuration changes)
    * - latency write while a change is pending

@@ -459,10 +459,15 @@ read returns the register's value at the start of that core cycle. A write
 takes effect at its end, and only in the bytes whose ``WSTRB`` bit is set.
 
 A counter counts every cycle in which its event happens and counting is
-enabled. When a write to a counter is performed in a cycle in which it counts,
-the written value wins and that cycle's count is lost. A write of the clear
-bit sets every counter to zero at the end of that cycle, with that cycle's
-counts lost.
+enabled, up to 0xFFFF_FFFF, where it stays until a write or a clear sets it
+lower. Release 1.1 wrapped the counters to zero. Each event is registered as
+a pending count and added in the next cycle, and reads and writes see the
+pending count as already added. A count is not made pending once the counter
+and its pending count read 0xFFFF_FFFF, so the sum never passes the limit.
+When a write to a counter is performed in a cycle in which it counts, the
+written value wins and that cycle's count is lost. A write of the clear bit
+sets every counter to zero at the end of that cycle, with that cycle's counts
+lost.
 
 Reset
 -----

@@ -33,14 +33,15 @@ $(ECO_DIR)/edits.tsv: eco/derive.py $(BUILD_DIR)/final.v $(ECO_SYNTH) $(ECO_DIR)
 	@grep "^derive:" $(ECO_DERIVE_LOG)
 
 # the ECO stage on release 1.1's final DEF, in a folder of its own
-ECO_LAYOUT_INPUTS = eco/layout.tcl $(STAGE_COMMON) $(FINAL_DEF) $(ECO_DIR)/edits.tsv $(MACRO_LIB)
+ECO_LAYOUT_INPUTS = eco/layout.tcl $(STAGE_COMMON) $(FINAL_DEF) $(ECO_DIR)/edits.tsv $(MACRO_LIB) $(BUILD_DIR)/slice_sites.tsv
 $(ECO_DIR)/layout.sum: $(ECO_LAYOUT_INPUTS) FORCE
 	$(input_sums)
 
 ECO_FINAL = $(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef)
 $(ECO_FINAL) &: $(ECO_DIR)/layout.sum
 	@mkdir -p $(ECO_DIR)/logs
-	BUILD_DIR=$(ECO_DIR) FROZEN_DEF=$(FINAL_DEF) ECO_EDITS=$(ECO_DIR)/edits.tsv SCAN_EN_FREE=1 PORT_HOLD_MARGIN=5 \
+	BUILD_DIR=$(ECO_DIR) FROZEN_DEF=$(FINAL_DEF) ECO_EDITS=$(ECO_DIR)/edits.tsv SLICE_SITES=$(BUILD_DIR)/slice_sites.tsv \
+	  SCAN_EN_FREE=1 PORT_HOLD_MARGIN=5 \
 	  $(LAYOUT) eco/layout.tcl > $(ECO_DIR)/logs/layout.log 2>&1 || (tail -30 $(ECO_DIR)/logs/layout.log; false)
 	@grep "^eco:" $(ECO_DIR)/logs/layout.log
 
@@ -59,10 +60,14 @@ $(ECO_DIR)/reports/changes.rpt: eco/compare_def.py $(FINAL_DEF) $(ECO_DIR)/final
 ECO_BUILT = $(ECO_FINAL) $(ECO_DIR)/final.gds $(ECO_SYNTH) $(addprefix $(ECO_DIR)/,floorplan.def scan_chains.txt slice_sites.tsv)
 ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json MACRO_LIB=$(MACRO_LIB) $(addprefix -o ,$(filter-out $(ECO_DIR)/final.gds,$(ECO_BUILT)))
 
+# the sub-make takes the ECO's files as old, so what this make finds out of
+# date is removed before the sub-make builds it
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py flow/settings.tcl
+	rm -f $@
 	$(ECO_MAKE) $@
 
 $(ECO_DIR)/fprs.sources.toml: $(ECO_DIR)/final.def signoff/power_sources.tcl
+	rm -f $@
 	$(ECO_MAKE) $@
 
 # the four-state check reads the patched copy
@@ -92,10 +97,15 @@ ECO_HANDOFF = $(ECO_MAKE) SIGNOFF_CONFIG=signoff/fprs_eco.toml SIGNOFF_REPORT=$(
   LAYOUT_START="$(ECO_LAYOUT_START)" $(if $(filter build/signoff/fprs_eco/%,$(ECO_SIGNOFF_REPORT)),-o $(ECO_SIGNOFF_REPORT))
 
 .PHONY: handoff eco-handoff-check-bad
+ECO_VIEWS_STALE = if [ $(ECO_DIR)/final.def -nt $(ECO_DIR)/handoff/MANIFEST ]; then \
+	  rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/arrival build/signoff/handoff_eco; fi
+
 handoff: eco-layout
+	$(ECO_VIEWS_STALE)
 	$(ECO_HANDOFF) block-handoff
 
 eco-handoff-check-bad: eco-layout
+	$(ECO_VIEWS_STALE)
 	$(ECO_HANDOFF) handoff-check-bad
 
 eco-image: $(ECO_DIR)/reports/eco.png

@@ -337,6 +337,34 @@ dict for {name state} $frozen_cells {
 }
 puts "eco: cells added $added, removed $removed_total, resized $resized, moved $moved"
 
+# where the added cells stand against the slice band and the monitor corridor
+set sites [open $::env(SLICE_SITES)]
+gets $sites
+set band_west 1e9
+while {[gets $sites line] >= 0} {
+  set band_west [expr {min($band_west, [lindex [split $line \t] 3])}]
+}
+close $sites
+set in_band 0
+set under_corridor 0
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] || [string match FILLER* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $band_west * $dbu} {
+    incr in_band
+  }
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $corridor_layer
+        && [$box xMax] > [$shape xMin] && [$box xMin] < [$shape xMax]
+        && [$box yMax] > [$shape yMin] && [$box yMin] < [$shape yMax]} {
+      incr under_corridor
+    }
+  }
+}
+puts [format "eco: %d added cells east of the slice band's first site at x %.3f um, %d under the %s corridor" \
+        $in_band $band_west $under_corridor $corridor_layer]
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v

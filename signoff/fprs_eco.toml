@@ -135,6 +135,12 @@ mode = "func"
 committed = "signoff/fprs.sources.toml"
 built = "build/eco/fprs.sources.toml"
 
+# the ECO's bench on release 1.1's counters, which wrap
+[[fault]]
+name = "release_1_1_counters"
+build = "patch -R -d build/eco/src -p1 -s < eco/rtl.patch"
+fails = "bench"
+
 # the ECO's own checks, each seen to fail on a damaged copy
 [[fault]]
 name = "eco_gate_swapped"
