@@ -51,17 +51,27 @@ puts $file "report_json: out/report.json"
 puts $file "log_file: out/eqcheck.log"
 close $file
 
+# a difference found early can leave other points undecided on a loaded
+# machine, so a diff that ends so is run again, three times at most
 cd $run_dir
-set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]
-set code [expr {$status ? [lindex [dict get $options -errorcode] end] : 0}]
-if {![file exists out/report.json]} {
-  puts stderr "eco equivalence: no report; $message"
-  exit 1
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]
+  set code [expr {$status ? [lindex [dict get $options -errorcode] end] : 0}]
+  if {![file exists out/report.json]} {
+    puts stderr "eco equivalence: no report; $message"
+    exit 1
+  }
+  set file [open out/report.json]
+  set report [json::json2dict [read $file]]
+  close $file
+  set verdict [dict get $report verdict]
+  set undecided 0
+  if {[dict exists $report diagnosis undecided]} {
+    set undecided [dict get $report diagnosis undecided]
+  }
+  if {$mode ne "diff" || $undecided == 0} break
+  puts "eco diff: attempt $attempt left $undecided points undecided"
 }
-set file [open out/report.json]
-set report [json::json2dict [read $file]]
-close $file
-set verdict [dict get $report verdict]
 
 if {$mode eq "prove"} {
   set output [open $result w]
@@ -81,8 +91,8 @@ if {$code != 1 || $verdict ne "NOT-EQUIVALENT"} {
   puts "FAIL eco diff: $verdict (exit $code); the changed registers are not known"
   exit 1
 }
-if {[dict get $comparison differences_truncated]} {
-  puts "FAIL eco diff: the list of differences was cut short"
+if {[dict get $comparison differences_truncated] || $undecided > 0} {
+  puts "FAIL eco diff: the list of differences was cut short, $undecided points undecided"
   exit 1
 }
 set registers {}
