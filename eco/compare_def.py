@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and wires of the ECO's DEF against the release's."""
 
 import re
 import sys

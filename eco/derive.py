@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the ECO's cell edits from the patched synthesized netlist.
-
-The fan-in cones of the changed registers are taken from the patched netlist.
-A net of a cone whose function the routed netlist already carries (equal
-random-simulation signature over the same registers and ports) is taken from
-the layout; only the cells above such nets are new. The final proof of the
-ECO netlist against the patched netlist is the equivalence check, not this
-matching.
-"""
-
 import argparse
 import gzip
 import json
@@ -382,8 +372,8 @@ def main():
     costs = {}
     counter = [0]
 
+    # a layout net with the function of a patched net, or of its complement
     def match(net):
-        """A layout net with the function of a patched net, or of its complement."""
         if net in matches:
             return matches[net]
         matches[net] = None
@@ -404,8 +394,8 @@ def main():
         return name, [pins[p] for p, (direction, _) in library[cell_type]["pins"].items()
                       if direction == "input" and p in pins]
 
+    # the patched cells that a net needs, found without building them
     def cost(net):
-        """The patched cells that a net needs, found without building them."""
         if net in costs:
             return costs[net]
         if patched_sim.leaf_key(net) is not None:
@@ -471,13 +461,10 @@ def main():
                 stack += inputs_of(current)[1]
         return nets
 
+    # where the new function only takes cases away from the old one (or only adds
+    # them), the old data net, which the layout has already timed, is kept and
+    # gated by the cheapest net of the new cone that makes up the difference
     def gated(old, data):
-        """The new data as the old data net gated by one net of the new cone.
-
-        Where the new function only takes away (or only adds) cases of the old one,
-        the old data net, which the layout has already timed, is kept and one AND
-        (or OR) gate with the cheapest net of the new cone that makes up the
-        difference is put in front of the register."""
         new_value = patched_sim.value(data)
         old_value = layout_sim.value(old)
         if not (new_value & ~old_value).any():

@@ -233,6 +233,54 @@ beside this table.
      - 0 (router)
      - 7,510
      - `r14_release`_
+   * - r15a
+     - before 681a90a
+     - ECO stage, derived cones, layout's own timing
+     - 64
+     - 55,807
+     - −0.036
+     - −0.066
+     - +0.0265
+     - 0
+     - 0 (router)
+     - 8,926 (flow)
+     - `r15_counter_eco`_
+   * - r15b
+     - before 681a90a
+     - ECO stage, old data nets gated, before repair
+     - 64
+     - 55,785
+     - +0.037
+     - 0
+     - +0.0265
+     - 0
+     - 0 (router)
+     - 8,924 (flow)
+     - `r15_counter_eco`_
+   * - r15
+     - 681a90a
+     - ECO stage with repair; sign-off without the function group: timing passed, grid and IR failed on the fill cells' supply pins, since mended
+     - 64
+     - 55,782
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,519
+     - `r15_counter_eco`_
+   * - r16
+     - b5ecad1
+     - release 1.2, SIGNOFF PASS of both configurations, with record
+     - 64
+     - 55,782
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,519
+     - `r16_eco_signoff`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -247,3 +295,5 @@ beside this table.
 .. _r12_release: r12_release.rst
 .. _r13_monitor_access: r13_monitor_access.rst
 .. _r14_release: r14_release.rst
+.. _r15_counter_eco: r15_counter_eco.rst
+.. _r16_eco_signoff: r16_eco_signoff.rst

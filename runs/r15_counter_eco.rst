@@ -119,6 +119,12 @@ allow 100 added cells (the 91 derived and up to nine repair cells) and 400
 rerouted nets, a sixth above the trial. No cell may move, be removed or be
 resized.
 
+A sign-off run of the trial without the function group passed timing,
+``frozen`` (6 of 6), placement, DRC, LVS and equivalence with the trial's
+figures, and failed ``grid`` and ``ir``: the ECO stage had placed fill
+without the rules that tie the cells' supply pins, which it now sets after
+reading the DEF (r16 passes both).
+
 Equivalence
 -----------
 

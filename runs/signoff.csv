@@ -14,3 +14,18 @@ fprs,setup_slack_ns,0.068101
 fprs,synth_cells,45351
 fprs,timed_endpoints,33382
 fprs,wire_length_um,449464
+fprs_eco,bench_drain_uops_per_cycle,2
+fprs_eco,bench_sustained_uops_per_cycle,1
+fprs_eco,cell_area_um2,7519.29
+fprs_eco,core_area_um2,14975.2
+fprs_eco,die_area_um2,15519.8
+fprs_eco,excepted_endpoints,8
+fprs_eco,exceptions,6
+fprs_eco,hold_slack_ns,0.025879
+fprs_eco,max_delays_ns,1.111
+fprs_eco,period_ns,1.111
+fprs_eco,power_mw,26.8673
+fprs_eco,setup_slack_ns,0.068101
+fprs_eco,synth_cells,44668
+fprs_eco,timed_endpoints,33382
+fprs_eco,wire_length_um,450559

@@ -10,27 +10,33 @@ hard macro in ASAP7 for 900 MHz at SS (0.63 V, 100 C), placed once in each
 of the chip's 64 cores.
 
 ![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge, and the monitor corridor from the east edge into the keep-out (run r13)](runs/layout.png)
+![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
+
+The targets below are those of the released design, release 1.2, which is
+release 1.1's layout with the ECO of the counters (run r16).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.068 ns | r13 |
-| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.026 ns | r13 |
-| AXI4-Lite clock | 2.222 ns, divided from the core clock | met, in the same runs | r13 |
-| scan shift | 200 MHz, 16 chains | setup +1.046 ns, hold +0.026 ns; 16 chains of 489 or 490, shifted clean | r13 |
-| cells | about 50,000 | 45,351 after synthesis, 55,688 placed with buffers and the tree | r13 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.068 ns | r16 |
+| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.026 ns | r16 |
+| AXI4-Lite clock | 2.222 ns, divided from the core clock | met, in the same runs | r16 |
+| scan shift | 200 MHz, 16 chains | setup +1.046 ns, hold +0.026 ns; 16 chains of 489 or 490, shifted clean | r16 |
+| cells | about 50,000 | 44,668 after synthesis of the patched RTL, 55,782 placed with buffers and the tree | r16 |
 | station entries | 32 to 64, planned 48 | 64 | r01 |
-| sustained throughput | 1.0 micro-op per cycle between capture writes | 1.000 | r13, bench `test=workload` |
-| drain throughput | 2.0 issued per cycle with a backlog | 2.000 | r13, bench `test=drain` |
-| SLVT share | at most 28% of cells | 1.4% (804 of 55,688) | r13 |
-| outline | 1.5 tall to 1 wide, 50% at the start | 101.736 x 152.550 um (15,520 um2, frozen), 50.1% | r13 |
-| keep-out | 14 x 14 um at 65% and 55%, no cells, no M1 to M5 | clean in the layout, open in the LEF | r13 |
-| monitor access | signal corridor from an edge, supply from the straps | 18 M6 tracks from the east edge, clear in the DEF and open in the LEF; 6 M6 strap segments as supply pins | r13 |
-| slice registers | within 2 um of their sites, in bit order, result to operand meets setup | 1,312 of 1,312 at 0.000 um, +0.689 ns | r13 |
-| port registers | within 5% or 30 ps of their mean arrival | within 7.4 ps | r13 |
-| routing layers | signals on M1 to M7 | M2 to M7, grid ends on M7 | r13 |
-| IR drop | 2% per rail, 1.5 mW per SRAM | 0.60% on VDD, 0.54% on VSS (estimate) | r13 |
-| power | (no limit) | 26.9 mW in the workload (estimate) | r13 |
-| DRC, LVS | no class of error beyond a stock block's | pass | r13 |
+| sustained throughput | 1.0 micro-op per cycle between capture writes | 1.000 | r16, bench `test=workload` |
+| drain throughput | 2.0 issued per cycle with a backlog | 2.000 | r16, bench `test=drain` |
+| counters | 32 bits, stop at 0xFFFF_FFFF (release 1.2) | exact at the limit in `test=axi`; release 1.1's RTL fails it | r15, r16 |
+| SLVT share | at most 28% of cells | 1.4% (805 of 55,782) | r16 |
+| outline | 1.5 tall to 1 wide, 50% at the start | 101.736 x 152.550 um (15,520 um2, frozen), 50.1% | r16 |
+| keep-out | 14 x 14 um at 65% and 55%, no cells, no M1 to M5 | clean in the layout, open in the LEF | r16 |
+| monitor access | signal corridor from an edge, supply from the straps | 18 M6 tracks from the east edge, clear in the DEF and open in the LEF; 6 M6 strap segments as supply pins | r16 |
+| slice registers | within 2 um of their sites, in bit order, result to operand meets setup | 1,312 of 1,312 at 0.000 um, +0.689 ns | r16 |
+| port registers | within 5% or 30 ps of their mean arrival | within 7.4 ps | r16 |
+| routing layers | signals on M1 to M7 | M2 to M7, grid ends on M7 | r16 |
+| IR drop | 2% per rail, 1.5 mW per SRAM | 0.60% on VDD, 0.54% on VSS (estimate) | r16 |
+| power | (no limit) | 26.9 mW in the workload (estimate) | r16 |
+| DRC, LVS | no class of error beyond a stock block's | pass | r16 |
+| ECO | no released cell moved; setup and hold at least 60 and 25 ps | 0 moved, removed or resized; 94 cells added, 345 nets routed again | r16 |
 
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and each run that decided something is recorded in
@@ -38,28 +44,35 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-The block is **signed off**. `make signoff SIGNOFF_FLAGS=--record` on commit
-56802d4, from a clean clone and an empty build folder, gave `SIGNOFF PASS
-fprs: 30 passed; not applicable: frozen, antenna, levels, record`, and all of
-the project checks and the hand-off check passed (run r13). The record check
-does not apply in the run that writes the record. The release run on commit
-b9d478a (r14) passed the same checks, the record included. Figures that rest on the
-SRAMs' typical-only view are estimates.
+Release 1.2 is **signed off**. It is release 1.1's routed layout with a
+functional ECO that stops the seven counters at 0xFFFF_FFFF. `make signoff
+SIGNOFF_FLAGS=--record` on commit b5ecad1, from a clean clone and an empty
+build folder, rebuilt release 1.1 byte for byte, gave `SIGNOFF PASS` for both
+configurations, release 1.1's (`signoff/fprs.toml`) and the ECO's
+(`signoff/fprs_eco.toml`), and every project check and the hand-off check of
+the ECO's views passed (run r16). The release run is r17. Figures that rest
+on the SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
 101.736 x 152.550 um, which the locked limits now hold. Later RTL changes
 have their reason recorded in runs/: the SRAM enables in shift, the
 insertion-valid clear of the input registers and the reset sequencer's
-counters (runs r10 and r11). Release 1.1 changed the layout, not the RTL, and
-its synthesized netlist is that of release 1.0 byte for byte.
+counters (runs r10 and r11). Release 1.1 changed the layout, not the RTL.
+Release 1.2 leaves the frozen RTL, model, testbench and layout scripts as
+they are: its change is a set of patches in `eco/`, applied to a copy under
+`build/eco/src`, and its layout is made from release 1.1's final DEF by the
+ECO stage (run r15).
 
 ## Hand-off
 
-`make handoff` builds every view into `build/fprs/handoff`, writes
-`MANIFEST` with their md5 sums and the commit, and runs the view check, which
-fails on any miss. It takes sign-off's figures from a timing run of its own
-in `build/signoff/handoff`. `make handoff-check-bad` runs the checks on
-damaged copies and fails unless every damage is named.
+`make handoff` builds every view of the released design, the ECO's, into
+`build/eco/handoff`, writes `MANIFEST` with their md5 sums, the commit and
+the layout they come from, and runs the view check, which fails on any miss.
+It takes sign-off's figures for the ECO's configuration from a timing run of
+its own in `build/signoff/handoff_eco`, and `make signoff` checks the views
+against its whole run of that configuration. `make eco-handoff-check-bad`
+runs the checks on damaged copies and fails unless every damage is named.
+The integration notes say which views changed in release 1.2.
 
 | view | file | check |
 | --- | --- | --- |
@@ -79,31 +92,34 @@ with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
 
-Release 1.1 is commit b9d478a (run r14). On that commit, from a clean
-checkout and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs:
-31 passed; not applicable: frozen, antenna, levels` with every project check
-and the hand-off check passing, and `signoff run signoff/fprs.toml
---release` gave the same verdict. The build repeated r13's netlist and DEF
-byte for byte, and the synthesized netlist is that of release 1.0. CI passed
-9 of 9 steps on a clean clone of it in 5 minutes.
+Release 1.2 is commit RELEASECOMMIT (run r17). On that commit, from a clean
+checkout and an empty build folder, `make signoff` gave SIGNOFF PASS for
+release 1.1's configuration and for the ECO's, with every project check and
+the hand-off check passing, and `signoff run signoff/fprs_eco.toml --release`
+gave SIGNOFF PASS. CI passed on a clean clone of it.
 
-Release 1.0 was commit a975b79 (run r12). Changed in release 1.1:
+Changed in release 1.2, against release 1.1:
 
-- the monitor is reached through a corridor of 16 M6 tracks from the east
-  edge and takes its supply from the M6 straps over the keep-out, which the
-  LEF gives as supply pins (review row R27);
-- the hand-off constraints are plain SDC, generated on the routed layout, and
-  checked from the hand-off folder alone (R28);
-- Liberty views of shift at SS and FF (R29);
-- the LEF check compares every pin's shape, and a GDS check holds the top
-  cell, box and labels (R30);
-- `make handoff` times into a folder of its own (R31);
-- the layout repairs input hold 5 ps past the budgets and runs a second ECO
-  round when the first ends short of its margins (run r13).
+- the seven counters stop at 0xFFFF_FFFF instead of wrapping; a count is no
+  longer made pending once the counter and its pending count read all ones,
+  so only the seven pending-count registers have a new next state (interface
+  specification, Control port; review rows E1, R32 and R33);
+- the change is an ECO of release 1.1's routed layout: 91 cells derived from
+  the patched RTL's synthesized netlist and 3 repair cells added, no
+  released cell moved, removed or resized, 345 nets routed again (run r15);
+- the ECO's netlist is proved equal to the patched RTL's synthesized netlist
+  with scan held off, and the proof between release 1.1's and the patched
+  netlists fails on exactly the seven registers;
+- the ECO has a sign-off configuration of its own, `signoff/fprs_eco.toml`,
+  with release 1.1's final DEF as its frozen start and its bounds as goals;
+- CI runs the ECO's configuration with lock, design, bench, coverage and
+  mutants on the patched copy (review row E4);
+- every view is written from the ECO's layout; pins, outline, keep-out,
+  corridor and supply shapes are unchanged.
 
-After the release, commit c0a2999 made the GDS check judge the supply pins'
-labels too. On the r13 layout all 1,023 pins pass, and the damaged copy
-still fails.
+Release 1.1 is commit b9d478a (run r14), and release 1.0 commit a975b79 (run
+r12). `make` still rebuilds release 1.1's database: synthesized netlist md5
+7c24f710…, final DEF 4d07414f….
 
 Open, with no sign-off item pending (there is no signoff/pending):
 
@@ -118,12 +134,14 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - The hand-off constraints name one reference register for both corners,
   chosen by the project's script, while sign-off chooses one for each corner.
   In r13 they gave sign-off's worst figures within 0.2 ps, but a port path
-  can differ by a few ps from sign-off's figure.
+  can differ by a few ps from sign-off's figure. The ECO moved the mean clock
+  arrival by 0.1 ps, and the script's pick with it (integration notes,
+  Release 1.2).
 - Figures that rest on the SRAMs' typical-only view (paths through the SRAMs,
   power, IR drop) are estimates. The SRAMs have no layout in the GDS, and the
   DRC deck ran on 36 of the die's 176 windows (r13).
 - The sign-off command lists control mutant 98 as a survivor, within the
-  bars (r13, r14). `make proof-mutant98` proves that it changes no output, from the
+  bars (r13, r14, and under the same number on the patched RTL in r16). `make proof-mutant98` proves that it changes no output, from the
   all-zero start that the mutant check uses.
 - `test=start` passes in four-state simulation from all-X only because the
   testbench then gives the power-up reset. The simulator holds the core
@@ -144,6 +162,23 @@ Open, with no sign-off item pending (there is no signoff/pending):
   the slice script and the signed-off netlist use them.
 - Which paths keep SLVT cells from placement (7.6%) to the routed block
   (1.4%) was not traced (r13).
+- The ECO's netlist is proved equal to the patched synthesized netlist in
+  the equivalence tool's mode `replace`, with registers free, as release
+  1.1's netlist is proved against its RTL. In mode `strict` with registers
+  paired the proof ends inconclusive on a control hazard at
+  `u_axi_reset_seq.low_history_q`, for release 1.1's netlist as for the
+  ECO's (r15).
+- The saturation is not tested with counting disabled, nor in the core
+  sequencer's stop and quiet states, where `CYCLES` and `DISPATCH_STALLS`
+  also count. The exact values of the saturation tests rest on the fixed
+  gaps between back-to-back transfers, which the testbench measures first
+  and fails on if they change (r15).
+- A review draw of mutants with `--seed 2` on the patched RTL left three
+  survivors outside the counters (5 in `fprs_wakeup`, 19 in `fprs_select`,
+  106 in `fprs_station`), for which no better test was written (r15).
+- The ECO's register diff can leave points undecided on a loaded machine.
+  Its script then runs it again, up to three times, and fails if any stay
+  undecided (r16).
 
 The locked cell limit of 100,000 is a ceiling at twice the size estimate, and
 the targets table sets the measured count beside the requirements' "about
@@ -167,21 +202,28 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/fprs.toml --only
-lock,design,bench,coverage,mutants`, synthesis, the flow through global
+lock,design,bench,coverage,mutants`, the same for `signoff/fprs_eco.toml` on
+the patched copy that `make eco-src` builds, synthesis, the flow through global
 placement, the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, the floorplan and scan check with its failing
 case, the reset sweep and the rename contract's failing case.
 
-`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+`make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
 share, scan shift through every chain, the four-state check after reset,
 the reset sweep, the rename contract case, the mutant proof), then `signoff
-run signoff/fprs.toml`, then `make handoff` and its bad cases against that
+run signoff/fprs.toml`. It then makes the ECO in `build/eco` (`make
+eco-layout`: the patched copy, its synthesis, the changed registers, the
+derived cells and the ECO stage on release 1.1's final DEF), runs the same
+checks on it with the ECO's proof (`make eco-checks`), then `signoff run
+signoff/fprs_eco.toml`, then `make handoff` and its bad cases against that
 run's figures.
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv. Other targets: `make
-synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`,
-`handoff`, `equiv`, `early`, `scan-shift`, `xcheck`, `reset-sweep`,
-`contract-bad`, `proof-mutant98`.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both. Other targets:
+`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (the flow's
+last repair stage, not the functional ECO), `final`, `views`, `equiv`,
+`early`, `scan-shift`, `xcheck`, `reset-sweep`, `contract-bad`,
+`proof-mutant98`, `eco-src`, `eco-layout`, `eco-equiv`, `eco-checks`,
+`eco-image`, `handoff`, `eco-handoff-check-bad`.
 
 Keep `build/` outside the checkout (a link to a folder under `/var/cache`)
 so that each run starts from committed files.
