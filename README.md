@@ -50,7 +50,7 @@ SIGNOFF_FLAGS=--record` on commit b5ecad1, from a clean clone and an empty
 build folder, rebuilt release 1.1 byte for byte, gave `SIGNOFF PASS` for both
 configurations, release 1.1's (`signoff/fprs.toml`) and the ECO's
 (`signoff/fprs_eco.toml`), and every project check and the hand-off check of
-the ECO's views passed (run r16). The release run is r17. Figures that rest
+the ECO's views passed (run r16). Figures that rest
 on the SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
@@ -92,11 +92,11 @@ with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
 
-Release 1.2 is commit RELEASECOMMIT (run r17). On that commit, from a clean
-checkout and an empty build folder, `make signoff` gave SIGNOFF PASS for
-release 1.1's configuration and for the ECO's, with every project check and
-the hand-off check passing, and `signoff run signoff/fprs_eco.toml --release`
-gave SIGNOFF PASS. CI passed on a clean clone of it.
+Release 1.2 is taken by run r17: on a clean checkout and an empty build
+folder, `make signoff` must give SIGNOFF PASS for release 1.1's
+configuration and for the ECO's, with every project check and the hand-off
+check passing, and `signoff run signoff/fprs_eco.toml --release` must pass.
+The record of r17 in runs/ names the commit.
 
 Changed in release 1.2, against release 1.1:
 
