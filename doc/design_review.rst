@@ -201,7 +201,7 @@ covers the finding.
      - Release 1.2 goes out with the interface specification saying that the counters wrap, while the views are the ECO's.
      - serious
      - The interface specification and the specification describe the released design and say that release 1.1 wrapped. The RTL, model and testbench changes stay patches applied to a copy.
-     - interface specification, Control port and Where requests meet; the ECO bench (``test=axi``) is written from it
+     - interface specification, Registers and Where requests meet; the ECO bench (``test=axi``) is written from it
    * - E6
      - The plan left out the ECO's rows of the run record, the hand-off's timing reference, the source of the rerouting bound and the equivalence tool's limit on reported differences.
      - minor

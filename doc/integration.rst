@@ -279,7 +279,7 @@ Release 1.2
 -----------
 
 Release 1.2 changes only the seven counters of the control port, which stop
-at 0xFFFF_FFFF instead of wrapping (interface specification, Control port).
+at 0xFFFF_FFFF instead of wrapping (interface specification, Registers).
 Nothing changes at the pins: the outline, pin order and pin shapes, the
 keep-out, the monitor corridor and the supply shapes are those of release
 1.1, and so are the ports, addresses and reset values.

@@ -103,7 +103,7 @@ Changed in release 1.2, against release 1.1:
 - the seven counters stop at 0xFFFF_FFFF instead of wrapping; a count is no
   longer made pending once the counter and its pending count read all ones,
   so only the seven pending-count registers have a new next state (interface
-  specification, Control port; review rows E1, R32 and R33);
+  specification, Registers; review rows E1, R32 and R33);
 - the change is an ECO of release 1.1's routed layout: 91 cells derived from
   the patched RTL's synthesized netlist and 3 repair cells added, no
   released cell moved, removed or resized, 345 nets routed again (run r15);
