@@ -281,6 +281,18 @@ beside this table.
      - 0
      - 7,519
      - `r16_eco_signoff`_
+   * - r17
+     - bf4093b
+     - release 1.2, SIGNOFF PASS of both configurations and ``--release`` PASS of the ECO's
+     - 64
+     - 55,782
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,519
+     - `r17_release`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -297,3 +309,4 @@ beside this table.
 .. _r14_release: r14_release.rst
 .. _r15_counter_eco: r15_counter_eco.rst
 .. _r16_eco_signoff: r16_eco_signoff.rst
+.. _r17_release: r17_release.rst

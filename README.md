@@ -50,7 +50,9 @@ SIGNOFF_FLAGS=--record` on commit b5ecad1, from a clean clone and an empty
 build folder, rebuilt release 1.1 byte for byte, gave `SIGNOFF PASS` for both
 configurations, release 1.1's (`signoff/fprs.toml`) and the ECO's
 (`signoff/fprs_eco.toml`), and every project check and the hand-off check of
-the ECO's views passed (run r16). Figures that rest
+the ECO's views passed (run r16). The release run on commit bf4093b (r17)
+passed the same checks, the records of both configurations included, and
+the ECO's `--release` run. Figures that rest
 on the SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
@@ -92,11 +94,13 @@ with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
 
-Release 1.2 is taken by run r17: on a clean checkout and an empty build
-folder, `make signoff` must give SIGNOFF PASS for release 1.1's
-configuration and for the ECO's, with every project check and the hand-off
-check passing, and `signoff run signoff/fprs_eco.toml --release` must pass.
-The record of r17 in runs/ names the commit.
+Release 1.2 is commit bf4093b (run r17). On that commit, from a clean
+checkout and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs:
+31 passed` and `SIGNOFF PASS fprs_eco: 32 passed; not applicable: antenna,
+levels`, with every project check and the hand-off check passing, and
+`signoff run signoff/fprs_eco.toml --release` gave the same verdict. The
+build repeated r16's files byte for byte, release 1.1's among them. CI
+passed 11 of 11 steps on a clean clone of it in 8 minutes.
 
 Changed in release 1.2, against release 1.1:
 
@@ -178,7 +182,8 @@ Open, with no sign-off item pending (there is no signoff/pending):
   106 in `fprs_station`), for which no better test was written (r15).
 - The ECO's register diff can leave points undecided on a loaded machine.
   Its script then runs it again, up to three times, and fails if any stay
-  undecided (r16).
+  undecided. In r17 it needed all three attempts, so a more loaded build can
+  fail there; the cause in the equivalence tool was not found.
 
 The locked cell limit of 100,000 is a ceiling at twice the size estimate, and
 the targets table sets the measured count beside the requirements' "about
