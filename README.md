@@ -184,6 +184,11 @@ Open, with no sign-off item pending (there is no signoff/pending):
   Its script then runs it again, up to three times, and fails if any stay
   undecided. In r17 it needed all three attempts, so a more loaded build can
   fail there; the cause in the equivalence tool was not found.
+- The ECO's checks and views run in sub-makes that take the ECO's layout
+  files as old. A view folder is thrown away and built again only when the
+  ECO's final DEF is newer than its manifest, so an edit that leaves the DEF
+  alone can leave views that do not follow it in a working build folder. A
+  clean build, as in r16 and r17, has no such case.
 
 The locked cell limit of 100,000 is a ceiling at twice the size estimate, and
 the targets table sets the measured count beside the requirements' "about
