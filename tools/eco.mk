@@ -19,4 +19,11 @@ eco-equiv: $(ECO_DIR)/final.v $(ECO_SYNTH) tools/eco_equiv.tcl
 	  > $(ECO_DIR)/equiv.log 2>&1; status=$$?; grep -E "^(pass|FAIL)" $(ECO_DIR)/equiv.log || tail -20 $(ECO_DIR)/equiv.log; \
 	  exit $$status
 
+# the diff again and again, for its record
+REPEAT_COUNT ?= 10
+REPEAT_PARALLEL ?= 1
+.PHONY: eco-diff-repeat
+eco-diff-repeat:
+	tools/eco_diff_repeat.sh $(ECO_DIR)/repeat $(REPEAT_COUNT) $(REPEAT_PARALLEL) $(FROZEN_SYNTH) $(ECO_SYNTH) $(SS_LIBERTY)
+
 endif

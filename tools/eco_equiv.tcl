@@ -1,79 +1,121 @@
 # netlist against netlist, register by register, for the ECO:
 #   diff   the frozen and the patched synthesized netlists; writes the registers
-#          whose next state differs, one a line, and fails if they can't be listed
+#          whose next state differs, one a line, and fails unless every
+#          compare point is decided
 #   prove  the patched synthesized netlist against the ECO's final netlist, with scan held off
+#
+# The diff runs in rounds. The tool's search ends at the first frame in which
+# a compare point fails, so a failing run proves some differences and can leave
+# other points undecided; how many depends on the timing of its threads. Each
+# failing round adds the registers whose differences it proved, and the next
+# round cuts them: their data pins are driven, in both netlists, from one new
+# input each, so they compare equal and every other point is compared as
+# before. The diff ends with the round that proves the designs equal with the
+# listed registers cut, where no point is left undecided.
 package require json
 
 lassign $argv mode run_dir golden candidate result
 set libraries [lrange $argv 5 end]
 set run_dir [file normalize $run_dir]
 set result [file normalize $result]
+set golden [file normalize $golden]
+set candidate [file normalize $candidate]
 file delete -force $run_dir
-file mkdir $run_dir/in $run_dir/out
+file mkdir $run_dir
 
 # registers are paired by name, without the suffix that synthesis gives their kind,
 # because the patched synthesis maps some counters with other enables.
 # the scan outputs are made inner wires, as in the proof against the RTL.
-proc prepare {source target} {
+# each register in cut has its data pin driven from a new input eco_cut_N.
+proc prepare {source target cut} {
   set file [open $source]
   set text [read $file]
   close $file
   regsub -all {(\\[^ ]*)\$_[A-Z0-9]+(_[A-Z0-9]+)?_ } $text {\1 } text
   regsub {output\s+\[15:0\]\s+scan_out\s*;} $text {wire [15:0] scan_out;} text
-  regexp -indices {module\s+fprs\s*\(([^;]*)\)\s*;} $text -> header
-  set ports [string range $text {*}$header]
-  regsub {,\s*scan_out\M|\mscan_out\s*,} $ports {} ports
-  set text [string replace $text {*}$header $ports]
+  set inputs {}
+  set index 0
+  foreach register $cut {
+    set name "\\$register "
+    set start [string first $name $text]
+    if {$start < 0 || [string first $name $text [expr {$start + 1}]] >= 0} {
+      puts "FAIL eco diff: register $register is not found once in $source"
+      exit 1
+    }
+    set end [string first ");" $text $start]
+    set pin [string first ".D(" $text $start]
+    if {$pin < 0 || $pin > $end} {
+      puts "FAIL eco diff: register $register has no data pin in $source"
+      exit 1
+    }
+    set close [string first ")" $text $pin]
+    set text [string replace $text [expr {$pin + 3}] [expr {$close - 1}] eco_cut_$index]
+    lappend inputs eco_cut_$index
+    incr index
+  }
+  regexp -indices {module\s+fprs\s*\(([^;]*)\)\s*;} $text header ports
+  set list [string range $text {*}$ports]
+  regsub {,\s*scan_out\M|\mscan_out\s*,} $list {} list
+  set declarations ""
+  foreach input $inputs {
+    append list ", $input"
+    append declarations "\n  input $input;"
+  }
+  set text [string replace $text [lindex $header 1] [lindex $header 1] ";$declarations"]
+  set text [string replace $text {*}$ports $list]
   set file [open $target w]
   puts -nonewline $file $text
   close $file
 }
-prepare $golden $run_dir/in/golden.v
-prepare $candidate $run_dir/in/candidate.v
 
-set file [open $run_dir/job.yaml w]
-puts $file "input_paths: \['in/golden.v', 'in/candidate.v'\]"
-puts $file "verilog_design1_top: fprs"
-puts $file "verilog_design2_top: fprs"
-puts $file "liberty_files: \['[join $libraries {', '}]'\]"
-if {$mode eq "diff"} {
-  puts $file "mode: strict"
-  puts $file "registers: paired"
-} else {
-  puts $file "mode: replace"
-}
-puts $file "clock: \[clk\]"
-puts $file "constants: {scan_en: 0}"
-puts $file "threads: 8"
-puts $file "budget_wall_s: 1800"
-puts $file "max_reported_differences: 1000"
-puts $file "report_json: out/report.json"
-puts $file "log_file: out/eqcheck.log"
-close $file
-
-# a difference found early can leave other points undecided on a loaded
-# machine, so a diff that ends so is run again, three times at most
-cd $run_dir
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+# one run of the tool in folder: returns its exit code and report
+proc check {folder mode cut} {
+  global golden candidate libraries
+  file mkdir $folder/in $folder/out
+  prepare $golden $folder/in/golden.v $cut
+  prepare $candidate $folder/in/candidate.v $cut
+  set file [open $folder/job.yaml w]
+  puts $file "input_paths: \['in/golden.v', 'in/candidate.v'\]"
+  puts $file "verilog_design1_top: fprs"
+  puts $file "verilog_design2_top: fprs"
+  puts $file "liberty_files: \['[join $libraries {', '}]'\]"
+  if {$mode eq "diff"} {
+    puts $file "mode: strict"
+    puts $file "registers: paired"
+  } else {
+    puts $file "mode: replace"
+  }
+  puts $file "clock: \[clk\]"
+  puts $file "constants: {scan_en: 0}"
+  puts $file "threads: 8"
+  puts $file "budget_wall_s: 1800"
+  puts $file "max_reported_differences: 1000"
+  puts $file "report_json: out/report.json"
+  puts $file "log_file: out/eqcheck.log"
+  close $file
+  cd $folder
   set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]
   set code [expr {$status ? [lindex [dict get $options -errorcode] end] : 0}]
   if {![file exists out/report.json]} {
-    puts stderr "eco equivalence: no report; $message"
+    puts "FAIL eco equivalence: no report in $folder; $message"
     exit 1
   }
   set file [open out/report.json]
   set report [json::json2dict [read $file]]
   close $file
-  set verdict [dict get $report verdict]
-  set undecided 0
+  return [list $code $report]
+}
+
+proc undecided {report} {
   if {[dict exists $report diagnosis undecided]} {
-    set undecided [dict get $report diagnosis undecided]
+    return [dict get $report diagnosis undecided]
   }
-  if {$mode ne "diff" || $undecided == 0} break
-  puts "eco diff: attempt $attempt left $undecided points undecided"
+  return 0
 }
 
 if {$mode eq "prove"} {
+  lassign [check $run_dir prove {}] code report
+  set verdict [dict get $report verdict]
   set output [open $result w]
   puts $output "verdict $verdict"
   close $output
@@ -85,27 +127,56 @@ if {$mode eq "prove"} {
   exit 0
 }
 
-# diff: only a difference that the tool proved, listed in full, names a register
-set comparison [dict get $report comparison]
-if {$code != 1 || $verdict ne "NOT-EQUIVALENT"} {
-  puts "FAIL eco diff: $verdict (exit $code); the changed registers are not known"
-  exit 1
-}
-if {[dict get $comparison differences_truncated] || $undecided > 0} {
-  puts "FAIL eco diff: the list of differences was cut short, $undecided points undecided"
-  exit 1
-}
+# diff: a register is listed only for a difference that the tool proved
 set registers {}
-foreach difference [dict get $comparison differences] {
-  set point [dict get $difference golden]
-  if {![regexp {^(.*):data$} $point -> register]} {
-    puts "FAIL eco diff: $point is not a register's data"
+set limit 20
+for {set round 1} {$round <= $limit} {incr round} {
+  lassign [check $run_dir/round$round diff $registers] code report
+  set verdict [dict get $report verdict]
+  set left [undecided $report]
+  if {$code == 0 && $verdict eq "EQUIVALENT"} {
+    if {$left != 0} {
+      puts "FAIL eco diff: round $round is equivalent with $left points undecided"
+      exit 1
+    }
+    puts "eco diff: round $round proved every other point equal, with [llength $registers] registers cut"
+    break
+  }
+  if {$code != 1 || $verdict ne "NOT-EQUIVALENT"} {
+    puts "FAIL eco diff: round $round gave $verdict (exit $code); the changed registers are not known"
     exit 1
   }
-  regsub {\$_[A-Z0-9]+(_[A-Z0-9]+)?_$} $register {} register
-  lappend registers $register
+  set found {}
+  foreach difference [dict get $report comparison differences] {
+    set point [dict get $difference golden]
+    if {![regexp {^(.*):data$} $point -> register]} {
+      puts "FAIL eco diff: $point is not a register's data"
+      exit 1
+    }
+    regsub {\$_[A-Z0-9]+(_[A-Z0-9]+)?_$} $register {} register
+    if {$register in $registers} {
+      puts "FAIL eco diff: round $round found $register, which it had cut"
+      exit 1
+    }
+    lappend found $register
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] == 0} {
+    puts "FAIL eco diff: round $round is not equivalent and names no difference"
+    exit 1
+  }
+  puts "eco diff: round $round proved [llength $found] registers different, $left points left undecided"
+  lappend registers {*}$found
 }
-set registers [lsort -unique $registers]
+if {$round > $limit} {
+  puts "FAIL eco diff: no round proved the rest equal in $limit rounds"
+  exit 1
+}
+if {[llength $registers] == 0} {
+  puts "FAIL eco diff: no register differs; the patch changed nothing"
+  exit 1
+}
+set registers [lsort $registers]
 set output [open $result w]
 puts $output [join $registers \n]
 close $output
