@@ -24,6 +24,6 @@ REPEAT_COUNT ?= 10
 REPEAT_PARALLEL ?= 1
 .PHONY: eco-diff-repeat
 eco-diff-repeat:
-	tools/eco_diff_repeat.sh $(ECO_DIR)/repeat $(REPEAT_COUNT) $(REPEAT_PARALLEL) $(FROZEN_SYNTH) $(ECO_SYNTH) $(SS_LIBERTY)
+	@tools/eco_diff_repeat.sh $(ECO_DIR)/repeat $(REPEAT_COUNT) $(REPEAT_PARALLEL) $(FROZEN_SYNTH) $(ECO_SYNTH) $(SS_LIBERTY)
 
 endif

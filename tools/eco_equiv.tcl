@@ -165,7 +165,8 @@ for {set round 1} {$round <= $limit} {incr round} {
     puts "FAIL eco diff: round $round is not equivalent and names no difference"
     exit 1
   }
-  puts "eco diff: round $round proved [llength $found] registers different, $left points left undecided"
+  set noun [expr {[llength $found] == 1 ? "register" : "registers"}]
+  puts "eco diff: round $round proved [llength $found] $noun different, $left points left undecided"
   lappend registers {*}$found
 }
 if {$round > $limit} {
