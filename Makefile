@@ -15,7 +15,10 @@ include tools/eco.mk
 .PHONY: all ci early check-vt signoff clean
 all: place
 
-$(MACRO_LIB): signoff/macro_liberty.tcl
+$(MACRO_LIB:.lib=.sum): signoff/macro_liberty.tcl FORCE
+	$(input_sums)
+
+$(MACRO_LIB): $(MACRO_LIB:.lib=.sum)
 	mkdir -p $(@D)
 	tclsh signoff/macro_liberty.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $@
 
@@ -30,7 +33,10 @@ check-vt: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) openroad -exit -no_init signoff/check_vt.tcl > $(BUILD_DIR)/check_vt.log 2>&1; \
 	  status=$$?; grep -E "^(pass|FAIL) vt" $(BUILD_DIR)/check_vt.log; exit $$status
 
-$(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
+$(BUILD_DIR)/fprs.sources.sum: $(FINAL_DEF) signoff/power_sources.tcl FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 	LAYOUT_DEF=$(FINAL_DEF) SOURCES_FILE=$@ openroad -exit -no_init signoff/power_sources.tcl > $@.log 2>&1
 
 # the project's own checks first, then the sign-off command on release 1.1's
@@ -38,23 +44,29 @@ $(BUILD_DIR)/fprs.sources.toml: $(FINAL_DEF) signoff/power_sources.tcl
 # the ECO of release 1.2 and the hand-off views of the ECO, checked against
 # its whole run's figures, never timed again into its folder.
 # there is one level, so there is no flat timing across a hierarchy to run.
-signoff: $(FINAL_DEF) $(BUILD_DIR)/final.gds $(BUILD_DIR)/fprs.sources.toml eco-layout
-	status=0; \
-	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) slice-check || status=1; \
-	$(MAKE) check-vt || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) reset-sweep || status=1; \
-	$(MAKE) contract-bad || status=1; \
-	$(MAKE) proof-mutant98 || status=1; \
+# every step has a line of its own, with the failed ones listed in a file,
+# because make -n runs each line that calls make. A sign-off run on such a
+# line would take half an hour, and its faults would fail under the -n.
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
+
+signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || echo floorplan-check >> $(SIGNOFF_FAILED)
+	$(MAKE) slice-check || echo slice-check >> $(SIGNOFF_FAILED)
+	$(MAKE) check-vt || echo check-vt >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD_DIR)/final.v || echo scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) reset-sweep || echo reset-sweep >> $(SIGNOFF_FAILED)
+	$(MAKE) contract-bad || echo contract-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) proof-mutant98 || echo proof-mutant98 >> $(SIGNOFF_FAILED)
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
-	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"; \
-	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	signoff run signoff/fprs_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) handoff eco-handoff-check-bad ECO_SIGNOFF_REPORT=build/signoff/fprs_eco/report.json || status=1; \
-	exit $$status
+	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"
+	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || echo signoff/fprs.toml >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
+	signoff run signoff/fprs_eco.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_eco.toml >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff eco-handoff-check-bad ECO_SIGNOFF_REPORT=build/signoff/fprs_eco/report.json \
+	  || echo handoff >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,5 +1,6 @@
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
+ECO_SYNTH = $(ECO_DIR)/synth/fprs.v
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 FROZEN_SOURCES := $(shell find rtl model tb -type f)
 
@@ -12,7 +13,7 @@ $(ECO_SRC)/sources.sum: $(ECO_PATCHES) $(FROZEN_SOURCES) FORCE
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_DIR)/src.new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	rsync -r --checksum --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ --exclude sources.sum
+	rsync -r --checksum --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ --exclude sources.sum --exclude '/fprs_xcheck.*'
 	rm -rf $(ECO_DIR)/src.new
 	cd $(ECO_SRC) && find rtl model tb -type f | sort | xargs md5sum > sources.sum.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -25,7 +26,10 @@ ifneq ($(BUILD_DIR),$(ECO_DIR))
 
 # the changed registers' cones, on the layout's own nets where it has them
 ECO_DERIVE_LOG = $(ECO_DIR)/logs/derive.log
-$(ECO_DIR)/edits.tsv: eco/derive.py $(BUILD_DIR)/final.v $(ECO_SYNTH) $(ECO_DIR)/changed_registers.txt
+$(ECO_DIR)/edits.sum: eco/derive.py $(BUILD_DIR)/final.v $(ECO_SYNTH) $(ECO_DIR)/changed_registers.txt FORCE
+	$(input_sums)
+
+$(ECO_DIR)/edits.tsv: $(ECO_DIR)/edits.sum
 	@mkdir -p $(ECO_DIR)/logs
 	python3 eco/derive.py --gate-old --layout $(BUILD_DIR)/final.v --patched $(ECO_SYNTH) \
 	  --changed $(ECO_DIR)/changed_registers.txt --liberty $(SS_LIBERTY) --hold scan_en=0 \
@@ -46,33 +50,37 @@ $(ECO_FINAL) &: $(ECO_DIR)/layout.sum
 	@grep "^eco:" $(ECO_DIR)/logs/layout.log
 
 # the floorplan, chains and slice sites are the release's
-$(ECO_DIR)/floorplan.def $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/slice_sites.tsv: $(ECO_DIR)/%: $(BUILD_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
+ECO_COPIES = floorplan.def scan_chains.txt slice_sites.tsv
+$(ECO_DIR)/copies.sum: $(addprefix $(BUILD_DIR)/,$(ECO_COPIES)) FORCE
+	$(input_sums)
+
+$(addprefix $(ECO_DIR)/,$(ECO_COPIES)) &: $(ECO_DIR)/copies.sum
+	cp $(addprefix $(BUILD_DIR)/,$(ECO_COPIES)) $(ECO_DIR)/
 
 # what changed against the release, the router's neighbours included
-$(ECO_DIR)/reports/changes.rpt: eco/compare_def.py $(FINAL_DEF) $(ECO_DIR)/final.def
-	@mkdir -p $(@D)
+$(ECO_DIR)/reports/changes.sum: eco/compare_def.py $(FINAL_DEF) $(ECO_DIR)/final.def FORCE
+	$(input_sums)
+
+$(ECO_DIR)/reports/changes.rpt: $(ECO_DIR)/reports/changes.sum
 	python3 eco/compare_def.py $(FINAL_DEF) $(ECO_DIR)/final.def > $@
 	@cat $@
 
-# the flow's own rules run in the ECO's folder, on files that only this file makes
-ECO_BUILT = $(ECO_FINAL) $(ECO_DIR)/final.gds $(ECO_SYNTH) $(addprefix $(ECO_DIR)/,floorplan.def scan_chains.txt slice_sites.tsv)
-ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json MACRO_LIB=$(MACRO_LIB) $(addprefix -o ,$(filter-out $(ECO_DIR)/final.gds,$(ECO_BUILT)))
+# the flow's own rules run in the ECO's folder. The sub-make takes the ECO's
+# layout and copies as old, so that the flow's stages never remake them, and
+# judges the rest by its sums.
+ECO_BUILT = $(ECO_FINAL) $(ECO_DIR)/final.gds $(ECO_SYNTH) $(addprefix $(ECO_DIR)/,$(ECO_COPIES))
+ECO_MAKE = $(FLOW_MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json MACRO_LIB=$(MACRO_LIB) \
+  $(addprefix -o ,$(ECO_FINAL) $(addprefix $(ECO_DIR)/,$(ECO_COPIES)))
 
-# the sub-make takes the ECO's files as old, so what this make finds out of
-# date is removed before the sub-make builds it
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds_merge.py flow/settings.tcl
-	rm -f $@
-	$(ECO_MAKE) $@
-
-$(ECO_DIR)/fprs.sources.toml: $(ECO_DIR)/final.def signoff/power_sources.tcl
-	rm -f $@
-	$(ECO_MAKE) $@
+$(ECO_DIR)/final.gds $(ECO_DIR)/fprs.sources.toml: $(ECO_FINAL) FORCE
+	+$(ECO_MAKE) $@
 
 # the four-state check reads the patched copy
-$(ECO_SRC)/fprs_xcheck.f: tb/fprs_xcheck.f $(ECO_SRC)/sources.sum
-	sed 's|^|$(ECO_SRC)/|' $< > $@
+$(ECO_SRC)/fprs_xcheck.sum: tb/fprs_xcheck.f $(ECO_SRC)/sources.sum FORCE
+	$(input_sums)
+
+$(ECO_SRC)/fprs_xcheck.f: $(ECO_SRC)/fprs_xcheck.sum
+	sed 's|^|$(ECO_SRC)/|' tb/fprs_xcheck.f > $@
 
 .PHONY: eco-layout eco-checks eco-image
 eco-layout: $(ECO_BUILT) $(ECO_DIR)/reports/changes.rpt
@@ -97,27 +105,28 @@ ECO_HANDOFF = $(ECO_MAKE) SIGNOFF_CONFIG=signoff/fprs_eco.toml SIGNOFF_REPORT=$(
   LAYOUT_START="$(ECO_LAYOUT_START)" $(if $(filter build/signoff/fprs_eco/%,$(ECO_SIGNOFF_REPORT)),-o $(ECO_SIGNOFF_REPORT))
 
 .PHONY: handoff eco-handoff-check-bad
-ECO_VIEWS_STALE = if [ $(ECO_DIR)/final.def -nt $(ECO_DIR)/handoff/MANIFEST ]; then \
-	  rm -rf $(ECO_DIR)/handoff $(ECO_DIR)/arrival build/signoff/handoff_eco; fi
-
 handoff: eco-layout
-	$(ECO_VIEWS_STALE)
-	$(ECO_HANDOFF) block-handoff
+	+$(ECO_HANDOFF) block-handoff
 
 eco-handoff-check-bad: eco-layout
-	$(ECO_VIEWS_STALE)
-	$(ECO_HANDOFF) handoff-check-bad
+	+$(ECO_HANDOFF) handoff-check-bad
 
 eco-image: $(ECO_DIR)/reports/eco.png
 
-$(ECO_DIR)/reports/eco.png: $(ECO_DIR)/final.def $(ECO_DIR)/slice_sites.tsv $(ECO_DIR)/reports/changes.rpt eco/image.tcl
-	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_FILE=$(abspath $@) ZOOM_FILE=$(abspath $(ECO_DIR)/reports/eco_zoom.png) \
+$(ECO_DIR)/reports/eco_image.sum: $(ECO_DIR)/final.def $(ECO_DIR)/slice_sites.tsv $(ECO_DIR)/reports/changes.rpt eco/image.tcl FORCE
+	$(input_sums)
+
+$(ECO_DIR)/reports/eco.png $(ECO_DIR)/reports/eco_zoom.png &: $(ECO_DIR)/reports/eco_image.sum
+	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_FILE=$(abspath $(ECO_DIR)/reports/eco.png) ZOOM_FILE=$(abspath $(ECO_DIR)/reports/eco_zoom.png) \
 	  SLICE_SITES=$(ECO_DIR)/slice_sites.tsv ECO_CHANGES=$(ECO_DIR)/reports/changes.rpt QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui eco/image.tcl > $(ECO_DIR)/logs/image.log 2>&1 || (tail -20 $(ECO_DIR)/logs/image.log; false)
 	@grep "^image:" $(ECO_DIR)/logs/image.log
 
 # the pictures of runs/
-runs/layout_eco.png: $(ECO_DIR)/reports/eco.png
+$(ECO_DIR)/reports/layout_eco.sum: $(ECO_DIR)/reports/eco_zoom.png FORCE
+	$(input_sums)
+
+runs/layout_eco.png: $(ECO_DIR)/reports/layout_eco.sum
 	convert $(ECO_DIR)/reports/eco_zoom.png -resize 480x -colors 64 PNG8:$@
 
 endif
