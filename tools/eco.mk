@@ -1,13 +1,15 @@
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 FROZEN_SYNTH = build/fprs/synth/fprs.v
-ECO_SYNTH = $(ECO_DIR)/synth/fprs.v
 
 # the patched RTL, synthesized by the frozen script
-$(ECO_SYNTH): $(ECO_SRC)/sources.sum tools/synth.tcl constraints/fprs_func.sdc eco/design.json
+$(ECO_SYNTH): $(ECO_SRC)/sources.sum FORCE
 	$(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json synth
 
 # registers whose next state differs between the frozen and the patched netlists
-$(ECO_DIR)/changed_registers.txt: $(FROZEN_SYNTH) $(ECO_SYNTH) tools/eco_equiv.tcl
+$(ECO_DIR)/changed_registers.sum: $(FROZEN_SYNTH) $(ECO_SYNTH) tools/eco_equiv.tcl FORCE
+	$(input_sums)
+
+$(ECO_DIR)/changed_registers.txt: $(ECO_DIR)/changed_registers.sum
 	tclsh tools/eco_equiv.tcl diff $(ECO_DIR)/diff $(FROZEN_SYNTH) $(ECO_SYNTH) $@ $(SS_LIBERTY) \
 	  > $(ECO_DIR)/diff.log 2>&1 || (tail -20 $(ECO_DIR)/diff.log; false)
 	@grep -E "^(eco diff|FAIL)" $(ECO_DIR)/diff.log

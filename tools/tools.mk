@@ -16,7 +16,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
               $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl $(DESIGN_FILE)
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl $(DESIGN_FILE) FORCE
+	$(input_sums)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) constraints/fprs_func.sdc "$(SYNTH_VTS)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
@@ -25,7 +28,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl $(DESIG
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(EQUIV_DIR)/reference.v: $(RTL_FILES) $(DESIGN_FILE)
+$(EQUIV_DIR)/reference.sum: $(RTL_FILES) $(DESIGN_FILE) FORCE
+	$(input_sums)
+
+$(EQUIV_DIR)/reference.v: $(EQUIV_DIR)/reference.sum
 	mkdir -p $(EQUIV_DIR)
 	$(SYNTH_EXE) ref --top fprs $(addprefix --lib ,$(SS_LIBERTY)) --remove-port scan_out \
 	  --findings $@.findings -o $@ $(RTL_FILES)
