@@ -59,6 +59,7 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout
 	$(MAKE) reset-sweep || echo reset-sweep >> $(SIGNOFF_FAILED)
 	$(MAKE) contract-bad || echo contract-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) proof-mutant98 || echo proof-mutant98 >> $(SIGNOFF_FAILED)
+	$(MAKE) proof-mutant11 || echo proof-mutant11 >> $(SIGNOFF_FAILED)
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || echo signoff/fprs.toml >> $(SIGNOFF_FAILED)

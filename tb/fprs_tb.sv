@@ -292,6 +292,16 @@ module fprs_tb;
   int present_wait_tag;
   int present_wait_age;
 
+  // micro-ops set up by a directed test, presented ahead of the rename's own. A source of -1 is
+  // none (ready, data zero), and so is a destination of -1.
+  typedef struct {
+    logic pipe;
+    int source;
+    int dst;
+  } prepared_t;
+  prepared_t prepared [$];
+  int prepared_ids [$];
+
   task automatic free_tag(input int tag);
     if (lifo) free_tags.push_back(tag);
     else free_tags.push_front(tag);
@@ -383,6 +393,35 @@ module fprs_tb;
     if (last_dst_arch == 15) load_ready_at[int'(arch_map[15])] = cycle + delay;
   endtask
 
+  task automatic present_prepared();
+    prepared_t uop;
+    int id;
+    id = next_id;
+    if (rec_valid[id]) return;
+    uop = prepared.pop_front();
+    present_pipe = uop.pipe;
+    present_opcode = {uop.pipe, 7'(id >> 4)};
+    present_used[0] = uop.source >= 0;
+    present_tag[0] = 7'(uop.source >= 0 ? uop.source : 0);
+    present_operand[0] = uop.source >= 0 ? tag_value[uop.source] : 82'd0;
+    present_used[1] = 1'b0;
+    present_tag[1] = 7'd0;
+    present_operand[1] = 82'd0;
+    present_wait_tag = -1;
+    present_dst_valid = uop.dst >= 0;
+    present_dst_tag = 7'(uop.dst >= 0 ? uop.dst : 0);
+    present_dst_arch = -1;
+    if (uop.dst >= 0) begin
+      tag_known[uop.dst] = 1'b0;
+      tag_is_load[uop.dst] = 1'b0;
+      tag_value[uop.dst] = result_of(present_opcode, present_operand[0], 82'd0);
+    end
+    present_id = id;
+    prepared_ids.push_back(id);
+    next_id = (next_id + 1) % IDS;
+    present = 1'b1;
+  endtask
+
   // the next micro-op for the dispatch port
   task automatic generate_uop();
     int id, arch, tag;
@@ -390,6 +429,10 @@ module fprs_tb;
     logic pipe;
     logic [81:0] value [2];
     byte step;
+    if (prepared.size() > 0) begin
+      present_prepared();
+      return;
+    end
     if (!rename_enable) return;
     id = next_id;
     if (rec_valid[id]) return;
@@ -842,6 +885,25 @@ module fprs_tb;
     pipe_slot_epoch[pipe][slot] = epoch;
   endtask
 
+  // axi_rst_n at the last four axi_clk edges, the newest in bit 0
+  logic [3:0] axi_reset_samples = 4'd0;
+  int cov_axi_single_release = 0;
+
+  // the AXI reset sequencer runs only after a quiet cycle in which its synchronizer output is
+  // high, so no ready or response output rises unless axi_rst_n was high at the third and the
+  // fourth axi_clk edge before
+  task automatic check_axi_release(input logic axi_edge_now);
+    logic [4:0] outputs;
+    outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid};
+    if (compare_axi && outputs != 5'd0 && !(axi_reset_samples[2] && axi_reset_samples[3]))
+      fail($sformatf("awready, wready, arready, bvalid, rvalid are %05b, expected 00000, with axi_rst_n %04b at the last four axi_clk edges",
+                     outputs, axi_reset_samples));
+    if (axi_edge_now) begin
+      if (axi_reset_samples[2:0] == 3'b010) cov_axi_single_release++;
+      axi_reset_samples = {axi_reset_samples[2:0], axi_rst_n};
+    end
+  endtask
+
   // bench-side coverage
   int cov_hold_load_stage [4];
   int cov_first_dispatch, cov_first_axi;
@@ -874,6 +936,7 @@ module fprs_tb;
         compare_core = model.obs_core_known;
         compare_axi = model.obs_core_known && model.obs_axi_known;
       end
+      check_axi_release(axi_edge);
       compare_outputs();
       if (model.model_errors > 0) fail("model self-check");
 
@@ -1403,6 +1466,7 @@ module fprs_tb;
     require(model.cov_insert_blocked > 0, "old value of a reused tag kept out");
     require(model.cov_insert_after_capture > 0, "window value taken while a capture write blocks the entry write");
     require(model.cov_insert_after_full > 0, "window value taken while the station is full");
+    test_reused_tag();
   endtask
 
   task automatic test_latency();
@@ -1568,6 +1632,202 @@ module fprs_tb;
       wait_cycles(300);
     end
     require(model.cov_split_ages > 0, "sources forwarded from both pipes");
+    test_age_order();
+  endtask
+
+  // a load into arch 15 that is announced only once the test sets its ready cycle
+  task automatic held_load(output int tag);
+    logic [6:0] previous;
+    previous = arch_map[15];
+    create_load(15);
+    tag = -1;
+    if (arch_map[15] != previous) begin
+      tag = int'(arch_map[15]);
+      load_ready_at[tag] = 32'h7fff_ffff;
+    end
+  endtask
+
+  task automatic wait_loads_idle();
+    int limit;
+    limit = 0;
+    while (loads_pending.size() > 0 || load_stage_valid[0] || load_stage_valid[1] || load_stage_valid[2] || load_stage_valid[3]) begin
+      @(negedge clk);
+      limit++;
+      if (limit > 500) fail("loads did not finish");
+    end
+  endtask
+
+  function automatic int id_at_port(input int pipe);
+    if (pipe == ADD) return {add_iss_opcode[6:0], add_iss_pc, add_iss_rc};
+    return {mul_iss_opcode[6:0], mul_iss_pc, mul_iss_rc};
+  endfunction
+
+  // age matrix, each entry against every lower-numbered one that is younger. Entries below j
+  // wait behind one load on the other pipe, j holds a micro-op that leaves once j+1 to 63 are
+  // allocated, and each of those waits behind a load of its own. A ready micro-op then enters
+  // j, and the loads are announced one a cycle from its first request on, so that in each
+  // cycle the woken older entry and entry j are the only requests of the pipe.
+  task automatic test_age_order();
+    int filler_load, blocker_load, tag, count, ready_id;
+    logic short_of_tags;
+    int older_load [$];
+    int older_id [$];
+    int issued [$];
+    p_valid = 100;
+    p_announce = 100;
+    p_axi_random = 0;
+    max_cycles += 20000;
+    wait_drain();
+    for (int j = 0; j < model.ENTRIES - 1; j++) begin
+      logic pipe;
+      pipe = j[0];
+      wait_loads_idle();
+
+      // loads and the full station
+      filler_load = 0;
+      if (j > 0) held_load(filler_load);
+      held_load(blocker_load);
+      short_of_tags = filler_load < 0 || blocker_load < 0;
+      older_load.delete();
+      for (int e = j + 1; e < model.ENTRIES; e++) begin
+        held_load(tag);
+        older_load.push_back(tag);
+        if (tag < 0) short_of_tags = 1'b1;
+      end
+      if (short_of_tags) begin
+        fail($sformatf("age order: no free tags for the loads of round %0d", j));
+        return;
+      end
+      prepared_ids.delete();
+      for (int e = 0; e < j; e++) prepared.push_back('{!pipe, filler_load, -1});
+      prepared.push_back('{!pipe, blocker_load, -1});
+      foreach (older_load[k]) prepared.push_back('{pipe, older_load[k], -1});
+      while (prepared.size() > 0 || present) @(negedge clk);
+      wait_cycles(2);
+      count = 0;
+      for (int e = 0; e < model.ENTRIES; e++) count += int'(model.e_allocated[e]);
+      require(count == model.ENTRIES, $sformatf("station full in round %0d of the age order", j));
+      older_id = prepared_ids[j + 1:$];
+
+      // entry j freed
+      count = outstanding;
+      load_ready_at[blocker_load] = 0;
+      while (outstanding == count) @(negedge clk);
+
+      // the ready micro-op, and the loads from its first request on
+      prepared_ids.delete();
+      prepared.push_back('{pipe, -1, -1});
+      while (!(present && prepared.size() == 0 && disp_valid && disp_ready)) @(negedge clk);
+      ready_id = prepared_ids[0];
+      foreach (older_load[k]) load_ready_at[older_load[k]] = 0;
+      wait_cycles(2);
+      require({model.row_opcode[j][6:0], model.row_pc[j], model.row_rc[j]} == 11'(ready_id),
+              $sformatf("ready micro-op in entry %0d", j));
+
+      // the oldest request goes first: entries j+1 to 63 in turn, then j
+      issued.delete();
+      while (outstanding > j) begin
+        @(negedge clk);
+        if ((pipe ? mul_iss_valid : add_iss_valid) && !pipe_hold) issued.push_back(id_at_port(pipe));
+      end
+      older_id.push_back(ready_id);
+      foreach (older_id[k])
+        if (k >= issued.size() || issued[k] != older_id[k]) begin
+          fail($sformatf("age order on pipe %0d, round %0d: issue %0d is micro-op %0d, expected %0d (entry %0d)", pipe, j, k,
+                         k < issued.size() ? issued[k] : -1, older_id[k], k + 1 < older_id.size() ? j + 1 + k : j));
+          break;
+        end
+
+      // the waiting entries leave
+      if (j > 0) load_ready_at[filler_load] = 0;
+      wait_drain();
+    end
+  endtask
+
+  // a destination tag given out again while its old broadcast is still in the history. The new
+  // producer is in the dispatch register one cycle before, in or one cycle after the old
+  // broadcast, and a consumer follows it, so the consumer meets the old broadcast one stage on,
+  // where the producer has cleared its insertion-valid bit. Both are written before the old
+  // result reaches its port, which keeps the contract that the model checks at the ports. The
+  // rename rule on tag reuse is broken on purpose, since only such a reuse reaches those clears.
+  task automatic test_reused_tag();
+    set_latency(ADD, 8);
+    set_latency(MUL, 8);
+    wait_axi_idle();
+    wait_latency(ADD, 8);
+    wait_latency(MUL, 8);
+    p_valid = 100;
+    p_announce = 100;
+    for (int source = 0; source < 3; source++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        int tag, limit;
+        logic seen, producer_accepted, consumer_accepted;
+        if (source == 2 && offset < 0) continue;
+        wait_drain();
+        wait_loads_idle();
+
+        // the old producer
+        if (source < 2) begin
+          if (free_tags.size() == 0) begin
+            fail("reused tag: no free tag");
+            return;
+          end
+          tag = lifo ? free_tags.pop_back() : free_tags.pop_front();
+          unmap(int'(arch_map[14]));
+          arch_map[14] = 7'(tag);
+          tag_mapped[tag] = 1'b1;
+          prepared.push_back('{source[0], -1, tag});
+          limit = 0;
+          while (!(pipe_slot_valid[source][4 - offset] && pipe_slot_dst[source][4 - offset]
+                   && int'(pipe_slot_tag[source][4 - offset]) == tag)) begin
+            @(negedge clk);
+            limit++;
+            if (limit > 100) fail("reused tag: old producer not issued");
+          end
+        end else begin
+          logic [6:0] previous;
+          previous = arch_map[14];
+          create_load(14);
+          tag = int'(arch_map[14]);
+          if (arch_map[14] == previous) begin
+            fail("reused tag: no free tag for the load");
+            return;
+          end
+          load_ready_at[tag] = 0;
+          if (offset > 0) @(negedge clk);
+        end
+
+        // the new producer and its consumer
+        prepared_ids.delete();
+        prepared.push_back('{ADD, -1, tag});
+        prepared.push_back('{MUL, tag, -1});
+        seen = 1'b0;
+        producer_accepted = 1'b0;
+        consumer_accepted = 1'b0;
+        limit = 0;
+        while (prepared_ids.size() < 2 || outstanding > 0 || present) begin
+          @(negedge clk);
+          if (!seen && prepared_ids.size() > 0 && model.dr_valid && model.dr_dst_valid && int'(model.dr_dst_tag) == tag) begin
+            seen = 1'b1;
+            if (source < 2 && offset < 0) seen = model.line_valid[source][1] && int'(model.line_tag[source][1]) == tag;
+            else if (source < 2 && offset == 0) seen = model.line_valid[source][0] && int'(model.line_tag[source][0]) == tag;
+            else if (source < 2) seen = model.history_valid[source][1] && int'(model.history_tag[source][1]) == tag;
+            else if (offset == 0) seen = model.wake_valid_q && int'(model.wake_tag_q) == tag;
+            else seen = model.history_valid[2][1] && int'(model.history_tag[2][1]) == tag;
+            require(seen, $sformatf("new producer of tag %0d in the dispatch register at broadcast age %0d of source %0d",
+                                    tag, offset, source));
+          end
+          if (prepared_ids.size() > 0) producer_accepted |= rec_valid[prepared_ids[0]];
+          if (prepared_ids.size() > 1) consumer_accepted |= rec_valid[prepared_ids[1]];
+          if (consumer_accepted && !rec_valid[prepared_ids[1]] && !(producer_accepted && !rec_valid[prepared_ids[0]]))
+            fail($sformatf("consumer %0d of reused tag %0d issued before its new producer %0d (source %0d, age %0d)",
+                           prepared_ids[1], tag, prepared_ids[0], source, offset));
+          limit++;
+          if (limit > 200) fail("reused tag: micro-ops did not drain");
+        end
+        require(seen, $sformatf("new producer of tag %0d in the dispatch register", tag));
+      end
+    rename_enable = 1'b1;
   endtask
 
   // a full reset of both domains at a given phase and offset, during traffic and transfers
@@ -1656,6 +1916,25 @@ module fprs_tb;
     require(cov_first_dispatch > 0, "dispatch in the first run cycle");
     require(cov_first_axi > 0, "control port handshake in the first cycle after a reset");
     require(cov_quiet_results > 0, "results presented during the quiet state");
+    test_axi_reset_gap();
+  endtask
+
+  // axi_rst_n raised for one to four core cycles between two resets, at both phases, while
+  // transfers go on
+  task automatic test_axi_reset_gap();
+    p_axi_random = 40;
+    for (int phase = 0; phase < 2; phase++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        while (axi_clk_en != phase[0]) @(negedge clk);
+        axi_reset(8);
+        wait_cycles(gap);
+        axi_reset(8);
+        wait_core_run();
+        wait_cycles(40);
+      end
+    p_axi_random = 0;
+    wait_axi_idle();
+    require(cov_axi_single_release > 0, "axi_rst_n high at one axi_clk edge between two resets");
   endtask
 
   task automatic start();

@@ -1,0 +1,13 @@
+(* blackbox *)
+module fakeregfile_64x64 (
+    output logic [63:0] rdata_out,
+    input  logic [5:0]  raddr_in,
+    input  logic        ren_in,
+    input  logic        rclk,
+    input  logic [5:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in,
+    input  logic        wen_in,
+    input  logic        wclk
+);
+endmodule
