@@ -44,9 +44,8 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 # the ECO of release 1.2 and the hand-off views of the ECO, checked against
 # its whole run's figures, never timed again into its folder.
 # there is one level, so there is no flat timing across a hierarchy to run.
-# every step has a line of its own, with the failed ones listed in a file,
-# because make -n runs each line that calls make. A sign-off run on such a
-# line would take half an hour, and its faults would fail under the -n.
+# each step is a line of its own, because make -n runs every line that calls
+# make, and a sign-off run sharing such a line would then run for real.
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
 signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout
@@ -60,6 +59,8 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout
 	$(MAKE) contract-bad || echo contract-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) proof-mutant98 || echo proof-mutant98 >> $(SIGNOFF_FAILED)
 	$(MAKE) proof-mutant11 || echo proof-mutant11 >> $(SIGNOFF_FAILED)
+	$(MAKE) proof-mutant106 || echo proof-mutant106 >> $(SIGNOFF_FAILED)
+	$(MAKE) proof-mutant108 || echo proof-mutant108 >> $(SIGNOFF_FAILED)
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || echo signoff/fprs.toml >> $(SIGNOFF_FAILED)

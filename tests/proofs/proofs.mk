@@ -1,59 +1,47 @@
 PROOF_DIR ?= build/proofs
-MUTANT98_DIR = $(PROOF_DIR)/mutant98
-MUTANT98_SBY = tests/proofs/mutant98/mutant98.sby
-MUTANT98_BAD_CASE = tests/cases/mutant98_bad
+
+# mutants that change no output: the module that each one mutates, and its
+# lemmas. Each lemma must pass, and each bad variant must fail as its case says.
+# the .sby file reads the mutated copy from MUTANT<n>_<MODULE>, such as MUTANT98_STATION.
+MUTANT98_RTL = rtl/fprs_station.sv
 MUTANT98_TASKS = station readers
-MUTANT98_BAD_TASKS = $(shell grep -v '^\#' $(MUTANT98_BAD_CASE)/expected_failures | cut -d' ' -f1)
+MUTANT11_RTL = rtl/fprs_latency.sv
+MUTANT11_TASKS = shadow
+MUTANT106_RTL = rtl/fprs_station.sv
+MUTANT106_TASKS = station late
+MUTANT108_RTL = rtl/fprs_station.sv
+MUTANT108_TASKS = station timers rebroadcast grants capture
+PROVED_MUTANTS = 98 11 106 108
 
-# control mutant 98 changes no output: both lemmas pass, and each fails on its bad variant
-.PHONY: proof-mutant98
-proof-mutant98: $(MUTANT98_SBY) $(wildcard tests/proofs/mutant98/*) $(MUTANT98_BAD_CASE)/expected_failures rtl/fprs_station.sv
-	@rm -rf $(MUTANT98_DIR)
-	@mkdir -p $(MUTANT98_DIR)
-	@cp rtl/fprs_station.sv $(MUTANT98_DIR)/fprs_station_mutant98.sv
-	@patch --quiet --fuzz=0 $(MUTANT98_DIR)/fprs_station_mutant98.sv tests/proofs/mutant98/mutant98.patch \
-	  || { echo "FAIL proof-mutant98: the mutant patch does not apply to rtl/fprs_station.sv"; exit 1; }
-	@export MUTANT98_STATION=$(abspath $(MUTANT98_DIR))/fprs_station_mutant98.sv; \
+define mutant_proof
+MUTANT$(1)_DIR = $$(PROOF_DIR)/mutant$(1)
+MUTANT$(1)_COPY = $$(MUTANT$(1)_DIR)/$$(basename $$(notdir $$(MUTANT$(1)_RTL)))_mutant$(1).sv
+MUTANT$(1)_VARIABLE = MUTANT$(1)_$$(shell echo $$(basename $$(notdir $$(MUTANT$(1)_RTL))) | sed 's/^fprs_//' | tr a-z A-Z)
+MUTANT$(1)_BAD_TASKS = $$(shell grep -v '^\#' tests/cases/mutant$(1)_bad/expected_failures | cut -d' ' -f1)
+
+.PHONY: proof-mutant$(1)
+proof-mutant$(1): $$(wildcard tests/proofs/mutant$(1)/*) tests/cases/mutant$(1)_bad/expected_failures $$(MUTANT$(1)_RTL)
+	@rm -rf $$(MUTANT$(1)_DIR)
+	@mkdir -p $$(MUTANT$(1)_DIR)
+	@cp $$(MUTANT$(1)_RTL) $$(MUTANT$(1)_COPY)
+	@patch --quiet --fuzz=0 $$(MUTANT$(1)_COPY) tests/proofs/mutant$(1)/mutant$(1).patch \
+	  || { echo "FAIL proof-mutant$(1): the mutant patch does not apply to $$(MUTANT$(1)_RTL)"; exit 1; }
+	@export $$(MUTANT$(1)_VARIABLE)=$$(abspath $$(MUTANT$(1)_COPY)); \
 	status=0; \
-	for task in $(MUTANT98_TASKS) $(MUTANT98_BAD_TASKS); do \
-	  start=$$(date +%s); \
-	  timeout 1800 sby -f $(MUTANT98_SBY) -d $(MUTANT98_DIR)/$$task $$task > $(MUTANT98_DIR)/$$task.log 2>&1; \
-	  echo "$$task: $$(grep -o 'DONE (.*)' $(MUTANT98_DIR)/$$task.log | tail -1) in $$(( $$(date +%s) - start )) s"; \
+	for task in $$(MUTANT$(1)_TASKS) $$(MUTANT$(1)_BAD_TASKS); do \
+	  start=$$$$(date +%s); \
+	  timeout 1800 sby -f tests/proofs/mutant$(1)/mutant$(1).sby -d $$(MUTANT$(1)_DIR)/$$$$task $$$$task > $$(MUTANT$(1)_DIR)/$$$$task.log 2>&1; \
+	  echo "$$$$task: $$$$(grep -o 'DONE (.*)' $$(MUTANT$(1)_DIR)/$$$$task.log | tail -1) in $$$$(( $$$$(date +%s) - start )) s"; \
 	done; \
-	for task in $(MUTANT98_TASKS); do \
-	  grep -q "DONE (PASS, rc=0)" $(MUTANT98_DIR)/$$task.log || { echo "FAIL proof-mutant98: $$task did not pass"; status=1; }; \
+	for task in $$(MUTANT$(1)_TASKS); do \
+	  grep -q "DONE (PASS, rc=0)" $$(MUTANT$(1)_DIR)/$$$$task.log || { echo "FAIL proof-mutant$(1): $$$$task did not pass"; status=1; }; \
 	done; \
-	for task in $(MUTANT98_BAD_TASKS); do \
-	  expected=$$(grep "^$$task " $(MUTANT98_BAD_CASE)/expected_failures | cut -d' ' -f2-); \
-	  grep -q "DONE (FAIL, rc=2)" $(MUTANT98_DIR)/$$task.log && grep -qF "$$expected" $(MUTANT98_DIR)/$$task.log \
-	    || { echo "FAIL proof-mutant98: $$task did not fail with '$$expected'"; status=1; }; \
+	for task in $$(MUTANT$(1)_BAD_TASKS); do \
+	  expected=$$$$(grep "^$$$$task " tests/cases/mutant$(1)_bad/expected_failures | cut -d' ' -f2-); \
+	  grep -q "DONE (FAIL, rc=2)" $$(MUTANT$(1)_DIR)/$$$$task.log && grep -qF "$$$$expected" $$(MUTANT$(1)_DIR)/$$$$task.log \
+	    || { echo "FAIL proof-mutant$(1): $$$$task did not fail with '$$$$expected'"; status=1; }; \
 	done; \
-	[ $$status -eq 0 ] && echo "pass proof-mutant98: mutant 98 changes no output"
+	[ $$$$status -eq 0 ] && echo "pass proof-mutant$(1): mutant $(1) changes no output"
+endef
 
-MUTANT11_DIR = $(PROOF_DIR)/mutant11
-MUTANT11_SBY = tests/proofs/mutant11/mutant11.sby
-MUTANT11_BAD_CASE = tests/cases/mutant11_bad
-MUTANT11_BAD_TASKS = $(shell grep -v '^\#' $(MUTANT11_BAD_CASE)/expected_failures | cut -d' ' -f1)
-
-# mutant 11 of the seed 3 draw changes no output: the shadow lemma passes and fails on its bad variant
-.PHONY: proof-mutant11
-proof-mutant11: $(MUTANT11_SBY) $(wildcard tests/proofs/mutant11/*) $(MUTANT11_BAD_CASE)/expected_failures rtl/fprs_latency.sv
-	@rm -rf $(MUTANT11_DIR)
-	@mkdir -p $(MUTANT11_DIR)
-	@cp rtl/fprs_latency.sv $(MUTANT11_DIR)/fprs_latency_mutant11.sv
-	@patch --quiet --fuzz=0 $(MUTANT11_DIR)/fprs_latency_mutant11.sv tests/proofs/mutant11/mutant11.patch \
-	  || { echo "FAIL proof-mutant11: the mutant patch does not apply to rtl/fprs_latency.sv"; exit 1; }
-	@export MUTANT11_LATENCY=$(abspath $(MUTANT11_DIR))/fprs_latency_mutant11.sv; \
-	status=0; \
-	for task in shadow $(MUTANT11_BAD_TASKS); do \
-	  start=$$(date +%s); \
-	  timeout 1800 sby -f $(MUTANT11_SBY) -d $(MUTANT11_DIR)/$$task $$task > $(MUTANT11_DIR)/$$task.log 2>&1; \
-	  echo "$$task: $$(grep -o 'DONE (.*)' $(MUTANT11_DIR)/$$task.log | tail -1) in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	grep -q "DONE (PASS, rc=0)" $(MUTANT11_DIR)/shadow.log || { echo "FAIL proof-mutant11: shadow did not pass"; status=1; }; \
-	for task in $(MUTANT11_BAD_TASKS); do \
-	  expected=$$(grep "^$$task " $(MUTANT11_BAD_CASE)/expected_failures | cut -d' ' -f2-); \
-	  grep -q "DONE (FAIL, rc=2)" $(MUTANT11_DIR)/$$task.log && grep -qF "$$expected" $(MUTANT11_DIR)/$$task.log \
-	    || { echo "FAIL proof-mutant11: $$task did not fail with '$$expected'"; status=1; }; \
-	done; \
-	[ $$status -eq 0 ] && echo "pass proof-mutant11: mutant 11 changes no output"
+$(foreach mutant,$(PROVED_MUTANTS),$(eval $(call mutant_proof,$(mutant))))
