@@ -388,6 +388,8 @@ Where requests meet
      - the written value wins; that cycle's count is lost
    * - clear and count in one cycle
      - the counter is zero; that cycle's count is lost
+   * - write of ``CONTROL`` that changes the count enable, in a cycle with events
+     - the write takes effect at the end of its cycle, so the events of that cycle count when the write clears the enable and do not when it sets it
    * - event of a counter at 0xFFFF_FFFF
      - the counter keeps 0xFFFF_FFFF
    * - write of a counter at 0xFFFF_FFFF

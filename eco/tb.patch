@@ -1,6 +1,6 @@
 --- a/tb/fprs_tb.sv
 +++ b/tb/fprs_tb.sv
-@@ -854,6 +854,23 @@
+@@ -916,6 +916,23 @@
    int last_core_state, last_axi_state;
    logic core_was_reset, axi_was_reset;
  
@@ -24,15 +24,21 @@
    // the cycle process: sample the outputs of the ending cycle, move the emulated units, drive the next inputs
    always @(posedge clk) begin : bench_cycle
      logic hold, taken, announce, offer;
-@@ -1548,6 +1565,194 @@
+@@ -1612,6 +1629,465 @@
      p_bready = 80;
      p_rready = 80;
      wait_axi_idle();
 +    test_saturation();
++    test_saturation_enable();
++    test_saturation_stop();
++    test_saturation_resets();
 +  endtask
 +
 +  // counters at their limit
 +  localparam logic [31:0] FULL = 32'hffff_ffff;
++
++  // counts between back-to-back transfers, measured by test_saturation
++  int gap_read, gap_write;
 +
 +  function automatic logic [11:0] counter_address(input int index);
 +    return 12'h020 + 12'(4 * index);
@@ -73,6 +79,99 @@
 +    value = last_read_data;
 +  endtask
 +
++  // transfers back to back, which fixes the cycles between them
++  task automatic back_to_back();
++    p_axi_random = 0;
++    axi_delay_max = 0;
++    p_bready = 100;
++    p_rready = 100;
++    wait_axi_idle();
++  endtask
++
++  task automatic set_enable(input logic enable);
++    axi_write_expect(12'h008, {31'd0, enable}, 4'h1, OKAY);
++  endtask
++
++  task automatic expect_counter(input int index, input logic [31:0] expected, input string what);
++    logic [31:0] value;
++    read_counter(index, value);
++    check(value == expected, $sformatf("%s: counter %03h read %08h, expected %08h", what, counter_address(index), value, expected));
++  endtask
++
++  // the read goes on the port while the ready outputs are low, so it is handshaken in their first cycle
++  task automatic read_first_cycle(input int index);
++    int limit;
++    limit = 0;
++    while (s_axi_arready !== 1'b0) begin
++      @(negedge clk);
++      limit++;
++      if (limit > 20) fail("control port still ready in a reset");
++    end
++    axi_read(counter_address(index));
++    limit = 0;
++    while (s_axi_arready !== 1'b1) begin
++      @(negedge clk);
++      limit++;
++      if (limit > 200) fail("control port not ready after a reset");
++    end
++    check(s_axi_arvalid === 1'b1, $sformatf("read of %03h not on the port when arready rose", counter_address(index)));
++  endtask
++
++  // the core sequencer and the counter events seen at the ports in every cycle until the watched
++  // transfers are answered. grants and captures are not seen there, so their bits are left set
++  // and give an upper bound.
++  logic [1:0] watch_state [$];
++  logic [6:0] watch_events [$];
++  int watch_write_at, watch_read_at;
++
++  task automatic watch_responses(input logic with_write);
++    watch_state.delete();
++    watch_events.delete();
++    watch_write_at = -1;
++    watch_read_at = -1;
++    while ((with_write && watch_write_at < 0) || watch_read_at < 0) begin
++      @(negedge clk);
++      watch_state.push_back(model.obs_core_state);
++      watch_events.push_back({disp_valid && !disp_ready, pipe_hold, 3'b111, disp_valid && disp_ready, 1'b1});
++      if (with_write && watch_write_at < 0 && s_axi_bvalid) watch_write_at = watch_state.size() - 1;
++      if (watch_read_at < 0 && s_axi_rvalid) watch_read_at = watch_state.size() - 1;
++      if (watch_state.size() > 400) fail("responses around a reset did not arrive");
++    end
++  endtask
++
++  function automatic logic exact_event(input int index);
++    return index < 2 || index > 4;
++  endfunction
++
++  // what the watched read of a counter returns: a request is performed two cycles before its response
++  // is first presented, a write replaces the count of its own cycle, and every reset cycle clears the
++  // counter. without a watched write the counter holds the given value when the watch starts.
++  task automatic watched_count(input int index, input logic [31:0] written, output logic [31:0] low,
++                               output logic [31:0] high, output logic at_limit);
++    int read_cycle, from, count, most;
++    logic [31:0] value;
++    logic [32:0] sum;
++    read_cycle = watch_read_at - 2;
++    value = written;
++    from = watch_write_at < 0 ? 0 : watch_write_at - 1;
++    for (int i = from; i < read_cycle; i++)
++      if (watch_state[i] == CORE_RESET) begin
++        value = 32'd0;
++        from = i + 1;
++      end
++    count = 0;
++    most = 0;
++    for (int i = from; i < read_cycle; i++)
++      if (watch_state[i] != CORE_RESET) begin
++        if (watch_events[i][index]) count++;
++        most++;
++      end
++    sum = {1'b0, value} + 33'(count);
++    at_limit = exact_event(index) && sum > {1'b0, FULL};
++    low = exact_event(index) ? saturated_sum(value, count) : value;
++    high = saturated_sum(value, count);
++  endtask
++
 +  task automatic wait_events(input int index, input int count);
 +    int start, limit;
 +    start = events_seen[index];
@@ -86,17 +185,12 @@
 +
 +  task automatic test_saturation();
 +    logic [31:0] value, expected;
-+    int gap_read, gap_write, start, seen;
++    int start, seen;
 +    int events_before [7];
 +    logic [31:0] strobe_data [3];
 +    logic [3:0] strobes [3];
 +
-+    // transfers back to back, which fixes the cycles between them
-+    p_axi_random = 0;
-+    axi_delay_max = 0;
-+    p_bready = 100;
-+    p_rready = 100;
-+    wait_axi_idle();
++    back_to_back();
 +    axi_write_expect(12'h008, 32'h1, 4'h1, OKAY);
 +    wait_axi_idle();
 +
@@ -216,10 +310,187 @@
 +    p_bready = 80;
 +    p_rready = 80;
 +    axi_delay_max = 3;
++  endtask
++
++  // counting off and on at the limit, and the enable changed in a cycle that counts
++  task automatic test_saturation_enable();
++    logic [31:0] value, expected;
++
++    back_to_back();
++
++    // every counter held while counting is off, then counting on
++    for (int below = 0; below < 2; below++) begin
++      set_enable(1'b0);
++      for (int c = 0; c < 7; c++) axi_write_expect(counter_address(c), FULL - 32'(below), 4'hf, OKAY);
++      wait_axi_idle();
++      for (int c = 0; c < 7; c++) wait_events(c, 8);
++      for (int c = 0; c < 7; c++) expect_counter(c, FULL - 32'(below), "counting off");
++      set_enable(1'b1);
++      wait_axi_idle();
++      for (int c = 0; c < 7; c++) wait_events(c, 8);
++      for (int c = 0; c < 7; c++) expect_counter(c, FULL, "counting on again");
++    end
++
++    // enable cleared by a write performed in a cycle that CYCLES counts, at or near the limit
++    for (int distance = 0; distance <= gap_write + 3; distance++) begin
++      axi_write_expect(counter_address(0), FULL - 32'(distance), 4'hf, OKAY);
++      set_enable(1'b0);
++      read_counter(0, value);
++      expected = saturated_sum(FULL - 32'(distance), gap_write + 1);
++      check(value == expected, $sformatf("CYCLES written %08h then counting off, read %08h, expected %08h",
++                                         FULL - 32'(distance), value, expected));
++      wait_cycles(20);
++      expect_counter(0, expected, "CYCLES with counting off");
++      set_enable(1'b1);
++      wait_axi_idle();
++    end
++
++    // enable set by a write: its own cycle is not counted, the next ones are
++    for (int distance = 0; distance <= gap_read + 2; distance++) begin
++      set_enable(1'b0);
++      wait_axi_idle();
++      axi_write_expect(counter_address(0), FULL - 32'(distance), 4'hf, OKAY);
++      set_enable(1'b1);
++      read_counter(0, value);
++      expected = saturated_sum(FULL - 32'(distance), gap_read);
++      check(value == expected, $sformatf("CYCLES written %08h with counting off then on, read %08h, expected %08h",
++                                         FULL - 32'(distance), value, expected));
++    end
++
++    // every counter at the limit while the enable toggles under traffic
++    for (int c = 0; c < 7; c++) axi_write_expect(counter_address(c), FULL, 4'hf, OKAY);
++    for (int k = 0; k < 24; k++) set_enable(k[0]);
++    wait_axi_idle();
++    for (int c = 0; c < 7; c++) wait_events(c, 4);
++    for (int c = 0; c < 7; c++) expect_counter(c, FULL, "enable toggled at the limit");
++
++    p_bready = 80;
++    p_rready = 80;
++    axi_delay_max = 3;
++  endtask
++
++  // CYCLES and DISPATCH_STALLS across a core reset
++  // a read issued before the stop is performed in the first stop cycle at the latest, and the quiet
++  // state starts from the reset value, so the counts made there are seen only below the limit.
++  task automatic test_saturation_stop();
++    logic [31:0] value, expected, written;
++    int index, read_cycle;
++    int distances [4];
++    int stop_reads, quiet_reads, limit_reads;
++    logic at_limit;
++
++    back_to_back();
++    hold_valid_high = 1'b1;
++    distances = '{0, 1, gap_read, gap_read + 1};
++    for (int pass = 0; pass < 2; pass++) begin
++      index = pass == 0 ? 0 : 6;
++      stop_reads = 0;
++      quiet_reads = 0;
++      limit_reads = 0;
++      for (int d = 0; d < 4; d++)
++        for (int offset = 0; offset < 16; offset++) begin
++          wait_axi_idle();
++          wait_core_run();
++
++          // consumers of a slow load fill the station, so that the port stalls in every cycle
++          if (index == 6) begin
++            script.push_back("L");
++            for (int k = 0; k < model.ENTRIES + 2; k++) script.push_back("C");
++            while (script.size() > 0) @(negedge clk);
++            wait_cycles(2);
++          end
++
++          while (axi_clk_en != 1'b0) @(negedge clk);
++          written = FULL - 32'(distances[d]);
++          axi_write_expect(counter_address(index), written, 4'hf, OKAY);
++          axi_read(counter_address(index));
++          fork
++            begin
++              wait_cycles(offset);
++              core_reset(2);
++            end
++            watch_responses(1'b1);
++          join
++          wait_core_run();
++          wait_axi_idle();
++          value = last_read_data;
++          watched_count(index, written, expected, expected, at_limit);
++          check(value == expected, $sformatf("counter %03h written %08h, read across a core reset at offset %0d: %08h, expected %08h",
++                                             counter_address(index), written, offset, value, expected));
++          read_cycle = watch_read_at - 2;
++          if (watch_state[read_cycle] == CORE_STOP && at_limit) stop_reads++;
++          if (at_limit) limit_reads++;
++          for (int i = 0; i < read_cycle; i++)
++            if (watch_state[i] == CORE_QUIET && watch_events[i][index]) begin
++              quiet_reads++;
++              break;
++            end
++        end
++      require(limit_reads > 0, $sformatf("counter %03h held at the limit by its events before a core reset", counter_address(index)));
++      require(stop_reads > 0, $sformatf("counter %03h held at the limit by its events and read in the stop state", counter_address(index)));
++      require(quiet_reads > 0, $sformatf("counter %03h counted in the quiet state", counter_address(index)));
++      $display("saturation: counter %03h across core resets, %0d reads held at the limit, %0d of them in the stop state, %0d after counts in quiet",
++               counter_address(index), limit_reads, stop_reads, quiet_reads);
++    end
++    hold_valid_high = 1'b0;
++
++    p_bready = 80;
++    p_rready = 80;
++    axi_delay_max = 3;
++  endtask
++
++  // a core reset clears the counters and the configuration, and an AXI reset leaves them,
++  // each with every counter at the limit and a counter read in the first cycle after it
++  task automatic test_saturation_resets();
++    logic [31:0] value, low, high;
++    logic at_limit;
++
++    back_to_back();
++    for (int c = 0; c < 7; c++) begin
++      set_latency(ADD, 3);
++      set_latency(MUL, 7);
++      for (int k = 0; k < 7; k++) axi_write_expect(counter_address(k), FULL, 4'hf, OKAY);
++      set_enable(1'b0);
++      wait_axi_idle();
++      fork
++        core_reset(2);
++        watch_responses(1'b0);
++        read_first_cycle(c);
++      join
++      wait_axi_idle();
++      value = last_read_data;
++      watched_count(c, FULL, low, high, at_limit);
++      check(value >= low && value <= high, $sformatf("counter %03h read first after a core reset at the limit: %08h, expected %08h to %08h",
++                                                     counter_address(c), value, low, high));
++      axi_read_expect(12'h008, 32'h1, FULL, OKAY);
++      axi_read_expect(12'h010, 32'h0404, FULL, OKAY);
++      axi_read_expect(12'h014, 32'h0505, FULL, OKAY);
++      wait_axi_idle();
++    end
++
++    for (int c = 0; c < 7; c++) begin
++      set_latency(ADD, 3);
++      for (int k = 0; k < 7; k++) axi_write_expect(counter_address(k), FULL, 4'hf, OKAY);
++      set_enable(1'b1);
++      wait_axi_idle();
++      axi_reset(8);
++      read_first_cycle(c);
++      wait_axi_idle();
++      check(last_read_data == FULL, $sformatf("counter %03h read first after an AXI reset at the limit: %08h, expected %08h",
++                                              counter_address(c), last_read_data, FULL));
++      for (int k = 0; k < 7; k++) expect_counter(k, FULL, "after an AXI reset at the limit");
++      axi_read_expect(12'h008, 32'h1, FULL, OKAY);
++      axi_read_expect(12'h010, 32'h0300, 32'h0000_0f00, OKAY);
++      wait_axi_idle();
++    end
++
++    p_bready = 80;
++    p_rready = 80;
++    axi_delay_max = 3;
    endtask
  
    task automatic test_directed();
-@@ -1753,6 +1958,7 @@
+@@ -2032,6 +2508,7 @@
        cov_hold_load_stage[k] = 0;
        both_request_line[k] = 1'b0;
      end
@@ -227,12 +498,12 @@
      cov_first_dispatch = 0;
      cov_first_axi = 0;
      cov_quiet_results = 0;
-@@ -1810,7 +2016,7 @@
+@@ -2089,7 +2566,7 @@
      s_axi_rready = 1'b0;
      scan_en = 1'b0;
      scan_in = 16'd0;
 -    max_cycles = 12000;
-+    max_cycles = test_name == "axi" ? 24000 : 12000;
++    max_cycles = test_name == "axi" ? 36000 : 12000;
      if (test_name == "start") start_minimum();
      else start();
      $asserton;
