@@ -8,7 +8,8 @@ release 1.0, read as chip integration reads them. Rows R21 and R26 were run
 again on the layout of run r13. Rows E1 to E6 were found in the plan of the
 functional change of release 1.2 (the counters stop at 0xFFFF_FFFF), made as
 an ECO on release 1.1's layout, and rows R32 to R35 are that change's own
-hazards. Each finding was worked as a
+hazards. Rows R36 to R43 were found when release 1.2 was rebuilt from a clean
+checkout and its verification was read again. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -227,4 +228,43 @@ covers the finding.
      - minor
      - New cells are placed near their loads with every released cell locked; the router keeps to the corridor's blockage, which the ECO reads from the DEF.
      - ECO stage log (no added cell east of the slice band's first site, none under the corridor); slice check (1,312 at 0.000 um); floorplan check ``corridor`` and view check ``lef_corridor`` on the ECO's layout
-
+   * - R36
+     - The ECO's register diff fails a clean build: the equivalence tool ends its search at the first frame in which a point fails, and leaves undecided every point that its threads had not reached, from none to all but three of 16,967.
+     - serious
+     - The diff runs in rounds. Each failing round adds the registers whose difference the tool proved to a cut list, the next round drives their data pins from new inputs in both netlists, and the diff ends with the round that proves every other point equal.
+     - run r18: 10 diffs in a row and 28 in batches of four beside a full layout run, each giving the same 7 registers; fault ``eco_patch_lost``
+   * - R37
+     - A multiply broadcast at τ = 1 that kept its insertion-valid bit after the dispatch register took its tag as a destination (mutant 5 of the ``--seed 2`` draw) would wake a consumer of the new producer with the old result. No run gave a tag out again while its old broadcast was in the history.
+     - minor
+     - None needed in the RTL. The rename contract keeps such a reuse away from the block, and the testbench now breaks it on purpose to see the clear that the specification states.
+     - ``test=insertion`` (``test_reused_tag``): the new producer one cycle before, in and one cycle after the old add, multiply and load broadcasts
+   * - R38
+     - An age-matrix bit stuck so that entry 56 is never older than entry 5 (mutant 19 of the ``--seed 2`` draw) grants both to one pipe. Entries are allocated lowest free first, so no run made a high-numbered entry older than a low-numbered one beside it.
+     - minor
+     - None needed in the RTL.
+     - ``test=directed`` (``test_age_order``): every entry above j made older than j and woken beside it, for every j, 2,016 pairs
+   * - R39
+     - An AXI reset sequencer that goes to run when its synchronizer output is seen low in the quiet state (mutant 12 of the ``--seed 3`` draw) raises the ready outputs for one ``axi_clk`` cycle inside an AXI reset. No run raised ``axi_rst_n`` for a single ``axi_clk`` edge between two resets.
+     - minor
+     - None needed in the RTL.
+     - ``test=reset`` (``test_axi_reset_gap``); a check in every cycle of every run that no ready or response output is high unless ``axi_rst_n`` was high at the third and fourth ``axi_clk`` edge before
+   * - R40
+     - Four survivors of the draws with seeds 2 to 4 change no output that any test can see: mutant 11 (a latency pending bit's reset value), 106 (a late source's timer wrapping at 7), 108 (a woken source's producer overwritten by a later broadcast) and 109 (a multiply delay-line valid bit's reset value).
+     - minor
+     - None needed in the RTL.
+     - ``make proof-mutant11``, ``proof-mutant106`` and ``proof-mutant108``, each with a bad variant that fails; mutant 108's proof assumes the spacing of broadcasts that the rename contract gives, and mutant 109 is argued, not proved (run r18)
+   * - R41
+     - Saturation was not tested with counting disabled, with the enable changed in the cycle of an event, in the core sequencer's stop and quiet states, or across a core or an AXI reset at the limit.
+     - minor
+     - None needed in the RTL. The cycle in which a ``CONTROL`` write changes counting is now a row of Where requests meet in the interface specification.
+     - ``test=axi`` on the patched copy: ``test_saturation_enable``, ``test_saturation_stop`` and ``test_saturation_resets``; all but the core reset test and the reads at or below the limit fail on release 1.1's RTL (run r18)
+   * - R42
+     - The ECO's stages, the hand-off views and synthesis were judged by dates, so a new checkout redid them and an edit to a view's input with the ECO's DEF unchanged left that view stale.
+     - minor
+     - Every stage of the ECO, the hand-off and synthesis depends on a sum of its inputs' content, as the layout stages do.
+     - run r18: after a new checkout no layout stage, GDS merge or view is redone; an edit to the constraint writer redoes the two constraint views, the manifest and the netlist checks alone
+   * - R43
+     - ``make -n signoff`` ran both sign-off runs, because they shared a shell line with calls of make.
+     - minor
+     - Each step of the sign-off target is a line of its own.
+     - run r18: ``make -n signoff`` runs no sign-off run and no layout stage

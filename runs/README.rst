@@ -293,6 +293,30 @@ beside this table.
      - 0
      - 7,519
      - `r17_release`_
+   * - r18
+     - b4949ee to 934f1aa
+     - ECO register diff, review draws of mutants, new tests; a full layout beside the diff repeated release 1.1's final DEF
+     - 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r18_diff_and_review_draws`_
+   * - r19
+     - 06772bd
+     - release 1.2 rebuilt from a clean clone, SIGNOFF PASS of both configurations, figures recorded
+     - 64
+     - 55,782
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,519
+     - `r19_clean_rebuilds`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -310,3 +334,5 @@ beside this table.
 .. _r15_counter_eco: r15_counter_eco.rst
 .. _r16_eco_signoff: r16_eco_signoff.rst
 .. _r17_release: r17_release.rst
+.. _r18_diff_and_review_draws: r18_diff_and_review_draws.rst
+.. _r19_clean_rebuilds: r19_clean_rebuilds.rst

@@ -44,9 +44,14 @@ synthesized netlist 7c24f710…, final DEF 4d07414f… and final netlist
 final netlist edac849b….
 
 The register diff between release 1.1's and the patched netlists left points
-undecided twice on the loaded machine (CI ran beside the build) and decided
-them all at the third and last attempt that its script allows. A fourth
-such run would fail the build, not pass it. This is in the open list.
+undecided in its first two attempts and decided them all at the third and
+last attempt that its script allowed. CI ran beside the build, and this
+record first put the undecided points down to that load. The cause was not
+load: the equivalence tool ends its search at the first frame in which a
+point fails, and how many points its threads have decided by then varies
+from run to run. Two later builds of commit 2e1b25f from clean clones, with
+nothing else running, failed at this step after three attempts each. Run r18
+has the cause and the fix.
 
 CI ran on a clean clone of the release commit with an empty HOME and passed
 11 of 11 steps in 8 minutes, the ECO's function step included.

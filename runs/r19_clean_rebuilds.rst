@@ -1,0 +1,56 @@
+r19: release 1.2 rebuilt from clean clones
+==========================================
+
+The checkout was a clean clone of commit 06772bd, and its build folder a
+link to a new, empty folder, with nothing else running on the machine.
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt release 1.1, ran its project
+checks and sign-off, made the ECO, ran its checks and sign-off, and built
+and checked the ECO's hand-off views. It ended with status 0 in 41.6
+minutes::
+
+    pass proof-mutant98: mutant 98 changes no output
+    pass proof-mutant11: mutant 11 changes no output
+    pass proof-mutant106: mutant 106 changes no output
+    pass proof-mutant108: mutant 108 changes no output
+    SIGNOFF PASS fprs: 30 passed; not applicable: frozen, antenna, levels, record
+    eco diff: round 1 proved 7 registers different, 0 points left undecided
+    eco diff: round 2 proved every other point equal, with 7 registers cut
+    eco: cells added 94, removed 0, resized 0, moved 0
+    pass eco equivalence: the ECO netlist equals the patched synthesized netlist
+    PASS  frozen       6 of 6 items passed, 204 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 56 s
+    SIGNOFF PASS fprs_eco: 31 passed; not applicable: antenna, levels, record
+    every damage was found
+
+With ``--record`` the record check writes the figures instead of comparing
+them. The 30 figures that it wrote into ``runs/signoff.csv``, 15 for each
+configuration, are those of r16 to the last digit, so the file is unchanged.
+Every project check passed on both layouts, the proofs of the four mutants
+among them, and the view check passed its 29 items against the ECO's whole
+run. The hand-off manifest names commit 06772bd and the ECO's final DEF with
+its start.
+
+The build wrote the same files as r16 and r17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - md5
+   * - release 1.1's synthesized netlist
+     - 7c24f71092262e2c59812f6cdf9874c8
+   * - release 1.1's final DEF
+     - 4d07414f2b4a1909155fd97164b3e5b6
+   * - release 1.1's final netlist
+     - 918ea7f3b75381618238c752223bf4bb
+   * - the patched synthesized netlist
+     - 13ccdb3afef523942756e4bceefce4a3
+   * - the ECO's final DEF
+     - dec610c39e8f58243fd732e9042cd4c8
+   * - the ECO's final netlist
+     - edac849bbca8b4ee00caddf8b7197804
+
+The figures are those of r16 (setup +0.068 ns at SS, hold +0.026 ns at FF,
+1.4% SLVT, IR drop 0.60% and 0.54%, 26.9 mW). The SRAM figures are estimates,
+and the DRC deck ran on 36 of the die's 176 windows.

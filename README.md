@@ -102,6 +102,20 @@ levels`, with every project check and the hand-off check passing, and
 build repeated r16's files byte for byte, release 1.1's among them. CI
 passed 11 of 11 steps on a clean clone of it in 8 minutes.
 
+That build passed only because the ECO's register diff decided every point
+at its third and last attempt. It does not rebuild reliably: two later
+builds of commit 2e1b25f from clean clones failed at the diff, with nothing
+else running on the machine. The cause was the equivalence tool's search,
+which ends at the first failing frame, and not load as r17 first said. Later
+commits change no design file, layout script or view. They replace the
+diff by one that ends on a proof (review row R36), add tests and proofs for
+the survivors of the review draws and for the counters' untested states
+(rows R37 to R41), and make the ECO's and the hand-off's stages follow the
+content of their inputs (rows R42 and R43). On commit 06772bd, from a clean
+clone and an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
+repeated release 1.1 and the ECO byte for byte, wrote the same figures as
+r16 for both configurations, and both gave `SIGNOFF PASS` (run r19).
+
 Changed in release 1.2, against release 1.1:
 
 - the seven counters stop at 0xFFFF_FFFF instead of wrapping; a count is no
@@ -145,8 +159,9 @@ Open, with no sign-off item pending (there is no signoff/pending):
   power, IR drop) are estimates. The SRAMs have no layout in the GDS, and the
   DRC deck ran on 36 of the die's 176 windows (r13).
 - The sign-off command lists control mutant 98 as a survivor, within the
-  bars (r13, r14, and under the same number on the patched RTL in r16). `make proof-mutant98` proves that it changes no output, from the
-  all-zero start that the mutant check uses.
+  bars (r13, r14, and under the same number on the patched RTL in r16).
+  `make proof-mutant98` proves that it changes no output, from the all-zero
+  start that the mutant check uses.
 - `test=start` passes in four-state simulation from all-X only because the
   testbench then gives the power-up reset. The simulator holds the core
   reset sequencer unknown after a minimum-length pulse, while all two-state
@@ -172,23 +187,36 @@ Open, with no sign-off item pending (there is no signoff/pending):
   paired the proof ends inconclusive on a control hazard at
   `u_axi_reset_seq.low_history_q`, for release 1.1's netlist as for the
   ECO's (r15).
-- The saturation is not tested with counting disabled, nor in the core
-  sequencer's stop and quiet states, where `CYCLES` and `DISPATCH_STALLS`
-  also count. The exact values of the saturation tests rest on the fixed
-  gaps between back-to-back transfers, which the testbench measures first
-  and fails on if they change (r15).
-- A review draw of mutants with `--seed 2` on the patched RTL left three
-  survivors outside the counters (5 in `fprs_wakeup`, 19 in `fprs_select`,
-  106 in `fprs_station`), for which no better test was written (r15).
-- The ECO's register diff can leave points undecided on a loaded machine.
-  Its script then runs it again, up to three times, and fails if any stay
-  undecided. In r17 it needed all three attempts, so a more loaded build can
-  fail there; the cause in the equivalence tool was not found.
-- The ECO's checks and views run in sub-makes that take the ECO's layout
-  files as old. A view folder is thrown away and built again only when the
-  ECO's final DEF is newer than its manifest, so an edit that leaves the DEF
-  alone can leave views that do not follow it in a working build folder. A
-  clean build, as in r16 and r17, has no such case.
+- The review draws with `--seed 2`, `3` and `4` leave survivors on both
+  configurations that no test can catch (r18). Mutants 106 and 11 are proved
+  to change no output (`make proof-mutant106`, `proof-mutant11`). Mutant
+  108 is proved only under the assumption that two broadcasts of one tag
+  are at least 7 unheld cycles apart, which the rename contract gives by an
+  argument that is not itself proved (`make proof-mutant108`). Mutant 109
+  (a reset value in the multiply delay line) is argued to change no output
+  and is not proved. The proofs ran on the frozen RTL, not on the patched
+  copy, whose change lies outside their logic.
+- Mutant 5 of the `--seed 2` draw is caught only by a test that gives a tag
+  to a new producer before its old result has reached its port, which the
+  rename contract does not allow. Under the contract it changes no output,
+  and that is not proved.
+- The age matrix is tested for every entry older than each lower-numbered
+  one, but the opposite order only for neighbours in the full-station runs.
+- The saturation tests cannot see counting in the core sequencer's stop
+  state beyond its first cycle, nor reach the limit in the quiet state, and
+  check `ISSUED_ADD`, `ISSUED_MUL` and `CAPTURES` after a core reset against
+  an upper bound only, because grants and captures are not seen at the ports
+  (r18). The exact values of the saturation tests rest on the fixed gaps
+  between back-to-back transfers, which the testbench measures first and
+  fails on if they change (r15).
+- The testbench never lowers `rst_n` in the core sequencer's quiet state,
+  and no minimum time between two reset pulses is specified for either
+  reset.
+- The frozen flow's GDS merge and view rules keep their date prerequisites
+  beside the new sums. `make signoff` and `make handoff` reach them through
+  a sub-make that takes the flow's scripts as old, but `make gds`, `final`,
+  `views`, `block-handoff` and the pictures from the top redo them after a
+  new checkout (r18).
 
 The locked cell limit of 100,000 is a ceiling at twice the size estimate, and
 the targets table sets the measured count beside the requirements' "about
@@ -221,8 +249,8 @@ case, the reset sweep and the rename contract's failing case.
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
 share, scan shift through every chain, the four-state check after reset,
-the reset sweep, the rename contract case, the mutant proof), then `signoff
-run signoff/fprs.toml`. It then makes the ECO in `build/eco` (`make
+the reset sweep, the rename contract case, the proofs of mutants 98, 11, 106
+and 108), then `signoff run signoff/fprs.toml`. It then makes the ECO in `build/eco` (`make
 eco-layout`: the patched copy, its synthesis, the changed registers, the
 derived cells and the ECO stage on release 1.1's final DEF), runs the same
 checks on it with the ECO's proof (`make eco-checks`), then `signoff run
@@ -232,8 +260,11 @@ run's figures.
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (the flow's
 last repair stage, not the functional ECO), `final`, `views`, `equiv`,
 `early`, `scan-shift`, `xcheck`, `reset-sweep`, `contract-bad`,
-`proof-mutant98`, `eco-src`, `eco-layout`, `eco-equiv`, `eco-checks`,
-`eco-image`, `handoff`, `eco-handoff-check-bad`.
+`proof-mutant98`, `proof-mutant11`, `proof-mutant106`, `proof-mutant108`,
+`eco-src`, `eco-layout`, `eco-equiv`, `eco-checks`, `eco-image`,
+`eco-diff-repeat`, `handoff`, `eco-handoff-check-bad`. Every stage follows
+the content of its inputs, so a new checkout of a build folder redoes no
+layout stage.
 
 Keep `build/` outside the checkout (a link to a folder under `/var/cache`)
 so that each run starts from committed files.
