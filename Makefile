@@ -61,6 +61,7 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout
 	$(MAKE) proof-mutant11 || echo proof-mutant11 >> $(SIGNOFF_FAILED)
 	$(MAKE) proof-mutant106 || echo proof-mutant106 >> $(SIGNOFF_FAILED)
 	$(MAKE) proof-mutant108 || echo proof-mutant108 >> $(SIGNOFF_FAILED)
+	$(MAKE) proof-mutant109 || echo proof-mutant109 >> $(SIGNOFF_FAILED)
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || echo signoff/fprs.toml >> $(SIGNOFF_FAILED)

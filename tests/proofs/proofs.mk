@@ -11,7 +11,9 @@ MUTANT106_RTL = rtl/fprs_station.sv
 MUTANT106_TASKS = station late
 MUTANT108_RTL = rtl/fprs_station.sv
 MUTANT108_TASKS = station timers rebroadcast grants capture
-PROVED_MUTANTS = 98 11 106 108
+MUTANT109_RTL = rtl/fprs_wakeup.sv
+MUTANT109_TASKS = wakeup dispatch station readers
+PROVED_MUTANTS = 98 11 106 108 109
 
 define mutant_proof
 MUTANT$(1)_DIR = $$(PROOF_DIR)/mutant$(1)
