@@ -252,7 +252,7 @@ covers the finding.
      - Four survivors of the draws with seeds 2 to 4 change no output that any test can see: mutant 11 (a latency pending bit's reset value), 106 (a late source's timer wrapping at 7), 108 (a woken source's producer overwritten by a later broadcast) and 109 (a multiply delay-line valid bit's reset value).
      - minor
      - None needed in the RTL.
-     - ``make proof-mutant11``, ``proof-mutant106`` and ``proof-mutant108``, each with a bad variant that fails; mutant 108's proof assumes the spacing of broadcasts that the rename contract gives, and mutant 109 is argued, not proved (run r18)
+     - ``make proof-mutant11``, ``proof-mutant106``, ``proof-mutant108`` and ``proof-mutant109``, each with a bad variant that fails; mutant 108's proof assumes the spacing of broadcasts that the rename contract gives (run r18)
    * - R41
      - Saturation was not tested with counting disabled, with the enable changed in the cycle of an event, in the core sequencer's stop and quiet states, or across a core or an AXI reset at the limit.
      - minor

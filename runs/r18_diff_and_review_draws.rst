@@ -153,12 +153,12 @@ passed its bars, and the survivors were:
      - ``fprs_wakeup``, ``u_wakeup.line_valid_q`` (multiply delay line,
        stage 4)
      - reset value 1 instead of 0
-     - no output changes that could be found: the false valid bit reaches
-       the broadcast register in quiet cycle 6 and leaves the history after
-       quiet cycle 8, while the first micro-op is in the dispatch register 10
-       cycles after the reset
-     - stands, unproved; a proof would need lemmas like mutant 98's over
-       the station, dispatch and readers
+     - no output changes: the false multiply broadcast is in the history in
+       quiet cycles 6 to 8 (or in the reset cycle after quiet cycle 5), when
+       no entry has been written since the reset, none is written and the
+       dispatch register is empty; it can wake sources of free entries,
+       whose fields every entry write sets
+     - proved, ``make proof-mutant109``
 
 The tests and proofs of the table went in, and the same draws ran again on
 commit 934f1aa's files. With no mutant on, every run passed on both
@@ -190,7 +190,7 @@ before), ``test=insertion`` 6,121 (5,821), ``test=reset`` 4,853 and 4,750
      - 30, 19
      - 109
      - 30, 19
-     - 109 (argued, not proved)
+     - 109 (proved)
    * - default
      - 30, 19
      - 98
@@ -201,8 +201,12 @@ The figures are the same on both configurations. The sign-off command still
 lists the proved mutants as survivors, because its own proof step cannot
 decide them within its minute: mutant 106 needs the capture guarantee of the
 issue units, and mutant 108 the rename contract. The proofs took 118 s
-(mutant 98), 23 s (11), 165 s (106) and 407 s (108), and each bad variant
-failed as its case says. They ran on the frozen RTL only. The patched copy
+(mutant 98), 23 s (11), 165 s (106), 407 s (108) and 683 s (109), and each
+bad variant failed as its case says. Mutant 109's four lemmas (the wakeup
+unit in the whole block, the dispatch unit, the station, and the issue and
+capture units as readers) are combined by an induction over cycles that its
+README writes out, as for mutant 98. A single lemma over the whole block did
+not converge in about ten minutes. They ran on the frozen RTL only. The patched copy
 changes only the counter logic of ``fprs_regs``, which lies outside the
 logic that their lemmas follow, and they were not run on it.
 
@@ -350,4 +354,4 @@ for real, because they shared one shell line with calls of make, which
 ``make -n`` runs. Each step of the sign-off target is now a line of its own.
 The faults of both configurations passed afterwards (``--only faults``, 3 of
 3 and 4 of 4). A second ``make signoff`` on a new checkout of an existing
-build folder is below.
+build folder is in run r19.

@@ -54,3 +54,19 @@ The build wrote the same files as r16 and r17:
 The figures are those of r16 (setup +0.068 ns at SS, hold +0.026 ns at FF,
 1.4% SLVT, IR drop 0.60% and 0.54%, 26.9 mW). The SRAM figures are estimates,
 and the DRC deck ran on 36 of the die's 176 windows.
+
+A new checkout on a build folder
+--------------------------------
+
+A new clone of commit 1d33a42, whose committed files all had new dates, was
+linked to the build folder of the first run, and ``make signoff`` ran again
+with no input changed. It ended with status 0 in 35.5 minutes, with
+``SIGNOFF PASS fprs: 31 passed`` and ``SIGNOFF PASS fprs_eco: 32 passed``.
+Each record check compared its figures with ``runs/signoff.csv`` and agreed
+on 17 of 17. No synthesis, register diff, derivation, layout stage, GDS merge
+or view ran again, and the six files above kept their md5 sums. The files
+written outside the sign-off folders were the proofs, the project checks'
+logs, the ECO's equivalence run, the hand-off manifest, the damaged copies of
+the bad view cases, and the four netlist checks of the views. Those four read
+the sign-off report, which every sign-off run writes anew, so they run again
+after each one.

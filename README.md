@@ -188,14 +188,16 @@ Open, with no sign-off item pending (there is no signoff/pending):
   `u_axi_reset_seq.low_history_q`, for release 1.1's netlist as for the
   ECO's (r15).
 - The review draws with `--seed 2`, `3` and `4` leave survivors on both
-  configurations that no test can catch (r18). Mutants 106 and 11 are proved
-  to change no output (`make proof-mutant106`, `proof-mutant11`). Mutant
+  configurations that no test can catch, and the sign-off command lists them
+  as survivors, within its bars (r18). Mutants 106 and 11 are proved to
+  change no output (`make proof-mutant106`, `proof-mutant11`). Mutant
   108 is proved only under the assumption that two broadcasts of one tag
   are at least 7 unheld cycles apart, which the rename contract gives by an
   argument that is not itself proved (`make proof-mutant108`). Mutant 109
-  (a reset value in the multiply delay line) is argued to change no output
-  and is not proved. The proofs ran on the frozen RTL, not on the patched
-  copy, whose change lies outside their logic.
+  (a reset value in the multiply delay line) is proved by four lemmas that
+  are combined by an induction written out in its README, not by the tool
+  (`make proof-mutant109`). The proofs ran on the frozen RTL, not on the
+  patched copy, whose change lies outside their logic.
 - Mutant 5 of the `--seed 2` draw is caught only by a test that gives a tag
   to a new producer before its old result has reached its port, which the
   rename contract does not allow. Under the contract it changes no output,
@@ -249,22 +251,21 @@ case, the reset sweep and the rename contract's failing case.
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
 share, scan shift through every chain, the four-state check after reset,
-the reset sweep, the rename contract case, the proofs of mutants 98, 11, 106
-and 108), then `signoff run signoff/fprs.toml`. It then makes the ECO in `build/eco` (`make
-eco-layout`: the patched copy, its synthesis, the changed registers, the
-derived cells and the ECO stage on release 1.1's final DEF), runs the same
-checks on it with the ECO's proof (`make eco-checks`), then `signoff run
-signoff/fprs_eco.toml`, then `make handoff` and its bad cases against that
-run's figures.
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both. Other targets:
+the reset sweep, the rename contract case, the proofs of mutants 98, 11,
+106, 108 and 109), then `signoff run signoff/fprs.toml`. It then makes the
+ECO in `build/eco` (`make eco-layout`: the patched copy, its synthesis, the
+changed registers, the derived cells and the ECO stage on release 1.1's
+final DEF), runs the same checks on it with the ECO's proof (`make
+eco-checks`), then `signoff run signoff/fprs_eco.toml`, then `make handoff`
+and its bad cases against that run's figures. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both. Other targets:
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (the flow's
 last repair stage, not the functional ECO), `final`, `views`, `equiv`,
 `early`, `scan-shift`, `xcheck`, `reset-sweep`, `contract-bad`,
 `proof-mutant98`, `proof-mutant11`, `proof-mutant106`, `proof-mutant108`,
-`eco-src`, `eco-layout`, `eco-equiv`, `eco-checks`, `eco-image`,
-`eco-diff-repeat`, `handoff`, `eco-handoff-check-bad`. Every stage follows
-the content of its inputs, so a new checkout of a build folder redoes no
-layout stage.
+`proof-mutant109`, `eco-src`, `eco-layout`, `eco-equiv`, `eco-checks`,
+`eco-image`, `eco-diff-repeat`, `handoff`, `eco-handoff-check-bad`. Every
+stage follows the content of its inputs, so a new checkout of a build folder
+redoes no layout stage (r19).
 
 Keep `build/` outside the checkout (a link to a folder under `/var/cache`)
 so that each run starts from committed files.
