@@ -306,8 +306,8 @@ beside this table.
      - n/a
      - `r18_diff_and_review_draws`_
    * - r19
-     - 06772bd
-     - release 1.2 rebuilt from a clean clone, SIGNOFF PASS of both configurations, figures recorded
+     - 06772bd, 1d33a42, d5f6404
+     - release 1.2 rebuilt from two clean clones and once on a new checkout of a build folder, SIGNOFF PASS of both configurations each time, figures recorded and then compared
      - 64
      - 55,782
      - +0.068

@@ -31,7 +31,8 @@ among them, and the view check passed its 29 items against the ECO's whole
 run. The hand-off manifest names commit 06772bd and the ECO's final DEF with
 its start.
 
-The build wrote the same files as r16 and r17:
+The build wrote the same files as r16 and r17, and so did the second clean
+clone below:
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,22 @@ logs, the ECO's equivalence run, the hand-off manifest, the damaged copies of
 the bad view cases, and the four netlist checks of the views. Those four read
 the sign-off report, which every sign-off run writes anew, so they run again
 after each one.
+
+A second clean clone
+--------------------
+
+A clean clone of commit d5f6404, which adds the proof of mutant 109, with a
+new, empty build folder, ran ``make signoff`` once more. It ended with status
+0 in 55.5 minutes, the proof of mutant 109 taking 16 of them (its readers
+lemma 821 s)::
+
+    pass proof-mutant109: mutant 109 changes no output
+    SIGNOFF PASS fprs: 31 passed; not applicable: frozen, antenna, levels
+    eco diff: round 1 proved 7 registers different, 0 points left undecided
+    eco diff: round 2 proved every other point equal, with 7 registers cut
+    SIGNOFF PASS fprs_eco: 32 passed; not applicable: antenna, levels
+    every damage was found
+
+Both record checks agreed with ``runs/signoff.csv`` on 17 of 17 figures,
+every project check and the five mutant proofs passed, the view check passed
+its 29 items, and the six files above had the same md5 sums again.

@@ -52,8 +52,11 @@ configurations, release 1.1's (`signoff/fprs.toml`) and the ECO's
 (`signoff/fprs_eco.toml`), and every project check and the hand-off check of
 the ECO's views passed (run r16). The release run on commit bf4093b (r17)
 passed the same checks, the records of both configurations included, and
-the ECO's `--release` run. Figures that rest
-on the SRAMs' typical-only view are estimates.
+the ECO's `--release` run. The released design is still release 1.2. Later
+commits changed the register diff, the testbench, the proofs and the build
+rules, not the design, and the two clean rebuilds of r19 repeated its
+layouts byte for byte and its recorded figures to the last digit. Figures
+that rest on the SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
 101.736 x 152.550 um, which the locked limits now hold. Later RTL changes
@@ -114,7 +117,9 @@ the survivors of the review draws and for the counters' untested states
 content of their inputs (rows R42 and R43). On commit 06772bd, from a clean
 clone and an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
 repeated release 1.1 and the ECO byte for byte, wrote the same figures as
-r16 for both configurations, and both gave `SIGNOFF PASS` (run r19).
+r16 for both configurations, and both gave `SIGNOFF PASS` (run r19). A
+second clean clone, of commit d5f6404, did the same, and its record checks
+agreed on every figure (r19).
 
 Changed in release 1.2, against release 1.1:
 
