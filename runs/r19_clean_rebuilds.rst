@@ -90,3 +90,7 @@ lemma 821 s)::
 Both record checks agreed with ``runs/signoff.csv`` on 17 of 17 figures,
 every project check and the five mutant proofs passed, the view check passed
 its 29 items, and the six files above had the same md5 sums again.
+
+CI ran on a clean clone of commit 6440726 with an empty HOME and passed 11
+of 11 steps in 6.8 minutes, the ECO's function step with the new tests
+included.
