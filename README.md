@@ -226,9 +226,11 @@ Open, with no sign-off item pending (there is no signoff/pending):
   `views`, `block-handoff` and the pictures from the top redo them after a
   new checkout (r18).
 
-The locked cell limit of 100,000 is a ceiling at twice the size estimate, and
-the targets table sets the measured count beside the requirements' "about
-50,000 cells".
+The locked cell limit of 100,000 misstates the requirements' "about 50,000
+cells": it is a ceiling at twice that size and would pass a design far from
+it. The design passes it, so it cannot stand as a pending item, and the
+targets table sets the measured count (55,782 placed, r16) beside the
+requirements' figure.
 
 There is one level, so there is no flat timing across a hierarchy to run.
 
