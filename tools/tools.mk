@@ -16,12 +16,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
               $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
-$(SYNTH_DIR)/synth.sum: $(RTL_FILES) constraints/fprs_func.sdc tools/synth.tcl $(DESIGN_FILE) FORCE
+$(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(DESIGN_FILE) FORCE
 	$(input_sums)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) constraints/fprs_func.sdc "$(SYNTH_VTS)" $(RTL_FILES) \
+	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) "$(SYNTH_VTS)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 
