@@ -4,19 +4,23 @@ ECO_SYNTH = $(ECO_DIR)/synth/fprs.v
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 FROZEN_SOURCES := $(shell find rtl model tb -type f)
 
-# the patched copy of the RTL, model and testbench; files that the patches leave
+# a patched copy of the RTL, model and testbench; files that the patches leave
 # alone keep their dates, so later stages see only what changed
-$(ECO_SRC)/sources.sum: $(ECO_PATCHES) $(FROZEN_SOURCES) FORCE
-	rm -rf $(ECO_DIR)/src.new
-	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	cp -r rtl model tb $(ECO_DIR)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_DIR)/src.new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+define patched_sources
+	rm -rf $(1)/src.new
+	mkdir -p $(1)/src.new $(1)/src
+	cp -r rtl model tb $(1)/src.new/
+	for patch in $(2); do \
+	  patch -d $(1)/src.new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	rsync -r --checksum --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/ --exclude sources.sum --exclude '/fprs_xcheck.*'
-	rm -rf $(ECO_DIR)/src.new
-	cd $(ECO_SRC) && find rtl model tb -type f | sort | xargs md5sum > sources.sum.new
+	rsync -r --checksum --delete $(1)/src.new/ $(1)/src/ --exclude sources.sum --exclude '/fprs_xcheck.*'
+	rm -rf $(1)/src.new
+	cd $(1)/src && find rtl model tb -type f | sort | xargs md5sum > sources.sum.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(ECO_SRC)/sources.sum: $(ECO_PATCHES) $(FROZEN_SOURCES) FORCE
+	$(call patched_sources,$(ECO_DIR),$(ECO_PATCHES))
 
 .PHONY: eco-src
 eco-src: $(ECO_SRC)/sources.sum
@@ -69,7 +73,7 @@ $(ECO_DIR)/reports/changes.rpt: $(ECO_DIR)/reports/changes.sum
 # layout and copies as old, so that the flow's stages never remake them, and
 # judges the rest by its sums.
 ECO_BUILT = $(ECO_FINAL) $(ECO_DIR)/final.gds $(ECO_SYNTH) $(addprefix $(ECO_DIR)/,$(ECO_COPIES))
-ECO_MAKE = $(FLOW_MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json MACRO_LIB=$(MACRO_LIB) \
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) DESIGN_FILE=eco/design.json MACRO_LIB=$(MACRO_LIB) \
   $(addprefix -o ,$(ECO_FINAL) $(addprefix $(ECO_DIR)/,$(ECO_COPIES)))
 
 $(ECO_DIR)/final.gds $(ECO_DIR)/fprs.sources.toml: $(ECO_FINAL) FORCE
@@ -104,8 +108,8 @@ ECO_LAYOUT_START = started from release 1.1, $(FINAL_DEF) $$(md5sum < $(FINAL_DE
 ECO_HANDOFF = $(ECO_MAKE) SIGNOFF_CONFIG=signoff/fprs_eco.toml SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) \
   LAYOUT_START="$(ECO_LAYOUT_START)" $(if $(filter build/signoff/fprs_eco/%,$(ECO_SIGNOFF_REPORT)),-o $(ECO_SIGNOFF_REPORT))
 
-.PHONY: handoff eco-handoff-check-bad
-handoff: eco-layout
+.PHONY: eco-handoff eco-handoff-check-bad
+eco-handoff: eco-layout
 	+$(ECO_HANDOFF) block-handoff
 
 eco-handoff-check-bad: eco-layout

@@ -24,6 +24,11 @@ proc read_text {file} {
   return $text
 }
 
+# the core clock's period is the design's own, from its functional constraints
+if {![regexp -line {^create_clock -name clk -period (\S+) } [read_text $::env(FUNC_SDC)] -> clock_period]} {
+  error "no period of clk in $::env(FUNC_SDC)"
+}
+
 proc ps {value} {
   format %.1f $value
 }
@@ -464,7 +469,7 @@ proc port_budgets {launch_clk launch_axi resets} {
 proc reset_budgets {launch_clk launch_axi resets} {
   if {$resets eq "bound"} {
     # the timer reads the caller's frame as a list for exceptions on pins, which fails inside a proc.
-    uplevel #0 {set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n axi_rst_n}]}
+    uplevel #0 {set_max_delay -ignore_clock_latency $clock_period -from [get_ports {rst_n axi_rst_n}]}
   } else {
     foreach {port clock} [list rst_n $launch_clk axi_rst_n $launch_axi] {
       set_input_delay -clock $clock -source_latency_included -network_latency_included -max 0 [get_ports $port]
@@ -495,8 +500,8 @@ proc harness_clocks {} {
     create_clock -name clk -period 5000 [get_ports clk]
     return
   }
-  create_clock -name clk -period 1111 [get_ports clk]
-  create_clock -name axi_clk -period 2222 -add [get_ports clk]
+  create_clock -name clk -period $::clock_period [get_ports clk]
+  create_clock -name axi_clk -period [expr {2 * $::clock_period}] -add [get_ports clk]
 }
 
 # the view's checks carry the block's derates and its delays do not, so the
@@ -676,8 +681,8 @@ proc check_harness {} {
     set_propagated_clock [get_clocks clk]
     set chip_clocks chip_clk
   } else {
-    create_clock -name chip_clk -period 1111
-    create_clock -name chip_axi_clk -period 2222
+    create_clock -name chip_clk -period $::clock_period
+    create_clock -name chip_axi_clk -period [expr {2 * $::clock_period}]
     set_propagated_clock [get_clocks {clk axi_clk}]
     set chip_clocks {chip_clk chip_axi_clk}
     foreach {from to} {chip_clk axi_clk chip_axi_clk clk axi_clk chip_clk clk chip_axi_clk} {

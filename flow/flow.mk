@@ -17,11 +17,12 @@ PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/timing.tcl flow/scan_swap.tcl 
   flow/scan_stitch.tcl flow/slice_report.tcl $(FUNC_SDC) $(BUILD_DIR)/floorplan.odb
 
 # a stage reruns when the content of one of its inputs changes, not its time,
-# because its sum file is rewritten only when the sums differ
+# because its sum file is rewritten only when the sums differ. The sums also
+# run under make -n, so that a dry run shows only the stages whose inputs changed.
 define input_sums
-	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(@D)
+	+@md5sum $(filter-out FORCE,$^) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # the layout stages leave scan_en free, so that repairs also see the scan paths,
@@ -113,7 +114,7 @@ $(FINAL_DB) $(FINAL_DEF) $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef &: $(BUILD
 # have none and stay as empty cells of their name, to be replaced at the chip.
 GDS_FILES = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 GDS_ALLOW_EMPTY = fakeregfile_.*
-$(BUILD_DIR)/final.gds: $(FINAL_DEF) flow/gds_merge.py flow/settings.tcl
+$(BUILD_DIR)/final.gds:
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds_files="$(GDS_FILES)" \
 	  -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
@@ -138,51 +139,51 @@ define view_session
 	@grep "^views:" $(VIEW_LOGS)/$(2).log
 endef
 
-$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt &: $(FINAL_DB) flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/fprs.lef $(VIEWS_DIR)/fprs_keepout.rpt &:
 	$(call view_session,abstract,abstract,$(LAYOUT))
 
 # parasitics as sign-off extracts them, from the final DEF
-$(VIEWS_DIR)/fprs.spef: $(FINAL_DEF) flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/fprs.spef:
 	$(call view_session,parasitics,parasitics,$(OPENROAD) -no_splash -threads 1 -exit)
 
 # Liberty of each mode and corner; shift leaves scan_en free for its arcs
 VIEW_TIMING = $(FINAL_DB) $(VIEWS_DIR)/fprs.spef flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
-$(VIEWS_DIR)/fprs_func_%.lib: $(VIEW_TIMING)
+$(VIEWS_DIR)/fprs_func_%.lib:
 	$(call view_session,liberty,func_$*,MODE=func CORNER=$* VIEWS_WITHOUT_DRIVERS=1 $(LAYOUT))
 
-$(VIEWS_DIR)/fprs_shift_%.lib: $(VIEW_TIMING)
+$(VIEWS_DIR)/fprs_shift_%.lib:
 	$(call view_session,liberty,shift_$*,MODE=shift CORNER=$* VIEWS_WITHOUT_DRIVERS=1 SCAN_EN_FREE=1 $(LAYOUT))
 
 # plain constraints, with the budgets' reference registers taken from the
 # routed block's clock arrivals at both corners
-$(ARRIVAL_DIR)/arrival_func_%.tsv: $(VIEW_TIMING)
+$(ARRIVAL_DIR)/arrival_func_%.tsv:
 	@mkdir -p $(@D)
 	$(call view_session,arrival,arrival_func_$*,MODE=func CORNER=$* ARRIVAL_FILE=$@ $(LAYOUT))
 
-$(ARRIVAL_DIR)/arrival_shift_%.tsv: $(VIEW_TIMING)
+$(ARRIVAL_DIR)/arrival_shift_%.tsv:
 	@mkdir -p $(@D)
 	$(call view_session,arrival,arrival_shift_$*,MODE=shift CORNER=$* ARRIVAL_FILE=$@ $(LAYOUT))
 
 .SECONDARY: $(foreach item,func_slow func_fast shift_slow shift_fast,$(ARRIVAL_DIR)/arrival_$(item).tsv)
-$(VIEWS_DIR)/fprs_%.sdc: $(ARRIVAL_DIR)/arrival_%_slow.tsv $(ARRIVAL_DIR)/arrival_%_fast.tsv flow/handoff_sdc.tcl $(VIEW_TIMING)
+$(VIEWS_DIR)/fprs_%.sdc:
 	$(call view_session,sdc,sdc_$*,MODE=$* ARRIVAL_DIR=$(ARRIVAL_DIR) $(LAYOUT))
 
 # the kit's Liberty that the views were timed with, and the SRAM's view
-$(VIEWS_DIR)/fprs_libraries.txt: flow/views.tcl flow/settings.tcl
+$(VIEWS_DIR)/fprs_libraries.txt:
 	$(call view_session,libraries,libraries,tclsh)
 
-$(VIEWS_DIR)/fakeregfile_64x64.lib: $(MACRO_LIB)
+$(VIEWS_DIR)/fakeregfile_64x64.lib:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(MACRO_LIB) $@
 
-$(VIEWS_DIR)/fprs.v: $(BUILD_DIR)/final.v
+$(VIEWS_DIR)/fprs.v:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(BUILD_DIR)/final.v $@
 
-$(VIEWS_DIR)/fprs.gds: $(BUILD_DIR)/final.gds
+$(VIEWS_DIR)/fprs.gds:
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(BUILD_DIR)/final.gds $@
 
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,fprs.gds fprs.lef fprs_keepout.rpt \
   fprs_func_slow.lib fprs_func_fast.lib fprs_shift_slow.lib fprs_shift_fast.lib \
@@ -236,7 +237,10 @@ floorplan-check-bad: $(BUILD_DIR)/floorplan.def $(PLACED_DEF) $(BUILD_DIR)/scan_
 	done; [ $$missed -eq 0 ] && echo "every planted fault was found"
 
 # pictures of the placed and the final layout
-$(BUILD_DIR)/reports/final.png: $(FINAL_DEF) $(BUILD_DIR)/slice_sites.tsv flow/image.tcl
+$(BUILD_DIR)/reports/final_image.sum: $(FINAL_DEF) $(BUILD_DIR)/slice_sites.tsv flow/image.tcl FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/reports/final_image.sum
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(abspath $@) SLICE_SITES=$(BUILD_DIR)/slice_sites.tsv QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui flow/image.tcl > $(BUILD_DIR)/logs/final_image.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/logs/final_image.log; false)
@@ -244,7 +248,10 @@ $(BUILD_DIR)/reports/final.png: $(FINAL_DEF) $(BUILD_DIR)/slice_sites.tsv flow/i
 .PHONY: final-image
 final-image: $(BUILD_DIR)/reports/final.png
 
-$(BUILD_DIR)/reports/place.png: $(PLACED_DEF) $(BUILD_DIR)/slice_sites.tsv flow/image.tcl
+$(BUILD_DIR)/reports/place_image.sum: $(PLACED_DEF) $(BUILD_DIR)/slice_sites.tsv flow/image.tcl FORCE
+	$(input_sums)
+
+$(BUILD_DIR)/reports/place.png: $(BUILD_DIR)/reports/place_image.sum
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(abspath $@) SLICE_SITES=$(BUILD_DIR)/slice_sites.tsv QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -gui flow/image.tcl > $(BUILD_DIR)/logs/place_image.log 2>&1 \
 	  || (tail -20 $(BUILD_DIR)/logs/place_image.log; false)

@@ -2,21 +2,10 @@ TIMER ?= sta
 PYTHON_EXE ?= python3
 SIGNOFF_REPORT ?= build/signoff/handoff/report.json
 SIGNOFF_CONFIG ?= signoff/fprs.toml
+VIEW_LIBRARY ?= fprs
+export VIEW_LIBRARY
 
-# the sums also run under make -n, so that a dry run shows only the stages
-# whose inputs changed. flow.mk is an input of every layout stage and is left
-# as it is, so its define is given again here with the lines marked '+'.
-define input_sums
-	+@mkdir -p $(@D)
-	+@md5sum $(filter-out FORCE,$^) > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
-# flow.mk's GDS merge and views compare their scripts' dates. The sums below
-# judge them by content instead, and FLOW_MAKE runs them in a sub-make that
-# takes the scripts as old, so that a new checkout redoes none of them.
-FLOW_SCRIPTS = $(FLOW_COMMON) flow/gds_merge.py flow/views.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
-FLOW_MAKE = $(MAKE) $(addprefix -o ,$(FLOW_SCRIPTS))
+# the GDS merge and the views of flow.mk follow the content of their inputs by these sums
 VIEW_SUMS = $(VIEWS_DIR)/sums
 
 # GDS merge
@@ -26,8 +15,7 @@ $(BUILD_DIR)/gds.sum: $(FINAL_DEF) flow/gds_merge.py flow/settings.tcl FORCE
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sum
 
 .PHONY: final-gds
-final-gds: $(FINAL_DEF)
-	+$(FLOW_MAKE) -o $(FINAL_DEF) $(BUILD_DIR)/final.gds
+final-gds: $(BUILD_DIR)/final.gds
 
 # views of flow.mk
 $(VIEW_SUMS)/abstract.sum: $(FINAL_DB) flow/views.tcl $(FLOW_COMMON) FORCE
@@ -107,6 +95,7 @@ HANDOFF_FILES = $(VIEW_FILES) $(VIEWS_DIR)/slice_place.tcl $(VIEWS_DIR)/fprs_sli
 
 $(HANDOFF_LIST): $(HANDOFF_FILES) FORCE
 	@echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' modified')" > $@.new
+	@echo "views $(VIEW_LIBRARY), cell fprs" >> $@.new
 	@echo "layout $(FINAL_DEF) $$(md5sum < $(FINAL_DEF) | cut -d' ' -f1)" >> $@.new
 	@$(if $(LAYOUT_START),echo "$(LAYOUT_START)" >> $@.new,true)
 	@cd $(VIEWS_DIR) && md5sum $(notdir $(HANDOFF_FILES)) >> $(notdir $@).new

@@ -63,7 +63,9 @@ if {$view in {liberty arrival}} {
 }
 
 if {$view eq "liberty"} {
-  write_timing_model -library_name fprs_${mode}_$corner $views_dir/fprs_${mode}_$corner.lib
+  # the library carries the grade's name, and the cell stays fprs
+  set library [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : "fprs"}]
+  write_timing_model -library_name ${library}_${mode}_$corner $views_dir/fprs_${mode}_$corner.lib
   puts "views: $mode $corner written"
   exit
 }
