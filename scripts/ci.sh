@@ -43,6 +43,15 @@ step equivalence after placement make equiv
 step early after placement make early
 step floorplan after placement make floorplan-check
 step floorplan-bad after placement make floorplan-check-bad
+step grade-source make grade-src
+step grade-function after grade-source signoff run signoff/fprs_1ghz.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-grade-function
+step grade-synthesis make grade-synth
+step grade-placement after grade-synthesis make grade-place
+step grade-equivalence after grade-placement make grade-equiv
+step grade-early after grade-placement make grade-early
+step grade-floorplan after grade-placement make grade-floorplan-check
+step grade-floorplan-bad after grade-placement make grade-floorplan-check-bad
 step reset-sweep make reset-sweep
 step contract-bad make contract-bad
 
