@@ -9,7 +9,9 @@ again on the layout of run r13. Rows E1 to E6 were found in the plan of the
 functional change of release 1.2 (the counters stop at 0xFFFF_FFFF), made as
 an ECO on release 1.1's layout, and rows R32 to R35 are that change's own
 hazards. Rows R36 to R43 were found when release 1.2 was rebuilt from a clean
-checkout and its verification was read again. Each finding was worked as a
+checkout and its verification was read again. Rows G1 to G6 were found in
+the plan of the 1.0 GHz grade, a second speed grade of release 1.2 for the
+same site. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -268,3 +270,33 @@ covers the finding.
      - minor
      - Each step of the sign-off target is a line of its own.
      - run r18: ``make -n signoff`` runs no sign-off run and no layout stage
+   * - G1
+     - The plan scaled the port budgets with the period. A load-return path with 400 ps inside the block then signs off at +17 ps under a 550 ps budget (1,000 − 550 − 33 − 400), but at the same site the neighbour's data still arrives at 610 ps, so the path is 43 ps late in the chip.
+     - serious
+     - The grade keeps the specification's budgets in ps (445, 555, 610, 500 and 1,110 ps, ``axi_clk_en`` 555, ``disp_ready``, ``pipe_hold`` and ``ld_hold`` 500), and the block's own share of each port path shrinks by 111 ps.
+     - the grade's constraints and sign-off run with the locked budgets (run r21); ports have +86.8 ps at the slow corner on the grade's layout
+   * - G2
+     - CI for the grade left out coverage, mutants and the floorplan check, so an RTL timing patch with an uncovered branch or a surviving mutant, or a payload stack moved into the keep-out's clearance, would land with CI passing.
+     - serious
+     - CI runs the grade's configuration with ``lock,design,bench,coverage,mutants``, and the floorplan and scan check with its bad case on the grade's placed DEF.
+     - CI log of run r21: steps ``grade-function``, ``grade-floorplan`` and ``grade-floorplan-bad``
+   * - G3
+     - The constraints, the design file, synthesis and the view check carried 1,111 ps. The view check of the grade's views would compare every port with a period 111 ps too long, and editing those files in place would change releases 1.1 and 1.2.
+     - serious
+     - The grade has its own constraints and design file. Synthesis takes the functional constraints of the design being built, the view check takes the core period from them, and the layout scripts read the period only from the constraints.
+     - the view check on the grade's views; the md5 sums of releases 1.1 and 1.2 in the same ``make signoff`` (runs r21 and r22)
+   * - G4
+     - The fixed core of 14,975 um2 less 1,404 um2 of SRAMs leaves 6,233 um2 of cells at 51%, the floorplan check's upper bound. A grade netlist 2.2% larger than release 1.2's would fail it.
+     - serious
+     - Vt is changed in synthesis, which keeps the footprint, and upsizing is left to the repair after the floorplan. A grade that cannot fit is recorded, and neither the outline nor the check moves.
+     - floorplan check on the grade's floorplan: 6,012 um2 of cells, 49.5% at the start (run r21)
+   * - G5
+     - The block's drop rises with the clock, and the share of the 2% left to the chip's grid shrinks with it.
+     - minor
+     - The integration notes give the grade's own drop and the share left to the chip.
+     - the grade's sign-off IR figures (run r21) and the integration notes, 1.0 GHz grade
+   * - G6
+     - SLVT on the result-to-operand path is wasted (+0.689 ns in r16), the SRAM enable path is a class of its own, sign-off's power is at the typical corner and hides the grade's leakage at SS, and the views of two grades could not be told apart.
+     - minor
+     - Failing paths are sorted by class before and after the layout, SLVT cells are counted by the class of their worst path, leakage is also reported at SS and 100 C from the layout's own power report, and the Liberty library and the manifest carry the grade's name while the cell stays ``fprs``.
+     - runs r20 and r21: no SLVT cell on result to operand, 3,101 of 4,345 on wakeup and select and on dispatch to ready; ``make grade-leakage``; the grade's ``MANIFEST`` and Liberty views

@@ -2,7 +2,10 @@ Integration notes
 =================
 
 FPRS is one hard macro of 101.736 x 152.550 um, placed once in each core. It
-is delivered as GDS, LEF, Liberty of the functional and shift modes at the
+comes in two speed grades, release 1.2 for a 1.111 ns core clock and the 1.0
+GHz grade for 1.000 ns, which share the outline, pins and supply shapes and
+differ only in their timing views, power and inner layout. Each grade is
+delivered as GDS, LEF, Liberty of the functional and shift modes at the
 slow and fast corners, the routed netlist with its parasitics, plain SDC of
 both modes, the SRAM's timing view, the slice script with its displacement
 report and the scan chain list. The core and the chip around the block must
@@ -37,7 +40,8 @@ pin positions, and the view check holds them to this order.
 Clocks
 ------
 
-``clk`` is the core clock, 1.111 ns. The AXI4-Lite port runs on ``axi_clk``,
+``clk`` is the core clock, 1.111 ns in release 1.2 and 1.000 ns in the 1.0
+GHz grade. The AXI4-Lite port runs on ``axi_clk``,
 which the block makes from ``clk`` with its clock gate. The clock controller
 drives ``axi_clk_en`` high in every second core cycle. The enable goes to the
 gate through buffers only, and the gate passes the edge of ``clk`` that ends
@@ -137,9 +141,12 @@ cross the block with horizontal M8 straps every 20 um for each rail, VDD 5 um
 and VSS 15 um above the block's south edge and every 20 um from there, with
 vias at every crossing with the block's M7 straps. Static IR drop was signed
 off with the supply sources at those 142 crossings and 1.5 mW for each SRAM.
-The drop within the block in run r13 is 0.60% of VDD and 0.54% of VSS, so the
-chip's grid down to the M8 straps may take the rest of the 2% of each rail. A
-chip grid with a wider pitch must be checked again.
+The drop within the block is 0.60% of VDD and 0.54% of VSS in release 1.2
+(run r16) and 0.69% and 0.63% in the 1.0 GHz grade, with 1.67 mW for each
+SRAM (run r21). The chip's grid down to the M8 straps may take the rest of
+the 2% of each rail: 1.40% of VDD and 1.46% of VSS at a release 1.2 site,
+and 1.31% and 1.37% at a site that may hold the 1.0 GHz grade. A chip grid
+with a wider pitch must be checked again.
 
 Monitor keep-out
 ----------------
@@ -305,6 +312,35 @@ leaves a counter bit that also drives a new gate, and its clock to output
 moved by up to 6 ps. The constraints count their
 budgets from ``u_bypass.add_opnd2_q[45]$_DFFE_PP_/CLK``, which now lies
 nearest the mean clock arrival, instead of ``u_bypass.add_res_q[63]$_DFFE_PP_/CLK``.
+
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade has release 1.2's function, cycle for cycle, and the same
+ports, pin shapes and order, outline, keep-out, monitor corridor and supply
+shapes, so either grade can be placed at the same site with the same wiring.
+It was synthesized and laid out anew for a 1.000 ns core clock (``axi_clk``
+2.000 ns, shift unchanged at 5.0 ns). The port budgets are the same in ps as
+for release 1.2, because the wires between the blocks do not shrink with the
+period. Every port is registered, so the block's own share of each port path
+is 111 ps shorter and the chip's share is unchanged. The resets' bound is one
+core period, 1,000 ps.
+
+``make handoff`` writes the grade's views into ``build/fprs_1ghz/handoff``
+and checks them against the grade's own timing run, as for release 1.2. The
+files have the same names in both folders. The Liberty libraries of the
+grade are named ``fprs_1ghz_func_slow`` and so on, the ``MANIFEST`` names the
+grade, and the cell is ``fprs`` in every view. ``fprs.lef`` is equal to
+release 1.2's shape for shape, pins, supply shapes and obstructions
+included, and ``grade/compare_abstract.py`` checks that on every build. The
+timing views, the netlist, the parasitics, the GDS, the plain constraints,
+the slice report and the scan chain list are the grade's own.
+
+The grade leaks more than release 1.2, because 7.8% of its cells are SLVT
+against 1.4%. In the workload at the typical corner it takes 30.1 mW against
+26.9 mW, and at SS and 100 C its cells leak about 0.47 mW against 0.21 mW
+(run r21). A chip that places the grade must plan for its own power and the
+smaller share of the IR drop given above.
 
 Estimates
 ---------

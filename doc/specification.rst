@@ -8,7 +8,8 @@ and delivers each issued micro-op's two operands at the pipe's operand port,
 taken from the payload memory or forwarded from recent results. It does not
 compute or round a value. It is one hard macro in ASAP7, placed once in each
 of the chip's 64 cores, and it closes at 900 MHz at the slow corner (SS,
-0.63 V, 100 C).
+0.63 V, 100 C). A second speed grade of the same function closes at 1.0 GHz
+(Speed grades).
 
 The design is one level, ``fprs``. About 50,000 cells and six SRAMs do not
 call for partitions, and the two one-cycle loops (wakeup and select, result to
@@ -571,11 +572,11 @@ Clocks
      - registers
    * - ``clk``
      - port, middle of the south edge
-     - 1.111 ns
+     - 1.111 ns (1.000 ns in the 1.0 GHz grade)
      - everything but the AXI4-Lite slave
    * - ``axi_clk``
      - ``clk`` through the AXI clock gate
-     - 2.222 ns
+     - 2.222 ns (2.000 ns)
      - AXI4-Lite slave and its reset synchronizer
 
 The chip's clock controller drives ``axi_clk_en`` high in every second core
@@ -729,6 +730,25 @@ Synthesis maps to LVT with SLVT where a path needs it, and SLVT is capped at
 the flavour of each cell by its slack, so cells on paths with room move to
 RVT. In the routed block 87% of cells are RVT, 11% LVT and 1.6% SLVT
 (run r07). Which paths the SLVT cells serve was not traced.
+
+Speed grades
+------------
+
+The 1.0 GHz grade is release 1.2 with ``clk`` at 1.000 ns, ``axi_clk`` at
+2.000 ns and the resets' bound at 1,000 ps. Its function is release 1.2's
+cycle for cycle, and its ports, pin shapes, outline, keep-out, monitor
+corridor and supply shapes are release 1.2's. The port budgets stay in ps
+as given above, so the block's own part of each port path is 111 ps shorter
+than in release 1.2. Uncertainty and OCV are the same in ps, and each SRAM
+is charged 1.67 mW, its 1.5 mW scaled with the clock.
+
+The grade is synthesized at 1.000 ns with LVT as the base flavour and SLVT
+where a path needs it. The layout's repair moves cells to RVT only where a
+path keeps the layout's 60 ps setup margin, and gives SLVT to the paths that
+need it. In the routed grade 7.8% of cells are SLVT, and 3,101 of those
+4,345 cells lie on the wakeup and select loop and on dispatch to ready, none
+on result to operand (run r21). Its synthesized cells must fit the fixed
+core at the floorplan check's 50% within 1%, which leaves at most 6,233 um2.
 
 Sizes and margins
 -----------------

@@ -97,9 +97,10 @@ $(GRADE_DIR)/reports/start_classes.sum: grade/path_classes.tcl $(GRADE_FUNC_SDC)
 
 $(GRADE_DIR)/reports/start_classes.rpt: $(GRADE_DIR)/reports/start_classes.sum
 	@mkdir -p $(GRADE_DIR)/logs
-	CLASS_DB=$(RELEASE_DIR)/final.odb CLASS_SPEF=$(RELEASE_DIR)/final.spef CLASS_REPORT=$@ FUNC_SDC=$(GRADE_FUNC_SDC) \
+	CLASS_DB=$(RELEASE_DIR)/final.odb CLASS_SPEF=$(RELEASE_DIR)/final.spef CLASS_REPORT=$@.new FUNC_SDC=$(GRADE_FUNC_SDC) \
 	  $(LAYOUT) grade/path_classes.tcl > $(GRADE_DIR)/logs/start_classes.log 2>&1 \
 	  || (tail -20 $(GRADE_DIR)/logs/start_classes.log; false)
+	mv $@.new $@
 	@cat $@
 
 .PHONY: grade-start-classes grade-classes
@@ -112,9 +113,10 @@ $(GRADE_DIR)/reports/final_classes.sum: grade/path_classes.tcl $(GRADE_FUNC_SDC)
 
 $(GRADE_DIR)/reports/final_classes.rpt: $(GRADE_DIR)/reports/final_classes.sum
 	@mkdir -p $(GRADE_DIR)/logs
-	CLASS_DB=$(GRADE_DIR)/final.odb CLASS_SPEF=$(GRADE_DIR)/final.spef CLASS_REPORT=$@ FUNC_SDC=$(GRADE_FUNC_SDC) \
+	CLASS_DB=$(GRADE_DIR)/final.odb CLASS_SPEF=$(GRADE_DIR)/final.spef CLASS_REPORT=$@.new FUNC_SDC=$(GRADE_FUNC_SDC) \
 	  CLASS_SLACK_LIMIT=100 CLASS_VT=1 $(LAYOUT) grade/path_classes.tcl > $(GRADE_DIR)/logs/final_classes.log 2>&1 \
 	  || (tail -20 $(GRADE_DIR)/logs/final_classes.log; false)
+	mv $@.new $@
 	@sed -n '1,/^$$/p;/^class/,/^hold/p;/^SLVT/,/^$$/p' $@
 
 grade-classes: grade-layout $(GRADE_DIR)/reports/final_classes.rpt
@@ -126,8 +128,9 @@ $(GRADE_DIR)/reports/leakage_%.sum: grade/leakage.tcl $(FLOW_COMMON) $(RELEASE_D
 LEAKAGE_DB = $(if $(filter release,$*),$(RELEASE_DIR),$(GRADE_DIR))/final.odb
 $(GRADE_DIR)/reports/leakage_%.rpt: $(GRADE_DIR)/reports/leakage_%.sum
 	@mkdir -p $(GRADE_DIR)/logs
-	LEAKAGE_DB=$(LEAKAGE_DB) LEAKAGE_REPORT=$@ FUNC_SDC=$(GRADE_FUNC_SDC) \
+	LEAKAGE_DB=$(LEAKAGE_DB) LEAKAGE_REPORT=$@.new FUNC_SDC=$(GRADE_FUNC_SDC) \
 	  $(LAYOUT) grade/leakage.tcl > $(GRADE_DIR)/logs/leakage_$*.log 2>&1 || (tail -20 $(GRADE_DIR)/logs/leakage_$*.log; false)
+	mv $@.new $@
 	@grep "^leakage:" $(GRADE_DIR)/logs/leakage_$*.log
 
 # the grade's picture for runs/

@@ -50,19 +50,26 @@ proc path_class {start end start_clock end_clock is_port} {
   }
 }
 
+# a path from a reset port has no launching clock
+proc clock_name {path property} {
+  set clock [get_property $path $property]
+  return [expr {$clock eq {} ? "" : [get_full_name $clock]}]
+}
+
 foreach {name rule} $classes {
   set count($name) 0
   set worst($name) ""
   set total($name) 0.0
   set example($name) ""
+  set timed($name) 0
 }
 
-# every endpoint under the slack limit at the slow corner, with its worst path
+# every endpoint at the slow corner with its worst path; those under the slack limit are counted
 set slack_limit [expr {[info exists ::env(CLASS_SLACK_LIMIT)] ? $::env(CLASS_SLACK_LIMIT) : 0.0}]
-set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
-             -slack_max $slack_limit -unique_paths_to_endpoint]
-set report [open $::env(CLASS_REPORT) w]
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
+             -unique_paths_to_endpoint]
 set lines {}
+set counted 0
 foreach path $paths {
   set slack [get_property $path slack]
   set start_pin [get_property $path startpoint]
@@ -70,27 +77,30 @@ foreach path $paths {
   set start [get_full_name $start_pin]
   set end [get_full_name $end_pin]
   set is_port [expr {[get_property $start_pin is_port] || [get_property $end_pin is_port]}]
-  set start_clock [get_full_name [get_property $path startpoint_clock]]
-  set end_clock [get_full_name [get_property $path endpoint_clock]]
-  set class [path_class $start $end $start_clock $end_clock $is_port]
-  incr count($class)
-  set total($class) [expr {$total($class) + $slack}]
+  set class [path_class $start $end [clock_name $path startpoint_clock] [clock_name $path endpoint_clock] $is_port]
+  incr timed($class)
   if {$worst($class) eq "" || $slack < $worst($class)} {
     set worst($class) $slack
     set example($class) "$start -> $end"
   }
+  if {$slack >= $slack_limit} continue
+  incr counted
+  incr count($class)
+  set total($class) [expr {$total($class) + $slack}]
   lappend lines [format "%-19s %8.1f  %s -> %s" $class $slack $start $end]
 }
 
-puts $report [format "endpoints under %.1f ps at the slow corner: %d, worst %.1f ps, total negative %.1f ps" \
-                $slack_limit [llength $paths] [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+set report [open $::env(CLASS_REPORT) w]
+puts $report [format "%d endpoints timed at the slow corner, %d under %.1f ps, worst %.1f ps, total negative %.1f ps" \
+                [llength $paths] $counted $slack_limit [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 puts $report ""
-puts $report [format "%-19s %9s %11s %12s  %s" class endpoints "worst (ps)" "sum (ps)" "worst path"]
+puts $report [format "%-19s %7s %7s %11s %12s  %s" class timed under "worst (ps)" "sum under" "worst path"]
 foreach {name rule} $classes {
-  if {$count($name) == 0} {
-    puts $report [format "%-19s %9d %11s %12s" $name 0 - -]
+  if {$timed($name) == 0} {
+    puts $report [format "%-19s %7d %7d %11s %12s" $name 0 0 - -]
   } else {
-    puts $report [format "%-19s %9d %11.1f %12.1f  %s" $name $count($name) $worst($name) $total($name) $example($name)]
+    puts $report [format "%-19s %7d %7d %11.1f %12.1f  %s" $name $timed($name) $count($name) $worst($name) \
+                    $total($name) $example($name)]
   }
 }
 puts $report ""
@@ -103,17 +113,24 @@ if {[info exists ::env(CLASS_VT)]} {
   }
   set slvt(untimed) 0
   foreach cell [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} continue
     set pins [get_pins -of_objects $cell -filter "direction == output"]
-    set path [find_timing_paths -through [lindex $pins 0] -path_delay max -corner slow -group_path_count 1]
-    if {$path eq {}} {
+    if {$pins eq {} || [catch {find_timing_paths -through [lindex $pins 0] -path_delay max -corner slow \
+                                  -group_path_count 1} found] || $found eq {}} {
       incr slvt(untimed)
       continue
+    }
+    set path [lindex $found 0]
+    foreach candidate $found {
+      if {[get_property $candidate slack] < [get_property $path slack]} {
+        set path $candidate
+      }
     }
     set start_pin [get_property $path startpoint]
     set end_pin [get_property $path endpoint]
     set is_port [expr {[get_property $start_pin is_port] || [get_property $end_pin is_port]}]
     incr slvt([path_class [get_full_name $start_pin] [get_full_name $end_pin] \
-                 [get_full_name [get_property $path startpoint_clock]] [get_full_name [get_property $path endpoint_clock]] $is_port])
+                 [clock_name $path startpoint_clock] [clock_name $path endpoint_clock] $is_port])
   }
   puts $report ""
   puts $report "SLVT cells by the class of their worst path"

@@ -317,6 +317,30 @@ beside this table.
      - 0
      - 7,519
      - `r19_clean_rebuilds`_
+   * - r20
+     - c464fd6
+     - release 1.2's routed layout timed at 1.0 GHz, failing endpoints by path class
+     - 64
+     - 55,782
+     - −0.051
+     - −14.991
+     - +0.027
+     - n/a
+     - n/a
+     - 7,519
+     - `r20_grade_start`_
+   * - r21
+     - c464fd6, 2d5c809
+     - 1.0 GHz grade laid out anew, SIGNOFF PASS of ``fprs_1ghz`` with its figures recorded
+     - 64
+     - 55,564
+     - +0.071
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,491
+     - `r21_grade_signoff`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -336,3 +360,5 @@ beside this table.
 .. _r17_release: r17_release.rst
 .. _r18_diff_and_review_draws: r18_diff_and_review_draws.rst
 .. _r19_clean_rebuilds: r19_clean_rebuilds.rst
+.. _r20_grade_start: r20_grade_start.rst
+.. _r21_grade_signoff: r21_grade_signoff.rst

@@ -14,6 +14,21 @@ fprs,setup_slack_ns,0.068101
 fprs,synth_cells,45351
 fprs,timed_endpoints,33382
 fprs,wire_length_um,449464
+fprs_1ghz,bench_drain_uops_per_cycle,2
+fprs_1ghz,bench_sustained_uops_per_cycle,1
+fprs_1ghz,cell_area_um2,7491.31
+fprs_1ghz,core_area_um2,14975.2
+fprs_1ghz,die_area_um2,15519.8
+fprs_1ghz,excepted_endpoints,8
+fprs_1ghz,exceptions,6
+fprs_1ghz,hold_slack_ns,0.026254
+fprs_1ghz,max_delays_ns,1
+fprs_1ghz,period_ns,1
+fprs_1ghz,power_mw,30.1072
+fprs_1ghz,setup_slack_ns,0.070816
+fprs_1ghz,synth_cells,44337
+fprs_1ghz,timed_endpoints,33382
+fprs_1ghz,wire_length_um,457519
 fprs_eco,bench_drain_uops_per_cycle,2
 fprs_eco,bench_sustained_uops_per_cycle,1
 fprs_eco,cell_area_um2,7519.29

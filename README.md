@@ -7,10 +7,13 @@ multiply pipes by oldest-ready select, and delivers each micro-op's two
 82-bit operands at the pipe's operand port, from a payload of six SRAMs or
 forwarded from recent results. It does not compute or round a value. It is a
 hard macro in ASAP7 for 900 MHz at SS (0.63 V, 100 C), placed once in each
-of the chip's 64 cores.
+of the chip's 64 cores. A second speed grade of the same function and pins
+closes at 1.0 GHz, so that the chip's faster bin can place it at the same
+site with the same wiring.
 
 ![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge, and the monitor corridor from the east edge into the keep-out (run r13)](runs/layout.png)
 ![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
+![The 1.0 GHz grade, placed and routed anew inside release 1.2's outline, pins, keep-out and corridor (run r21)](runs/layout_1ghz.png)
 
 The targets below are those of the released design, release 1.2, which is
 release 1.1's layout with the ECO of the counters (run r16).
@@ -37,6 +40,28 @@ release 1.1's layout with the ECO of the counters (run r16).
 | power | (no limit) | 26.9 mW in the workload (estimate) | r16 |
 | DRC, LVS | no class of error beyond a stock block's | pass | r16 |
 | ECO | no released cell moved; setup and hold at least 60 and 25 ps | 0 moved, removed or resized; 94 cells added, 345 nets routed again | r16 |
+
+The 1.0 GHz grade is release 1.2's RTL, synthesized and laid out anew for a
+1.000 ns clock with the same layout scripts (run r21, commit 2d5c809). Rows
+that are the same as release 1.2's are left out.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core clock, setup at SS, routed | 1.000 ns, every mode and corner | WNS +0.071 ns | r21 |
+| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.026 ns | r21 |
+| AXI4-Lite clock | 2.000 ns, divided from the core clock | met, in the same runs | r21 |
+| port budgets | the specification's in ps, as for release 1.2 | met; worst port path +0.087 ns at the layout's extraction | r21 |
+| scan shift | 200 MHz, 16 chains | setup +0.947 ns, hold +0.026 ns; 16 chains of 489 or 490, shifted clean | r21 |
+| cells | about 50,000 | 44,337 after synthesis, 55,564 placed with buffers and the tree | r21 |
+| function | release 1.2's, cycle for cycle | the locked testbench, coverage and mutants pass on the grade's copy | r21 |
+| drop-in | release 1.2's ports, pins, pin order, outline, keep-out, corridor and supply shapes | the sign-off frozen check and the abstract comparison pass | r21 |
+| SLVT share | at most 28% of cells | 7.8% (4,345 of 55,564), 3,101 on wakeup and select and dispatch to ready, none on result to operand | r21 |
+| outline | release 1.2's, 50% at the start within 1% | 101.736 x 152.550 um, 49.5% (6,012 of at most 6,233 um2 of cells) | r21 |
+| slice registers | as for release 1.2 | 1,312 of 1,312 at 0.000 um, result to operand +0.546 ns | r21 |
+| port registers | within 5% or 30 ps of their mean arrival | within 16.3 ps | r21 |
+| IR drop | 2% per rail, 1.67 mW per SRAM | 0.69% on VDD, 0.63% on VSS (estimate) | r21 |
+| power | (no limit) | 30.1 mW in the workload (estimate), leakage 0.08 mW at TT and 0.47 mW at SS and 100 C | r21 |
+| DRC, LVS | no class of error beyond a stock block's | pass | r21 |
 
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and each run that decided something is recorded in
@@ -70,19 +95,26 @@ ECO stage (run r15).
 
 ## Hand-off
 
-`make handoff` builds every view of the released design, the ECO's, into
-`build/eco/handoff`, writes `MANIFEST` with their md5 sums, the commit and
-the layout they come from, and runs the view check, which fails on any miss.
-It takes sign-off's figures for the ECO's configuration from a timing run of
-its own in `build/signoff/handoff_eco`, and `make signoff` checks the views
-against its whole run of that configuration. `make eco-handoff-check-bad`
-runs the checks on damaged copies and fails unless every damage is named.
-The integration notes say which views changed in release 1.2.
+`make handoff` builds the views of each grade in a folder of its own:
+release 1.2's, the ECO's, in `build/eco/handoff`, and the 1.0 GHz grade's in
+`build/fprs_1ghz/handoff`. For each it writes `MANIFEST` with the views' md5
+sums, the grade's name, the commit and the layout they come from, and runs
+the view check, which fails on any miss. The check takes sign-off's figures
+for the grade's own configuration from a timing run of its own in
+`build/signoff/handoff_eco` or `build/signoff/handoff_1ghz`, and `make
+signoff` checks the views against its whole run of that configuration. The
+view check takes the core period from the grade's own constraints. `make
+eco-handoff-check-bad` and `make grade-handoff-check-bad` run the checks on
+damaged copies and fail unless every damage is named. The files have the
+same names in both folders. The Liberty libraries carry the grade's name
+(`fprs_func_slow` or `fprs_1ghz_func_slow`), and the cell is `fprs` in every
+view. The integration notes say which views changed in release 1.2 and how
+the grade differs.
 
 | view | file | check |
 | --- | --- | --- |
 | layout | `fprs.gds` | sign-off DRC and LVS; top cell `fprs`, its box the die, every pin label on its layer and rectangle |
-| abstract | `fprs.lef` | die size, every pin's layer and rectangle as in the final DEF, pin order, nothing on M8 or M9, keep-out open on M1 to M5, monitor corridor open on M6 and clear in the routed DEF, strap segments over the keep-out as unobstructed supply pins |
+| abstract | `fprs.lef` | die size, every pin's layer and rectangle as in the final DEF, pin order, nothing on M8 or M9, keep-out open on M1 to M5, monitor corridor open on M6 and clear in the routed DEF, strap segments over the keep-out as unobstructed supply pins; for the 1.0 GHz grade, every pin, supply and obstruction shape equal to release 1.2's |
 | timing of func, SS and FF | `fprs_func_slow.lib`, `fprs_func_fast.lib` | each port within 2% or 5 ps of the routed block's timing; a harness meets the port budgets |
 | timing of shift, SS and FF | `fprs_shift_slow.lib`, `fprs_shift_fast.lib` | as for func, with `scan_en` free and the shift budgets |
 | constraints | `fprs_func.sdc`, `fprs_shift.sdc` | plain SDC; with the netlist, parasitics, SRAM view and the kit's Liberty alone, every port has a budget and sign-off's worst setup and hold come out within 2% |
@@ -185,8 +217,9 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - Some RTL names are abbreviations (`add_hist1_q`, `add_pay1_q`,
   `add_opnd1_q`, `req_addr`, `rsp_rdata`, `lat_write`). They stay, because
   the slice script and the signed-off netlist use them.
-- Which paths keep SLVT cells from placement (7.6%) to the routed block
-  (1.4%) was not traced (r13).
+- Which paths keep SLVT cells from placement (7.6%) to release 1.2's routed
+  block (1.4%) was not traced (r13). The 1.0 GHz grade's SLVT cells are
+  counted by the class of the worst path through each (r21).
 - The ECO's netlist is proved equal to the patched synthesized netlist in
   the equivalence tool's mode `replace`, with registers free, as release
   1.1's netlist is proved against its RTL. In mode `strict` with registers
@@ -220,17 +253,20 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - The testbench never lowers `rst_n` in the core sequencer's quiet state,
   and no minimum time between two reset pulses is specified for either
   reset.
-- The frozen flow's GDS merge and view rules keep their date prerequisites
-  beside the new sums. `make signoff` and `make handoff` reach them through
-  a sub-make that takes the flow's scripts as old, but `make gds`, `final`,
-  `views`, `block-handoff` and the pictures from the top redo them after a
-  new checkout (r18).
+- The 1.0 GHz grade leaks 2.2 times as much as release 1.2 at SS and 100 C
+  (0.47 against 0.21 mW, from the layout's own report, an estimate) and 3.1
+  times at TT in sign-off's workload, because 7.8% of its cells are SLVT.
+  No leakage limit is specified.
+- The grade's survivor 98 is the same mutant as release 1.2's, on the
+  grade's copy; `make proof-mutant98` proves it on the frozen RTL.
 
 The locked cell limit of 100,000 misstates the requirements' "about 50,000
 cells": it is a ceiling at twice that size and would pass a design far from
-it. The design passes it, so it cannot stand as a pending item, and the
-targets table sets the measured count (55,782 placed, r16) beside the
-requirements' figure.
+it. Both grades pass it, so it cannot stand as a pending item, and the
+targets tables set the measured counts (55,782 placed in r16, 55,564 in
+r21) beside the requirements' figure. The grade's locked limits hold the
+same 100,000, and no other of its limits was found to misstate the
+requirements.
 
 There is one level, so there is no flat timing across a hierarchy to run.
 
@@ -254,7 +290,12 @@ lock,design,bench,coverage,mutants`, the same for `signoff/fprs_eco.toml` on
 the patched copy that `make eco-src` builds, synthesis, the flow through global
 placement, the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, the floorplan and scan check with its failing
-case, the reset sweep and the rename contract's failing case.
+case, the same seven steps for the 1.0 GHz grade (`signoff/fprs_1ghz.toml`
+on the grade's copy from `make grade-src`, `make grade-synth`,
+`grade-place`, `grade-equiv`, `grade-early`, `grade-floorplan-check` and
+`grade-floorplan-check-bad`), the reset sweep and the rename contract's
+failing case. On a clean clone with an empty HOME it passed 19 of 19 steps
+in 14.4 minutes, beside a sign-off run (run r21).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
@@ -264,16 +305,26 @@ the reset sweep, the rename contract case, the proofs of mutants 98, 11,
 ECO in `build/eco` (`make eco-layout`: the patched copy, its synthesis, the
 changed registers, the derived cells and the ECO stage on release 1.1's
 final DEF), runs the same checks on it with the ECO's proof (`make
-eco-checks`), then `signoff run signoff/fprs_eco.toml`, then `make handoff`
-and its bad cases against that run's figures. `SIGNOFF_FLAGS=--record` renews runs/signoff.csv for both. Other targets:
-`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco` (the flow's
-last repair stage, not the functional ECO), `final`, `views`, `equiv`,
-`early`, `scan-shift`, `xcheck`, `reset-sweep`, `contract-bad`,
-`proof-mutant98`, `proof-mutant11`, `proof-mutant106`, `proof-mutant108`,
-`proof-mutant109`, `eco-src`, `eco-layout`, `eco-equiv`, `eco-checks`,
-`eco-image`, `eco-diff-repeat`, `handoff`, `eco-handoff-check-bad`. Every
-stage follows the content of its inputs, so a new checkout of a build folder
-redoes no layout stage (r19).
+eco-checks`), then `signoff run signoff/fprs_eco.toml` and the ECO's
+hand-off with its bad cases against that run's figures. Last it lays out
+the 1.0 GHz grade in `build/fprs_1ghz` (`make grade-layout`), runs the
+project checks on it with the comparison of its abstract against release
+1.2's (`make grade-checks`), then `signoff run signoff/fprs_1ghz.toml` and
+the grade's hand-off with its bad cases. `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv for all three. Other targets: `make synth`, `floorplan`,
+`place`, `cts`, `grt`, `route`, `eco` (the flow's last repair stage, not the
+functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
+`reset-sweep`, `contract-bad`, `proof-mutant98`, `proof-mutant11`,
+`proof-mutant106`, `proof-mutant108`, `proof-mutant109`, `eco-src`,
+`eco-layout`, `eco-equiv`, `eco-checks`, `eco-image`, `eco-diff-repeat`,
+`handoff`, `eco-handoff`, `eco-handoff-check-bad`, and for the grade
+`grade-src`, `grade-synth`, `grade-place`, `grade-final`, `grade-layout`,
+`grade-equiv`, `grade-early`, `grade-checks`, `grade-abstract-check`,
+`grade-handoff`, `grade-handoff-check-bad`, `grade-start-classes` and
+`grade-classes` (failing endpoints by path class, run r20 and r21),
+`grade-leakage` and `runs/layout_1ghz.png`. Every stage follows the content
+of its inputs, the GDS merge, the views and the pictures included, so a new
+checkout of a build folder redoes none of them (r19, r21).
 
 Keep `build/` outside the checkout (a link to a folder under `/var/cache`)
 so that each run starts from committed files.
