@@ -11,7 +11,7 @@ $(GRADE_SRC)/sources.sum: $(GRADE_PATCHES) $(FROZEN_SOURCES) FORCE
 .PHONY: grade-src
 grade-src: $(GRADE_SRC)/sources.sum
 
-# the rules below belong to the release's folder; the grade's own sub-makes leave them out
+# the rules below run from the top folder; the grade's own sub-makes leave them out
 ifneq ($(BUILD_DIR),$(GRADE_DIR))
 
 # the flow's own rules, in the grade's folder with its constraints and design file

@@ -341,6 +341,18 @@ beside this table.
      - 0
      - 7,491
      - `r21_grade_signoff`_
+   * - r22
+     - fd6e0d4
+     - release 1.3: releases 1.1 and 1.2 and the 1.0 GHz grade rebuilt from a clean clone, SIGNOFF PASS of all three with their records, and ``--release`` PASS of the grade
+     - 64
+     - 55,564
+     - +0.071
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,491
+     - `r22_release_1_3`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -362,3 +374,4 @@ beside this table.
 .. _r19_clean_rebuilds: r19_clean_rebuilds.rst
 .. _r20_grade_start: r20_grade_start.rst
 .. _r21_grade_signoff: r21_grade_signoff.rst
+.. _r22_release_1_3: r22_release_1_3.rst

@@ -15,8 +15,8 @@ site with the same wiring.
 ![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
 ![The 1.0 GHz grade, placed and routed anew inside release 1.2's outline, pins, keep-out and corridor (run r21)](runs/layout_1ghz.png)
 
-The targets below are those of the released design, release 1.2, which is
-release 1.1's layout with the ECO of the counters (run r16).
+The targets below are those of release 1.2, which is release 1.1's layout
+with the ECO of the counters (run r16, commit b5ecad1).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -42,8 +42,9 @@ release 1.1's layout with the ECO of the counters (run r16).
 | ECO | no released cell moved; setup and hold at least 60 and 25 ps | 0 moved, removed or resized; 94 cells added, 345 nets routed again | r16 |
 
 The 1.0 GHz grade is release 1.2's RTL, synthesized and laid out anew for a
-1.000 ns clock with the same layout scripts (run r21, commit 2d5c809). Rows
-that are the same as release 1.2's are left out.
+1.000 ns clock with the same layout scripts, and is released as release 1.3
+(run r21, commit 2d5c809, repeated to the last digit by run r22 on commit
+fd6e0d4). Rows that are the same as release 1.2's are left out.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -69,19 +70,18 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-Release 1.2 is **signed off**. It is release 1.1's routed layout with a
-functional ECO that stops the seven counters at 0xFFFF_FFFF. `make signoff
-SIGNOFF_FLAGS=--record` on commit b5ecad1, from a clean clone and an empty
-build folder, rebuilt release 1.1 byte for byte, gave `SIGNOFF PASS` for both
-configurations, release 1.1's (`signoff/fprs.toml`) and the ECO's
-(`signoff/fprs_eco.toml`), and every project check and the hand-off check of
-the ECO's views passed (run r16). The release run on commit bf4093b (r17)
-passed the same checks, the records of both configurations included, and
-the ECO's `--release` run. The released design is still release 1.2. Later
-commits changed the register diff, the testbench, the proofs and the build
-rules, not the design, and the two clean rebuilds of r19 repeated its
-layouts byte for byte and its recorded figures to the last digit. Figures
-that rest on the SRAMs' typical-only view are estimates.
+Both grades are **signed off**. Release 1.2 is release 1.1's routed layout
+with a functional ECO that stops the seven counters at 0xFFFF_FFFF, for
+900 MHz. Release 1.3 is the 1.0 GHz grade of release 1.2: the same RTL,
+ports, pins, outline, keep-out, corridor and supply shapes, synthesized and
+laid out anew for a 1.000 ns clock. `make signoff` on commit fd6e0d4, from a
+clean clone and an empty build folder, rebuilt releases 1.1 and 1.2 byte for
+byte and the grade as in r21, gave `SIGNOFF PASS` for all three
+configurations (`signoff/fprs.toml`, `signoff/fprs_eco.toml` and
+`signoff/fprs_1ghz.toml`) with their records, and every project check and
+the hand-off checks of both grades passed (run r22). `signoff run
+signoff/fprs_1ghz.toml --release` passed on that build. Figures that rest on
+the SRAMs' typical-only view are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 7b97cd5 with the die outline of
 101.736 x 152.550 um, which the locked limits now hold. Later RTL changes
@@ -91,7 +91,10 @@ counters (runs r10 and r11). Release 1.1 changed the layout, not the RTL.
 Release 1.2 leaves the frozen RTL, model, testbench and layout scripts as
 they are: its change is a set of patches in `eco/`, applied to a copy under
 `build/eco/src`, and its layout is made from release 1.1's final DEF by the
-ECO stage (run r15).
+ECO stage (run r15). The 1.0 GHz grade takes the same patched copy under
+`build/fprs_1ghz/src` with no patch of its own, because no path class needed
+an RTL change (run r20), and its own constraints, design file
+(`grade/design.json`) and sign-off configuration.
 
 ## Hand-off
 
@@ -129,20 +132,45 @@ with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
 
+Release 1.3 is commit fd6e0d4 (run r22). It is the 1.0 GHz grade of
+release 1.2, for the chip's faster bin, at the same site with the same
+wiring. On that commit, from a clean checkout and an empty build folder,
+`make signoff` gave `SIGNOFF PASS fprs: 31 passed`, `SIGNOFF PASS fprs_eco:
+32 passed` and `SIGNOFF PASS fprs_1ghz: 32 passed`, each with its record
+check at 17 of 17, with every project check and both hand-off checks
+passing, in 77 minutes, and `signoff run signoff/fprs_1ghz.toml --release`
+gave the same verdict. Releases 1.1 and 1.2 came out byte for byte as in
+r16. CI passed 19 of 19 steps on a clean clone of commit c464fd6, which has
+the same CI steps.
+
+New in release 1.3, against release 1.2:
+
+- `clk` at 1.000 ns and `axi_clk` at 2.000 ns, with the port budgets,
+  uncertainty and derates unchanged in ps (review rows G1 and G3);
+- the same function, cycle for cycle: the locked testbench and model with
+  release 1.2's patches, coverage and mutants pass on the grade's copy;
+- a new layout inside release 1.2's outline, pins, keep-out, corridor and
+  supply shapes, held there by the sign-off command's frozen check and by
+  the comparison of its abstract with release 1.2's;
+- 7.8% SLVT against 1.4%, so 30.1 mW in the workload against 26.9 mW and
+  about twice the leakage at SS (run r21, estimates), and an IR drop of
+  0.69% against 0.60%, which leaves the chip's grid 1.31% of VDD;
+- views in `build/fprs_1ghz/handoff` whose Liberty libraries and manifest
+  carry the name `fprs_1ghz`.
+
 Release 1.2 is commit bf4093b (run r17). On that commit, from a clean
 checkout and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs:
 31 passed` and `SIGNOFF PASS fprs_eco: 32 passed; not applicable: antenna,
 levels`, with every project check and the hand-off check passing, and
-`signoff run signoff/fprs_eco.toml --release` gave the same verdict. The
-build repeated r16's files byte for byte, release 1.1's among them. CI
-passed 11 of 11 steps on a clean clone of it in 8 minutes.
+`signoff run signoff/fprs_eco.toml --release` gave the same verdict.
 
 That build passed only because the ECO's register diff decided every point
 at its third and last attempt. It does not rebuild reliably: two later
 builds of commit 2e1b25f from clean clones failed at the diff, with nothing
 else running on the machine. The cause was the equivalence tool's search,
-which ends at the first failing frame, and not load as r17 first said. Later
-commits change no design file, layout script or view. They replace the
+which ends at the first failing frame, and not load as r17 first said. The
+commits after it, up to e91925e, change no design file, layout script or
+view. They replace the
 diff by one that ends on a proof (review row R36), add tests and proofs for
 the survivors of the review draws and for the counters' untested states
 (rows R37 to R41), and make the ECO's and the hand-off's stages follow the
