@@ -11,6 +11,13 @@ $(GRADE_SRC)/sources.sum: $(GRADE_PATCHES) $(FROZEN_SOURCES) FORCE
 .PHONY: grade-src
 grade-src: $(GRADE_SRC)/sources.sum
 
+# a sub-make in the grade's folder without its constraints would lay out release 1.1 there
+ifeq ($(BUILD_DIR),$(GRADE_DIR))
+ifneq ($(FUNC_SDC) $(DESIGN_FILE),$(GRADE_FUNC_SDC) grade/design.json)
+$(error $(GRADE_DIR) is built only with $(GRADE_FUNC_SDC) and grade/design.json; use the grade-* targets)
+endif
+endif
+
 # the rules below run from the top folder; the grade's own sub-makes leave them out
 ifneq ($(BUILD_DIR),$(GRADE_DIR))
 
