@@ -279,7 +279,7 @@ covers the finding.
      - CI for the grade left out coverage, mutants and the floorplan check, so an RTL timing patch with an uncovered branch or a surviving mutant, or a payload stack moved into the keep-out's clearance, would land with CI passing.
      - serious
      - CI runs the grade's configuration with ``lock,design,bench,coverage,mutants``, and the floorplan and scan check with its bad case on the grade's placed DEF.
-     - CI log of run r21: steps ``grade-function``, ``grade-floorplan`` and ``grade-floorplan-bad``
+     - CI log of run r22: steps ``grade-function``, ``grade-floorplan`` and ``grade-floorplan-bad``
    * - G3
      - The constraints, the design file, synthesis and the view check carried 1,111 ps. The view check of the grade's views would compare every port with a period 111 ps too long, and editing those files in place would change releases 1.1 and 1.2.
      - serious

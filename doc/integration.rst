@@ -237,12 +237,15 @@ none for ``scan_en``.
 Views
 -----
 
-``make handoff`` writes every view of the released design, the ECO of release
-1.2, into ``build/eco/handoff`` with a ``MANIFEST`` of their md5 sums, the
-commit and the layout they come from, and then runs the view check, which
-fails on any miss. The check reads sign-off's figures for the ECO's
-configuration from a timing run of its own in ``build/signoff/handoff_eco``,
-or from the whole sign-off run when ``make signoff`` calls it.
+``make handoff`` writes every view of release 1.2, the ECO, into
+``build/eco/handoff``, and every view of the 1.0 GHz grade into
+``build/fprs_1ghz/handoff``, each with a ``MANIFEST`` of their md5 sums, the
+grade's name, the commit and the layout they come from. It then runs the
+view check on each folder, which fails on any miss. The check reads
+sign-off's figures for the grade's own configuration from a timing run of
+its own in ``build/signoff/handoff_eco`` or ``build/signoff/handoff_1ghz``,
+or from the whole sign-off run when ``make signoff`` calls it, and takes the
+core period from the grade's own constraints.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +351,7 @@ Estimates
 The payload SRAMs have only a typical Liberty view, used at every corner with
 a 10% derate. Every figure that rests on it is an estimate: the timing of
 paths into and out of the SRAMs in every view, the block's power (26.9 mW in
-the workload of run r13) and the IR drop, which takes 1.5 mW for each SRAM.
+the workload of run r13, 30.1 mW for the 1.0 GHz grade in run r21) and the IR
+drop, which takes 1.5 mW for each SRAM, or 1.67 mW in the grade.
 The SRAMs have no layout in the GDS. DRC and LVS take them as their LEF pins
 and obstructions, and the chip must merge their layout.

@@ -41,7 +41,14 @@ gave the verdict below. The figures are those of r21 to the last digit.
     PASS  record       17 of 17 items passed
     SIGNOFF PASS fprs_1ghz: 32 passed; not applicable: antenna, levels
 
-Release 1.3 is commit fd6e0d4. Later commits change documents only.
+Release 1.3 is commit fd6e0d4. Later commits change documents, and add a
+guard that stops a sub-make in the grade's folder without the grade's
+constraints and design file.
+
+CI passed 19 of 19 steps on a clean clone of commit 31ec52f, with an empty
+HOME and nothing else running, in 713 s (11.9 minutes). The grade's seven
+steps took 280 s of it, most of that in its function checks (145 s) and its
+early check.
 
 Not run in this record: a second clean build of the grade, and a repeat of
 the layout at another thread count. The grade's layout was made four times

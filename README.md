@@ -140,8 +140,8 @@ wiring. On that commit, from a clean checkout and an empty build folder,
 check at 17 of 17, with every project check and both hand-off checks
 passing, in 77 minutes, and `signoff run signoff/fprs_1ghz.toml --release`
 gave the same verdict. Releases 1.1 and 1.2 came out byte for byte as in
-r16. CI passed 19 of 19 steps on a clean clone of commit c464fd6, which has
-the same CI steps.
+r16. CI passed 19 of 19 steps on a clean clone of commit 31ec52f, with the
+release's CI steps, in 12 minutes.
 
 New in release 1.3, against release 1.2:
 
@@ -323,7 +323,7 @@ on the grade's copy from `make grade-src`, `make grade-synth`,
 `grade-place`, `grade-equiv`, `grade-early`, `grade-floorplan-check` and
 `grade-floorplan-check-bad`), the reset sweep and the rename contract's
 failing case. On a clean clone with an empty HOME it passed 19 of 19 steps
-in 14.4 minutes, beside a sign-off run (run r21).
+in 12 minutes (run r22).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
