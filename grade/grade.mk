@@ -124,7 +124,7 @@ $(GRADE_DIR)/reports/final_classes.rpt: $(GRADE_DIR)/reports/final_classes.sum
 	  CLASS_SLACK_LIMIT=100 CLASS_VT=1 $(LAYOUT) grade/path_classes.tcl > $(GRADE_DIR)/logs/final_classes.log 2>&1 \
 	  || (tail -20 $(GRADE_DIR)/logs/final_classes.log; false)
 	mv $@.new $@
-	@sed -n '1,/^$$/p;/^class/,/^hold/p;/^SLVT/,/^$$/p' $@
+	@sed -n '1,/^$$/p;/^class/,/^hold/p;/^SLVT/,/^$$/p;/^result to operand:/p' $@
 
 grade-classes: grade-layout $(GRADE_DIR)/reports/final_classes.rpt
 

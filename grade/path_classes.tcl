@@ -137,6 +137,30 @@ if {[info exists ::env(CLASS_VT)]} {
   foreach name [concat [dict keys $classes] untimed] {
     puts $report [format "%-19s %9d" $name $slvt($name)]
   }
+  # every cell on the result-to-operand paths, up to eight a data pin, whatever its worst path
+  set sources [get_cells -filter "ref_name =~ SDFH*" {u_bypass.*_res_q* u_bypass.*_hist*}]
+  set operands [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" u_bypass.*_opnd*] -filter "name == D"]
+  set forwarding [find_timing_paths -from $sources -to $operands -path_delay max -corner slow -group_path_count 100000 \
+                    -endpoint_path_count 8]
+  array set on_path {}
+  foreach path $forwarding {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set cell [get_property $pin instance]
+        set on_path([get_full_name $cell]) [get_property $cell ref_name]
+      }
+    }
+  }
+  set forwarding_slvt 0
+  foreach {name master} [array get on_path] {
+    if {[string match *_SL $master]} {
+      incr forwarding_slvt
+    }
+  }
+  puts $report ""
+  puts $report [format "result to operand: %d paths into %d data pins, %d cells on them, %d of them SLVT" \
+                  [llength $forwarding] [llength $operands] [array size on_path] $forwarding_slvt]
 }
 
 puts $report ""

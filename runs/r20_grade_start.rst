@@ -84,10 +84,13 @@ dec610c3…::
      - −286
 
 Hold at the fast corner is unchanged at +26.5 ps. No SRAM output starts an
-endpoint's worst path, since each read is registered in the payload before
-the bypass stage, and the operand registers' worst paths come from the
-select side, so the result-to-operand class holds only the paths that the
-slice check also times. Its D-pin paths have +0.689 ns at 1.111 ns (r16).
+endpoint's worst path. The operand registers' worst paths at their data pins come
+from the issue pipeline's pick and the capture hold (+285 ps from
+``u_issue_add.stage3_pick_q[7]`` to ``u_bypass.add_opnd1_q[16]``), so those
+endpoints fall in the wakeup and select and other classes, and the
+result-to-operand class holds only paths into the operand registers' scan
+inputs. The result-to-operand paths themselves, which the slice check times,
+have +0.689 ns at 1.111 ns (r16).
 
 Every failing class misses by 41 to 51 ps, which is the 111 ps taken from
 the period less the margin of about 60 ps that release 1.2's repair left.

@@ -39,9 +39,9 @@ and uncertainty (commit c464fd6)::
 Placed timing before detailed routing was +4.0 ps, within the 5% of the
 period asked for, and global routing did not overflow. The last repair
 brought setup to the layout's 60 ps margin and hold to its 25 ps margin.
-The layout was run twice more, after the changes of commit d612c24 to the
-flow's make file and from the same inputs, and gave the same final DEF
-(md5 471531f9…) each time.
+The layout was run twice more from the same inputs, the second time after
+the changes of commit d612c24 to the flow's make file, and gave the same
+final DEF (md5 471531f9…) each time.
 
 The layout's repair moves cells between flavours by slack. After it, every
 path has at least the 60 ps margin at the layout's extraction, so the RVT
@@ -94,8 +94,12 @@ worst path through it:
      - 647
 
 3,101 of the 4,345 SLVT cells serve the wakeup and select loop and dispatch
-to ready, and none the result-to-operand path, whose slice check gives
-+546.2 ps. The routed block is 7.8% SLVT, 12.0% LVT and 80.2% RVT (release
+to ready. The report also follows the result-to-operand paths, up to eight
+into each of the 328 operand registers' data pins from the result and
+history registers. These 2,624 paths pass 3,083 cells, none of them SLVT,
+and the slice check gives them +546.2 ps. (The class of that name in the
+table holds only paths into the operand registers' scan inputs, because the
+worst path at each data pin comes from the issue pipeline's pick.) The routed block is 7.8% SLVT, 12.0% LVT and 80.2% RVT (release
 1.2: 1.4%, 10.5% and 88.0%).
 
 Sign-off
