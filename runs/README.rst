@@ -342,8 +342,8 @@ beside this table.
      - 7,491
      - `r21_grade_signoff`_
    * - r22
-     - fd6e0d4
-     - release 1.3: releases 1.1 and 1.2 and the 1.0 GHz grade rebuilt from a clean clone, SIGNOFF PASS of all three with their records, and ``--release`` PASS of the grade
+     - fd6e0d4, 784474c
+     - release 1.3: releases 1.1 and 1.2 and the 1.0 GHz grade rebuilt from two clean clones, SIGNOFF PASS of all three with their records each time, and ``--release`` PASS of the grade
      - 64
      - 55,564
      - +0.071

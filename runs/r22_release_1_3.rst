@@ -41,16 +41,23 @@ gave the verdict below. The figures are those of r21 to the last digit.
     PASS  record       17 of 17 items passed
     SIGNOFF PASS fprs_1ghz: 32 passed; not applicable: antenna, levels
 
-Release 1.3 is commit fd6e0d4. Later commits change documents, and add a
-guard that stops a sub-make in the grade's folder without the grade's
-constraints and design file.
+Release 1.3 is commit fd6e0d4. Later commits change documents and the path
+class report, and add a guard that stops a sub-make in the grade's folder
+without the grade's constraints and design file.
 
 CI passed 19 of 19 steps on a clean clone of commit 31ec52f, with an empty
 HOME and nothing else running, in 713 s (11.9 minutes). The grade's seven
 steps took 280 s of it, most of that in its function checks (145 s) and its
-early check.
+early check (90 s). On commit 784474c, which has the guard, CI passed 19 of
+19 again in 756 s beside the second build below.
 
-Not run in this record: a second clean build of the grade, and a repeat of
-the layout at another thread count. The grade's layout was made four times
-in the working build folder and once here, always at eight threads, with
-the same final DEF.
+A second clean clone, of commit 784474c with a new, empty build folder, ran
+``make signoff`` again. It ended with status 0 after 76.6 minutes, with the
+three ``SIGNOFF PASS`` verdicts, each record check at 17 of 17, both
+hand-off checks and their damaged copies passing, and the same nine md5 sums
+as the table above. All layouts ran at eight threads, as in every other run.
+
+On a new checkout of the working build folder, ``make -n final-gds
+eco-layout grade-layout eco-handoff grade-handoff`` showed no synthesis,
+layout stage, GDS merge, view, view check or sign-off run to redo, only the
+copies of the patched sources, which keep the dates of unchanged files.

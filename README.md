@@ -140,8 +140,9 @@ wiring. On that commit, from a clean checkout and an empty build folder,
 check at 17 of 17, with every project check and both hand-off checks
 passing, in 77 minutes, and `signoff run signoff/fprs_1ghz.toml --release`
 gave the same verdict. Releases 1.1 and 1.2 came out byte for byte as in
-r16. CI passed 19 of 19 steps on a clean clone of commit 31ec52f, with the
-release's CI steps, in 12 minutes.
+r16. A second clean clone, of commit 784474c, did the same with the same
+files (r22). CI passed 19 of 19 steps on clean clones of commits 31ec52f
+and 784474c, with the release's CI steps, in 12 to 13 minutes.
 
 New in release 1.3, against release 1.2:
 
