@@ -288,6 +288,13 @@ Open, with no sign-off item pending (there is no signoff/pending):
   No leakage limit is specified.
 - The grade's survivor 98 is the same mutant as release 1.2's, on the
   grade's copy; `make proof-mutant98` proves it on the frozen RTL.
+- The path class report gives each endpoint the class of its worst path, so
+  the operand registers' data pins count as wakeup and select (their worst
+  paths start at the issue pick). The result-to-operand paths are followed
+  on their own for their SLVT count (r20, r21).
+- Every layout of both grades ran at eight threads, and no other thread
+  count was tried. The grade's layout repeated byte for byte in each of its
+  runs (r21, r22).
 
 The locked cell limit of 100,000 misstates the requirements' "about 50,000
 cells": it is a ceiling at twice that size and would pass a design far from
@@ -353,7 +360,7 @@ functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `grade-classes` (failing endpoints by path class, run r20 and r21),
 `grade-leakage` and `runs/layout_1ghz.png`. Every stage follows the content
 of its inputs, the GDS merge, the views and the pictures included, so a new
-checkout of a build folder redoes none of them (r19, r21).
+checkout of a build folder redoes none of them (r19, r22).
 
 Keep `build/` outside the checkout (a link to a folder under `/var/cache`)
 so that each run starts from committed files.
