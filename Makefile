@@ -12,6 +12,7 @@ include tests/proofs/proofs.mk
 include eco/eco.mk
 include tools/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 .PHONY: all ci early check-vt signoff handoff clean
 all: place

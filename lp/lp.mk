@@ -1,0 +1,77 @@
+LP_DIR = build/fprs_lp
+LP_SRC = $(LP_DIR)/src
+LP_PATCHES = $(ECO_PATCHES) $(wildcard lp/rtl.patch)
+LP_FUNC_SDC = constraints/fprs_lp_func.sdc
+LP_SHIFT_SDC = constraints/fprs_shift.sdc
+
+# release 1.2's RTL, model and testbench, with the derivative's own patch on the copy
+$(LP_SRC)/sources.sum: $(LP_PATCHES) $(FROZEN_SOURCES) FORCE
+	$(call patched_sources,$(LP_DIR),$(LP_PATCHES))
+
+.PHONY: lp-src
+lp-src: $(LP_SRC)/sources.sum
+
+# a sub-make in the derivative's folder without its constraints would lay out release 1.1 there
+ifeq ($(BUILD_DIR),$(LP_DIR))
+ifneq ($(FUNC_SDC) $(DESIGN_FILE),$(LP_FUNC_SDC) lp/design.json)
+$(error $(LP_DIR) is built only with $(LP_FUNC_SDC) and lp/design.json; use the lp-* targets)
+endif
+endif
+
+# the rules below run from the top folder; the derivative's own sub-makes leave them out
+ifneq ($(BUILD_DIR),$(LP_DIR))
+
+# the flow's own rules, in the derivative's folder with its constraints, design file and clock gating
+LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_FILE=lp/design.json MACRO_LIB=$(MACRO_LIB) \
+  FUNC_SDC=$(LP_FUNC_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) VIEW_LIBRARY=fprs_lp \
+  SYNTH_CLOCK_GATING=1
+
+.PHONY: lp-synth lp-place lp-final lp-sources lp-equiv lp-early
+.PHONY: lp-floorplan-check lp-floorplan-check-bad lp-layout lp-checks
+lp-synth: $(LP_SRC)/sources.sum $(MACRO_LIB)
+	+$(LP_MAKE) synth
+
+lp-place: lp-synth
+	+$(LP_MAKE) place
+
+lp-final: lp-synth
+	+$(LP_MAKE) final-gds
+
+lp-sources: lp-final
+	+$(LP_MAKE) $(LP_DIR)/fprs.sources.toml
+
+lp-layout: lp-sources
+
+lp-equiv: lp-place
+	+$(LP_MAKE) equiv
+
+lp-early: lp-place
+	signoff run signoff/fprs_lp.toml --early $(LP_DIR)/place.def
+
+lp-floorplan-check: lp-place
+	+$(LP_MAKE) floorplan-check
+
+lp-floorplan-check-bad: lp-place
+	+$(LP_MAKE) floorplan-check-bad
+
+# the four-state check reads the derivative's copy
+$(LP_SRC)/fprs_xcheck.sum: tb/fprs_xcheck.f $(LP_SRC)/sources.sum FORCE
+	$(input_sums)
+
+$(LP_SRC)/fprs_xcheck.f: $(LP_SRC)/fprs_xcheck.sum
+	sed 's|^|$(LP_SRC)/|' tb/fprs_xcheck.f > $@
+
+
+# the project's own checks on the derivative's layout and its RTL
+lp-checks: lp-layout $(LP_SRC)/fprs_xcheck.f
+	status=0; \
+	$(LP_MAKE) floorplan-check CHECK_DEF=$(LP_DIR)/final.def || status=1; \
+	$(LP_MAKE) slice-check || status=1; \
+	$(LP_MAKE) check-vt || status=1; \
+	$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_DIR)/final.v SCAN_DIR=$(LP_DIR)/scan || status=1; \
+	$(MAKE) xcheck XCHECK_FILES=$(LP_SRC)/fprs_xcheck.f XCHECK_DIR=$(LP_DIR)/xcheck || status=1; \
+	cmp -s $(LP_DIR)/fprs.sources.toml signoff/fprs_lp.sources.toml \
+	  || echo "signoff/fprs_lp.sources.toml differs from the one built from the derivative's layout"; \
+	exit $$status
+
+endif
