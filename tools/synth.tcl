@@ -23,7 +23,12 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 # the platform bars the smallest cells for congestion. Scan swaps every flip-flop for SDFH
 # later, so only DFFHQN may be mapped, and latches are not wanted anywhere. The reset
 # synchronizers have no reset and map like any other register.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set clock_gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)}]
+if {$clock_gating} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+} else {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+}
 
 # the layout is proved register by register against the RTL, so registers keep their
 # names and polarity and none is merged away.
@@ -33,6 +38,16 @@ set_design_rules -same_polarity
 
 read_rtl -top fprs {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# register banks that share an enable get the kit's clock gate. The result and load input
+# words take their pins in every cycle, so their gates would stay open and cost more than
+# they save. The layout ties each gate's test enable to scan_en.
+if {$clock_gating} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_L -except {
+        u_bypass.add_res_q u_bypass.add_res_tag_q u_bypass.mul_res_q u_bypass.mul_res_tag_q
+        u_bypass.ld_data_q u_bypass.ld_tag_q
+    }
+}
 
 synthesize -stages $out_dir/stages
 

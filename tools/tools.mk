@@ -8,6 +8,9 @@ EQUIV_DIR = $(BUILD_DIR)/equiv
 # flavours that synthesis may map to, the base one first
 SYNTH_VTS ?= L SL
 
+# 1 where register banks get clock gates, for the clock-gated derivative
+SYNTH_CLOCK_GATING ?= 0
+
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 DESIGN_FILE ?= design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -21,7 +24,7 @@ $(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(DESIGN_FILE) 
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) "$(SYNTH_VTS)" $(RTL_FILES) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) "$(SYNTH_VTS)" $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 
