@@ -39,10 +39,9 @@ set_design_rules -same_polarity
 read_rtl -top fprs {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# register banks that share an enable get the kit's clock gate, the one that the AXI clock
-# already uses. The result and load input
-# words take their pins in every cycle, so their gates would stay open and cost more than
-# they save. The layout ties each gate's test enable to scan_en.
+# register banks that share an enable get the kit's clock gate, the cell of the AXI clock's
+# gate. The result and load input words take their pins in every cycle, so their gates
+# would stay open and cost more than they save. The layout ties each test enable to scan_en.
 if {$clock_gating} {
     set_clock_gating -cells ICGx2_ASAP7_75t_L -except {
         u_bypass.add_res_q u_bypass.add_res_tag_q u_bypass.mul_res_q u_bypass.mul_res_tag_q
