@@ -3,6 +3,9 @@
 #          whose next state differs, one a line, and fails unless every
 #          compare point is decided
 #   prove  the patched synthesized netlist against the ECO's final netlist, with scan held off
+# diff -gated takes clock gates as enables of their flip-flops,
+# for a derivative that gates register banks, and leaves the judging of its
+# list, which may be empty, to the caller.
 #
 # The diff runs in rounds. The tool's search ends at the first frame in which
 # a compare point fails, so a failing run proves some differences and can leave
@@ -14,6 +17,10 @@
 # listed registers cut, where no point is left undecided.
 package require json
 
+set gated [expr {[lindex $argv 1] eq "-gated"}]
+if {$gated} {
+  set argv [lreplace $argv 1 1]
+}
 lassign $argv mode run_dir golden candidate result
 set libraries [lrange $argv 5 end]
 set run_dir [file normalize $run_dir]
@@ -27,12 +34,23 @@ file mkdir $run_dir
 # because the patched synthesis maps some counters with other enables.
 # the scan outputs are made inner wires, as in the proof against the RTL.
 # each register in cut has its data pin driven from a new input eco_cut_N.
+# with gates taken as enables the cut register's clock is also taken from ahead
+# of its gates, or its enable would still differ and the cut would hold nothing.
 proc prepare {source target cut} {
+  global gated
   set file [open $source]
   set text [read $file]
   close $file
   regsub -all {(\\[^ ]*)\$_[A-Z0-9]+(_[A-Z0-9]+)?_ } $text {\1 } text
   regsub {output\s+\[15:0\]\s+scan_out\s*;} $text {wire [15:0] scan_out;} text
+  set gate_input {}
+  if {$gated} {
+    foreach {-> pins} [regexp -all -inline {\mICG\w*\s+\S+\s*\(([^;]*)\);} $text] {
+      if {[regexp {\.GCLK\(\s*([^\s)]+)\s*\)} $pins -> output] && [regexp {\.CLK\(\s*([^\s)]+)\s*\)} $pins -> input]} {
+        dict set gate_input $output $input
+      }
+    }
+  }
   set inputs {}
   set index 0
   foreach register $cut {
@@ -50,6 +68,15 @@ proc prepare {source target cut} {
     }
     set close [string first ")" $text $pin]
     set text [string replace $text [expr {$pin + 3}] [expr {$close - 1}] eco_cut_$index]
+    set pin [string first ".CLK(" $text $start]
+    if {$gated && $pin >= 0 && $pin < [string first ");" $text $start]} {
+      set close [string first ")" $text $pin]
+      set clock [string trim [string range $text [expr {$pin + 5}] [expr {$close - 1}]]]
+      while {[dict exists $gate_input $clock]} {
+        set clock [dict get $gate_input $clock]
+      }
+      set text [string replace $text [expr {$pin + 5}] [expr {$close - 1}] $clock]
+    }
     lappend inputs eco_cut_$index
     incr index
   }
@@ -70,7 +97,7 @@ proc prepare {source target cut} {
 
 # one run of the tool in folder: returns its exit code and report
 proc check {folder mode cut} {
-  global golden candidate libraries
+  global golden candidate libraries gated
   file mkdir $folder/in $folder/out
   prepare $golden $folder/in/golden.v $cut
   prepare $candidate $folder/in/candidate.v $cut
@@ -86,6 +113,9 @@ proc check {folder mode cut} {
     puts $file "mode: replace"
   }
   puts $file "clock: \[clk\]"
+  if {$gated} {
+    puts $file "clock_gates: as_enables"
+  }
   puts $file "constants: {scan_en: 0}"
   puts $file "threads: 8"
   puts $file "budget_wall_s: 1800"
@@ -173,7 +203,7 @@ if {$round > $limit} {
   puts "FAIL eco diff: no round proved the rest equal in $limit rounds"
   exit 1
 }
-if {[llength $registers] == 0} {
+if {[llength $registers] == 0 && !$gated} {
   puts "FAIL eco diff: no register differs; the patch changed nothing"
   exit 1
 }

@@ -1,0 +1,29 @@
+ifneq ($(BUILD_DIR),$(LP_DIR))
+LP_SYNTH = $(LP_DIR)/synth/fprs.v
+
+$(LP_SYNTH): $(LP_SRC)/sources.sum $(MACRO_LIB) FORCE
+	+$(LP_MAKE) synth
+
+# the synthesized netlist against the derivative's RTL, in a folder of its own
+.PHONY: lp-equiv-synth
+lp-equiv-synth: $(LP_SYNTH)
+	+$(LP_MAKE) equiv EQUIV_NETLIST=$(LP_SYNTH) EQUIV_DIR=$(LP_DIR)/equiv_synth
+
+# registers whose next state differs from release 1.2's, clock gates taken as enables
+$(LP_DIR)/release_changes.sum: $(ECO_SYNTH) $(LP_SYNTH) tools/eco_equiv.tcl FORCE
+	$(input_sums)
+
+$(LP_DIR)/release_changes.txt: $(LP_DIR)/release_changes.sum
+	tclsh tools/eco_equiv.tcl diff -gated $(LP_DIR)/release_diff $(ECO_SYNTH) $(LP_SYNTH) $@ $(SS_LIBERTY) \
+	  > $(LP_DIR)/release_diff.log 2>&1 || (grep -E "^FAIL" $(LP_DIR)/release_diff.log || tail -20 $(LP_DIR)/release_diff.log; false)
+	@grep -E "^eco diff: round" $(LP_DIR)/release_diff.log
+
+# only the registers of the list may differ, and every bit of each listed word must.
+# Without a patch of its own the derivative has no list, and nothing may differ.
+LP_LOAD_CHANGES ?= $(if $(wildcard lp/rtl.patch),lp/load_changes.tsv)
+
+.PHONY: lp-release-diff
+lp-release-diff: $(LP_DIR)/release_changes.txt scripts/compare_load_changes.py $(LP_LOAD_CHANGES)
+	@python3 scripts/compare_load_changes.py --changed $< $(addprefix --list ,$(LP_LOAD_CHANGES)) --netlist $(LP_SYNTH)
+
+endif
