@@ -13,6 +13,7 @@ include eco/eco.mk
 include tools/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include tools/lp.mk
 
 .PHONY: all ci early check-vt signoff handoff clean
 all: place
