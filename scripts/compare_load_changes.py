@@ -46,7 +46,7 @@ def main():
             unlisted.setdefault(word, []).append(register)
     failures = []
     for word, bits in sorted(unlisted.items()):
-        failures.append(f"{word} differs from release 1.2 in {len(bits)} bits and is not listed")
+        failures.append(f"{word} differs from release 1.2 in {len(bits)} {'bit' if len(bits) == 1 else 'bits'} and is not listed")
 
     # every bit of a listed word must be found, so that a word that is changed in part shows
     for name in sorted(listed):
