@@ -107,3 +107,12 @@ mode = "func"
 [[rebuilt]]
 committed = "signoff/fprs_lp.sources.toml"
 built = "build/fprs_lp/fprs.sources.toml"
+
+# the register diff against release 1.2, with one more register changed than the list gives
+[[fault]]
+name = "lp_register_not_listed"
+build = "sed -i '/u_bypass.add_res_tag_q\\[0\\]/,/);/s/\\.D([^)]*)/.D(scan_en)/' build/fprs_lp/synth/fprs.v"
+# the damaged netlist is taken as it stands, so make must not synthesize it again
+command = "make -o build/fprs_lp/synth/fprs.v -o build/eco/synth/fprs.v lp-release-diff"
+says = "FAIL lp release diff"
+needs = ["build/fprs_lp/synth/fprs.v", "build/eco/synth/fprs.v"]
