@@ -26,4 +26,14 @@ LP_LOAD_CHANGES ?= $(if $(wildcard lp/rtl.patch),lp/load_changes.tsv)
 lp-release-diff: $(LP_DIR)/release_changes.txt scripts/compare_load_changes.py $(LP_LOAD_CHANGES)
 	@python3 scripts/compare_load_changes.py --changed $< $(addprefix --list ,$(LP_LOAD_CHANGES)) --netlist $(LP_SYNTH)
 
+# shift on the last netlist of the layout, and with one gate's test enable tied to 0
+LP_SCAN_NETLIST ?= $(firstword $(wildcard $(LP_DIR)/final.v) $(LP_DIR)/place.v)
+
+.PHONY: lp-scan-shift lp-scan-shift-gate-bad
+lp-scan-shift: $(LP_SCAN_NETLIST)
+	+$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_SCAN_NETLIST) SCAN_DIR=$(LP_DIR)/scan
+
+lp-scan-shift-gate-bad: $(LP_SCAN_NETLIST)
+	+$(LP_MAKE) scan-shift-gate-bad SCAN_NETLIST=$(LP_SCAN_NETLIST) SCAN_DIR=$(LP_DIR)/scan
+
 endif

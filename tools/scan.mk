@@ -4,7 +4,10 @@ SCAN_NETLIST ?= $(BUILD_DIR)/place.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 SCAN_DIR ?= build/scan
 SCAN_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_OWN_MODELS = tb/cells/ICGx2_ASAP7_75t_L.sv tb/sram/fakeregfile_64x64.sv
+# where synthesis gates register banks, shift holds every gate's functional enable at 0,
+# so that a gate whose test enable misses scan_en stops its registers
+SCAN_GATE_MODEL ?= $(if $(filter 1,$(SYNTH_CLOCK_GATING)),tests/cells,tb/cells)/ICGx2_ASAP7_75t_L.sv
+SCAN_OWN_MODELS = $(SCAN_GATE_MODEL) tb/sram/fakeregfile_64x64.sv
 SCAN_TB = tb/fprs_scan_tb.sv
 
 # the SRAM model's $error on a read and a write of one address fails the run too
@@ -55,3 +58,20 @@ scan-shift-bad: $(SCAN_BAD_CASE)/plant_faults.py $(SCAN_BAD_CASE)/expected_failu
 	  fi; \
 	done; \
 	[ $$missed -eq 0 ] && echo "every planted fault was found"
+
+# with one gate's test enable tied to 0, every chain through that gate's flops must fail
+SCAN_GATE_BAD_CASE = tests/cases/scan_gate_bad
+SCAN_GATE_BAD_DIR = $(SCAN_DIR)/gate_bad
+
+.PHONY: scan-shift-gate-bad
+scan-shift-gate-bad: $(SCAN_GATE_BAD_CASE)/tie_test_enable.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_TB) $(SCAN_OWN_MODELS)
+	@python3 $(SCAN_GATE_BAD_CASE)/tie_test_enable.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --output $(SCAN_GATE_BAD_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift SCAN_NETLIST=$(SCAN_GATE_BAD_DIR)/netlist.v \
+	    SCAN_CHAINS=$(SCAN_CHAINS) SCAN_DIR=$(SCAN_GATE_BAD_DIR) > $(SCAN_GATE_BAD_DIR).log 2>&1; then \
+	  echo "FAIL scan gate: the simulation passed with a test enable tied to 0"; exit 1; \
+	fi; \
+	missed=0; \
+	for chain in $$(cat $(SCAN_GATE_BAD_DIR)/failing_chains); do \
+	  grep "^FAIL scan chain $$chain:" $(SCAN_GATE_BAD_DIR).log || { echo "FAIL scan gate: chain $$chain did not fail"; missed=1; }; \
+	done; \
+	[ $$missed -eq 0 ] && echo "scan gate: every chain through the tied gate's flops failed"
