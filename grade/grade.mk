@@ -21,8 +21,11 @@ endif
 # the rules below run from the top folder; the grade's own sub-makes leave them out
 ifneq ($(BUILD_DIR),$(GRADE_DIR))
 
-# the flow's own rules, in the grade's folder with its constraints and design file
+# the flow's own rules, in the grade's folder with its constraints, design file and netlist.
+# The netlist is named here, because release 1.1's exported one would otherwise be the
+# floorplan's prerequisite, and a new grade netlist would leave the floorplan as it was.
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) DESIGN_FILE=grade/design.json MACRO_LIB=$(MACRO_LIB) \
+  SYNTH_NETLIST=$(GRADE_DIR)/synth/fprs.v \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) VIEW_LIBRARY=fprs_1ghz
 
 .PHONY: grade-synth grade-place grade-final grade-sources grade-equiv grade-early
