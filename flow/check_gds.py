@@ -107,24 +107,31 @@ def first(items, count=3):
     return text + (", ..." if len(items) > count else "")
 
 
-def check(views_dir, def_file, tech_file):
+def check(views_dir, def_file, tech_file, cell_name):
     views = Path(views_dir)
     layout = db.Layout()
-    layout.read(str(views / "fprs.gds"))
+    layout.read(str(views / f"{cell_name}.gds"))
     dbu = layout.dbu
 
     # top cell
     tops = layout.top_cells()
     names = [cell.name for cell in tops]
-    if names == ["fprs"]:
-        verdict("gds_top", True, f"one top cell, fprs, of {layout.cells()} cells")
+    if names == [cell_name]:
+        verdict("gds_top", True, f"one top cell, {cell_name}, of {layout.cells()} cells")
     elif len(tops) == 1:
-        verdict("gds_top", False, f"one top cell, {names[0]}, not fprs")
+        verdict("gds_top", False, f"one top cell, {names[0]}, not {cell_name}")
     else:
-        verdict("gds_top", False, f"{len(tops)} top cells ({first(names)}), not fprs alone")
+        verdict("gds_top", False, f"{len(tops)} top cells ({first(names)}), not {cell_name} alone")
+
+    # a renamed cell leaves no cell of the RTL's name anywhere in the hierarchy
+    if cell_name != "fprs":
+        if layout.has_cell("fprs"):
+            verdict("gds_cell", False, f"a cell named fprs among the {layout.cells()} cells")
+        else:
+            verdict("gds_cell", True, f"no cell named fprs among the {layout.cells()} cells")
 
     # a misnamed single top is still checked, so its other faults show too
-    top = tops[0] if len(tops) == 1 else layout.cell("fprs")
+    top = tops[0] if len(tops) == 1 else layout.cell(cell_name)
     if top is None:
         verdict("gds_box", False, "no single top cell to measure")
         verdict("gds_labels", False, "no single top cell to read labels from")
@@ -145,7 +152,7 @@ def check(views_dir, def_file, tech_file):
                     f"{microns((die.left, die.bottom, die.right, die.top), dbu)} um")
 
     # pin labels
-    pins, uses, unparsed = read_pins(views / "fprs.lef", dbu)
+    pins, uses, unparsed = read_pins(views / f"{cell_name}.lef", dbu)
     if unparsed:
         verdict("gds_labels", False, f"{len(unparsed)} LEF pin lines not understood, the first: {unparsed[0]}")
         return
@@ -205,12 +212,14 @@ def check(views_dir, def_file, tech_file):
 
 
 try:
-    if len(sys.argv) != 4:
-        raise ValueError("usage: check_gds.py VIEWS_DIR FINAL_DEF TECH_FILE")
-    for path in (Path(sys.argv[1]) / "fprs.gds", Path(sys.argv[1]) / "fprs.lef", Path(sys.argv[2]), Path(sys.argv[3])):
+    if len(sys.argv) not in (4, 5):
+        raise ValueError("usage: check_gds.py VIEWS_DIR FINAL_DEF TECH_FILE [CELL]")
+    cell = sys.argv[4] if len(sys.argv) == 5 else "fprs"
+    views = Path(sys.argv[1])
+    for path in (views / f"{cell}.gds", views / f"{cell}.lef", Path(sys.argv[2]), Path(sys.argv[3])):
         if not path.is_file():
             raise FileNotFoundError(f"no file {path}")
-    check(*sys.argv[1:4])
+    check(*sys.argv[1:4], cell)
 except Exception as error:
     print(f"FAIL gds: stopped: {error}")
     failures += 1

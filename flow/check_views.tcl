@@ -8,6 +8,9 @@ file mkdir $check_dir
 set misses 0
 set budgets {}
 
+# the views may name the cell apart from the RTL's top module fprs
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "fprs"}]
+
 proc pass {name text} {
   puts "pass $name: $text"
 }
@@ -15,6 +18,16 @@ proc pass {name text} {
 proc fail {name text} {
   puts "FAIL $name: $text"
   incr ::misses
+}
+
+# every view's names are checked, but views that keep the RTL's name report
+# only a wrong one, so that the releases' check reports repeat byte for byte
+proc cell_verdict {name good text} {
+  if {!$good} {
+    fail $name "$text, expected $::cell alone"
+  } elseif {$::cell ne "fprs"} {
+    pass $name $text
+  }
 }
 
 proc read_text {file} {
@@ -35,7 +48,7 @@ proc ps {value} {
 
 # abstract view against the final DEF and the pin script
 proc check_lef {} {
-  global flow_dir views_dir build_dir signal_layers site_name tech_lef cell_lefs macro_lef
+  global flow_dir views_dir cell build_dir signal_layers site_name tech_lef cell_lefs macro_lef
   global corridor_layer corridor_tracks corridor_spacing_tracks
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -58,8 +71,11 @@ proc check_lef {} {
   set size {}
   set section ""
   set unparsed {}
+  set macros {}
+  set foreign {}
+  set ends {}
   set number {-?\d+(?:\.\d+)?}
-  foreach line [split [read_text $views_dir/fprs.lef] \n] {
+  foreach line [split [read_text $views_dir/$cell.lef] \n] {
     set line [string trim [regsub {#.*$} $line ""]]
     if {$line eq ""} continue
     set words [regexp -inline -all {\S+} $line]
@@ -94,6 +110,13 @@ proc check_lef {} {
       set section ""
     } elseif {$keyword in {VERSION BUSBITCHARS DIVIDERCHAR UNITS DATABASE MACRO FOREIGN CLASS ORIGIN SYMMETRY
                            DIRECTION PORT END}} {
+      if {$keyword eq "MACRO"} {
+        lappend macros [lindex $words 1]
+      } elseif {$keyword eq "FOREIGN"} {
+        lappend foreign [lindex $words 1]
+      } elseif {$keyword eq "END" && [llength $words] == 2 && [lindex $words 1] ni {LIBRARY UNITS}} {
+        lappend ends [lindex $words 1]
+      }
     } else {
       lappend unparsed $line
     }
@@ -103,6 +126,8 @@ proc check_lef {} {
   } else {
     pass lef_parse "[dict size $pins] pins, [llength $obstructions] obstruction rectangles"
   }
+  cell_verdict lef_cell [expr {$macros eq [list $cell] && [lsort -unique [concat $foreign $ends]] eq [list $cell]}] \
+    "MACRO [join $macros {, }], FOREIGN [join $foreign {, }], END [join $ends {, }]"
 
   if {$size eq [list [expr {[lindex $die 2] - [lindex $die 0]}] [expr {[lindex $die 3] - [lindex $die 1]}]]} {
     pass lef_size "SIZE [join [lmap value $size {expr {double($value) / $dbu}}] { by }] um is the final DEF's die"
@@ -513,11 +538,11 @@ proc chip_derates {} {
 
 # one harness cell: the view's ports wired to top ports of the same name
 proc read_harness {lib_file} {
-  global check_dir corner mode
+  global check_dir corner mode cell
   read_liberty $lib_file
   set ports {}
   set bits {}
-  foreach pin [get_lib_pins */fprs/*] {
+  foreach pin [get_lib_pins */$cell/*] {
     set name [get_name $pin]
     if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
       dict lappend bits $base $bit
@@ -527,7 +552,7 @@ proc read_harness {lib_file} {
     set direction($name) [get_property $pin direction]
   }
   if {[llength $ports] == 0} {
-    error "no cell fprs in $lib_file"
+    error "no cell $cell in $lib_file"
   }
   set netlist $check_dir/harness_${mode}_$corner.v
   set channel [open $netlist w]
@@ -539,7 +564,7 @@ proc read_harness {lib_file} {
     }
     puts $channel "  $direction($name) $range$name;"
   }
-  puts $channel "  fprs u_fprs ([join [lmap name $ports {string cat . $name ( $name )}] {, }]);"
+  puts $channel "  $cell u_fprs ([join [lmap name $ports {string cat . $name ( $name )}] {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $netlist
@@ -548,7 +573,7 @@ proc read_harness {lib_file} {
 
 # the routed block's own port timing, one corner, reference to the clock port
 proc check_block {} {
-  global flow_dir views_dir check_dir corner mode build_dir liberty_files fast_liberty_files
+  global flow_dir views_dir cell check_dir corner mode build_dir liberty_files fast_liberty_files
   if {$corner eq "fast"} {
     set liberty_files $fast_liberty_files
   }
@@ -574,7 +599,9 @@ proc check_block {} {
   uplevel #0 [list source $flow_dir/timing.tcl]
   set_propagated_clock [all_clocks]
   reset_budgets clk [expr {$mode eq "shift" ? "clk" : "axi_clk"}] clocked
-  read_spef $views_dir/fprs.spef
+  # the parasitics of a renamed cell name another design than the database,
+  # which the timer warns of and reads all the same
+  read_spef $views_dir/$cell.spef
   set figures [port_figures]
   set channel [open $check_dir/block_${mode}_$corner.tsv w]
   dict for {name values} $figures {
@@ -586,8 +613,22 @@ proc check_block {} {
 
 # the view's arcs against the block's port timing, under the same budgets
 proc check_liberty {} {
-  global views_dir check_dir corner mode
-  read_harness $views_dir/fprs_${mode}_$corner.lib
+  global views_dir cell check_dir corner mode
+
+  # library and cell names; a view of another cell is not compared
+  set lib_file $views_dir/${cell}_${mode}_$corner.lib
+  set text [read_text $lib_file]
+  set libraries [lmap {- name} [regexp -all -inline -line {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $text] {set name}]
+  set cells [lmap {- name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text] {set name}]
+  set library [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : "fprs"}]
+  set good [expr {$libraries eq [list ${library}_${mode}_$corner] && $cells eq [list $cell]
+                  && ($library eq $cell || [string match ${cell}_* $library])}]
+  cell_verdict liberty_cell_${mode}_$corner $good "library [join $libraries {, }] with cell [join $cells {, }]"
+  if {!$good} {
+    return
+  }
+
+  read_harness $lib_file
   harness_clocks
   set_propagated_clock [all_clocks]
   if {$mode eq "func"} {
@@ -663,9 +704,9 @@ proc check_liberty {} {
 # budgets count from the registers' clock arrival, so the chip's clocks
 # carry the view's own clock insertion as source latency.
 proc check_harness {} {
-  global views_dir corner mode
+  global views_dir cell corner mode
   set check harness_${mode}_$corner
-  set lib_file $views_dir/fprs_${mode}_$corner.lib
+  set lib_file $views_dir/${cell}_${mode}_$corner.lib
   read_harness $lib_file
   set text [read_text $lib_file]
   foreach kind {min max} {
@@ -720,7 +761,7 @@ proc count_sdc {args} {
 # plain SDC: read in an interpreter that knows only the SDC commands, so
 # that a variable, procedure, source or any other Tcl stops it
 proc check_plain_sdc {file name} {
-  set commands {create_clock create_generated_clock set_clock_uncertainty set_timing_derate set_case_analysis
+  set commands {current_design create_clock create_generated_clock set_clock_uncertainty set_timing_derate set_case_analysis
                 set_driving_cell set_load set_input_delay set_output_delay set_max_delay set_false_path
                 get_ports get_pins get_cells get_clocks get_lib_cells all_inputs all_outputs all_clocks}
   set ::sdc_count 0
@@ -743,27 +784,56 @@ proc check_plain_sdc {file name} {
 # hand-off netlist, parasitics and constraints against the sign-off figures,
 # read from the hand-off folder and the kit's Liberty alone
 proc check_netlist {} {
-  global views_dir corner mode
+  global views_dir cell corner mode
   set name netlist_${mode}_$corner
-  set sdc $views_dir/fprs_$mode.sdc
+  set sdc $views_dir/${cell}_$mode.sdc
+  set spef $views_dir/$cell.spef
   if {$corner eq "slow"} {
     check_plain_sdc $sdc sdc_$mode
   }
+
+  # the cell's name in the netlist, the parasitics' header and the
+  # constraints; constraints without current_design apply to fprs
+  set modules [lmap {- module} [regexp -all -inline -line {^\s*module\s+([^\s(;]+)} [read_text $views_dir/$cell.v]] {set module}]
+  set designs {}
+  set channel [open $spef]
+  while {[gets $channel line] >= 0 && [string index $line 0] eq "*" && ![string match {\*NAME_MAP*} $line]} {
+    if {[regexp {^\*DESIGN\s+"?([^"\s]+)"?} $line -> design]} {
+      lappend designs $design
+    }
+  }
+  close $channel
+  set sdc_designs [lmap {- design} [regexp -all -inline -line {^\s*current_design\s+(\S+)} [read_text $sdc]] {set design}]
+  if {$sdc_designs eq {} && $cell eq "fprs"} {
+    set sdc_designs fprs
+  }
+  set named [expr {$modules eq [list $cell] && $designs eq [list $cell] && $sdc_designs eq [list $cell]}]
+  if {$corner eq "slow"} {
+    if {$mode eq "func"} {
+      cell_verdict netlist_cell [expr {$modules eq [list $cell]}] "module [join $modules {, }] in [file tail $views_dir/$cell.v]"
+      cell_verdict spef_cell [expr {$designs eq [list $cell]}] "*DESIGN [join $designs {, }] in [file tail $spef]"
+    }
+    cell_verdict sdc_cell_$mode [expr {$sdc_designs eq [list $cell]}] "current_design [join $sdc_designs {, }] in [file tail $sdc]"
+  }
+  if {!$named} {
+    fail $name "the netlist, parasitics and constraints do not all name $cell alone"
+    return
+  }
+
   set count 0
-  foreach line [split [read_text $views_dir/fprs_libraries.txt] \n] {
+  foreach line [split [read_text $views_dir/${cell}_libraries.txt] \n] {
     if {[lindex $line 0] eq $corner} {
       read_liberty [file join $::env(PLATFORM_DIR) [lindex $line 1]]
       incr count
     }
   }
   if {$count == 0} {
-    fail $name "no $corner Liberty in fprs_libraries.txt"
+    fail $name "no $corner Liberty in ${cell}_libraries.txt"
     return
   }
   read_liberty $views_dir/fakeregfile_64x64.lib
-  read_verilog $views_dir/fprs.v
-  link_design fprs
-  set spef $views_dir/fprs.spef
+  read_verilog $views_dir/$cell.v
+  link_design $cell
   set channel [open $spef]
   while {[gets $channel line] >= 0 && ![regexp {^\*DIVIDER (\S)} $line -> divider]} {}
   close $channel
@@ -792,7 +862,7 @@ proc check_netlist {} {
     }
   }
   if {$unconstrained ne {}} {
-    fail $name "[llength $unconstrained] ports without a budget in fprs_$mode.sdc, such as [lindex $unconstrained 0]"
+    fail $name "[llength $unconstrained] ports without a budget in [file tail $sdc], such as [lindex $unconstrained 0]"
     return
   }
 

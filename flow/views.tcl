@@ -4,9 +4,12 @@ set view $::env(VIEW)
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/handoff"}]
 file mkdir $views_dir
 
+# the views may name the cell apart from the RTL's top module
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : $design}]
+
 # the kit's Liberty of each corner, relative to the platform, as the views were timed
 if {$view eq "libraries"} {
-  set channel [open $views_dir/fprs_libraries.txt w]
+  set channel [open $views_dir/${cell}_libraries.txt w]
   foreach corner {slow fast} files [list $liberty_files $fast_liberty_files] {
     foreach file $files {
       puts $channel "$corner [string range $file [string length $platform_dir/] end]"
@@ -14,6 +17,25 @@ if {$view eq "libraries"} {
   }
   close $channel
   puts "views: [llength $liberty_files] Liberty files a corner listed"
+  exit
+}
+
+# routed netlist with its module named after the cell
+if {$view eq "netlist"} {
+  set channel [open $build_dir/final.v]
+  fconfigure $channel -translation binary
+  set text [read $channel]
+  close $channel
+  set modules [lmap {- name} [regexp -all -inline -line {^module (\S+)} $text] {set name}]
+  if {$modules ne [list $design]} {
+    error "views: final.v holds the modules [join $modules {, }], expected $design alone"
+  }
+  regsub -line "^module $design " $text "module $cell " text
+  set channel [open $views_dir/$cell.v w]
+  fconfigure $channel -translation binary
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: netlist written with module $cell"
   exit
 }
 
@@ -35,7 +57,29 @@ if {$view eq "parasitics"} {
   close $channel
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rc_rules
-  write_spef $views_dir/fprs.spef
+  set spef $views_dir/$cell.spef
+  write_spef $spef
+
+  # the extractor names the design after the DEF, so a renamed cell gets a
+  # new header line and the rest is copied as it stands
+  if {$cell ne $design} {
+    file rename -force $spef $spef.design
+    set in [open $spef.design]
+    set out [open $spef w]
+    fconfigure $in -translation binary
+    fconfigure $out -translation binary
+    while {[gets $in line] >= 0 && [string index $line 0] eq "*" && $line ne "*DESIGN \"$design\""} {
+      puts $out $line
+    }
+    if {$line ne "*DESIGN \"$design\""} {
+      error "views: no *DESIGN \"$design\" in the header of [file tail $spef]"
+    }
+    puts $out "*DESIGN \"$cell\""
+    fcopy $in $out
+    close $in
+    close $out
+    file delete $spef.design
+  }
   puts "views: parasitics written"
   exit
 }
@@ -59,13 +103,13 @@ if {$view in {liberty arrival}} {
   read_sdc [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
   source $platform_dir/setRC.tcl
   set_propagated_clock [all_clocks]
-  read_spef $views_dir/fprs.spef
+  read_spef $views_dir/$cell.spef
 }
 
 if {$view eq "liberty"} {
-  # the library carries the grade's name, and the cell stays fprs
+  # the library carries the grade's or the derivative's name
   set library [expr {[info exists ::env(VIEW_LIBRARY)] ? $::env(VIEW_LIBRARY) : "fprs"}]
-  write_timing_model -library_name ${library}_${mode}_$corner $views_dir/fprs_${mode}_$corner.lib
+  write_timing_model -library_name ${library}_${mode}_$corner -cell_name $cell $views_dir/${cell}_${mode}_$corner.lib
   puts "views: $mode $corner written"
   exit
 }
@@ -235,7 +279,7 @@ proc covered {track spans} {
 }
 
 # what the chip can use over the keep-out
-set report [open $views_dir/fprs_keepout.rpt w]
+set report [open $views_dir/${cell}_keepout.rpt w]
 puts $report [format "keep-out %.3f %.3f %.3f %.3f um, open in the LEF on %s" \
                 {*}[lmap value $hole_box {expr {double($value) / $dbu}}] [join $open_layers " "]]
 puts $report [format "%-6s %6s %6s %11s %7s %11s %6s %11s %5s" \
@@ -309,7 +353,7 @@ close $report
 # out of the layers it opens, so that the chip can place its monitor there, and
 # the corridor and the strap segments over the keep-out out of the corridor's
 # layer, so that the chip can route to the monitor and drop onto its supply.
-set bloated $views_dir/fprs.bloated.lef
+set bloated $views_dir/$cell.bloated.lef
 write_abstract_lef -bloat_occupied_layers $bloated
 
 proc subtract {box cut} {
@@ -339,7 +383,7 @@ foreach layer $open_layers {
 set cuts($corridor_layer) [list $corridor_box {*}[concat {*}[dict values $supply_shapes]]]
 
 set in [open $bloated]
-set out [open $views_dir/fprs.lef w]
+set out [open $views_dir/$cell.lef w]
 set in_obs 0
 set layer ""
 set cut 0
@@ -347,6 +391,9 @@ while {[gets $in line] >= 0} {
   set words [regexp -inline -all {\S+} $line]
   set text [join $words " "]
   if {!$in_obs} {
+    if {[regexp "^(\\s*(?:MACRO|FOREIGN|END) )${design}(\\M.*)\$" $line -> head tail]} {
+      set line $head$cell$tail
+    }
     if {$text eq "OBS"} {
       set in_obs 1
     } elseif {[regexp {^END (\S+)$} $text -> pin] && [dict exists $supply_shapes $pin]} {

@@ -3,12 +3,13 @@ import sys
 from pathlib import Path
 
 views, bad = Path(sys.argv[1]), Path(sys.argv[2])
+cell = sys.argv[3] if len(sys.argv) > 3 else "fprs"
 bad.mkdir(parents=True, exist_ok=True)
 
-report = open(views / "fprs_keepout.rpt").read()
+report = open(views / f"{cell}_keepout.rpt").read()
 keepout = report.split("\n", 1)[0].split()[1:5]
 corridor = re.search(r"^corridor (\S+) (\S+ \S+ \S+ \S+) um", report, re.M)
-lef = (views / "fprs.lef").read_text()
+lef = (views / f"{cell}.lef").read_text()
 width = float(re.search(r"SIZE (\S+) BY", lef).group(1))
 
 # disp_valid moved from the north edge to the east edge, on its own layer
@@ -29,18 +30,18 @@ lef, blocked = re.subn(r"(\n  OBS\n)",
                        rf"     RECT  {corridor.group(2) if corridor else ''} ;\n", lef, count=1)
 if moved != 1 or blocked != 1 or not pin or not corridor:
     sys.exit("damage: the LEF is not laid out as expected")
-(bad / "fprs.lef").write_text(lef)
+(bad / f"{cell}.lef").write_text(lef)
 
 # disp_valid's input budget taken out, and a Tcl variable in the constraints
-sdc = (views / "fprs_func.sdc").read_text()
+sdc = (views / f"{cell}_func.sdc").read_text()
 sdc, removed = re.subn(r"^(set_input_delay .*\[get_ports \{[^}]*?)\bdisp_valid ?([^}]*\}\])",
                        r"\1\2", sdc, flags=re.M)
 if removed != 2:
     sys.exit(f"damage: disp_valid in {removed} input delays of the constraints, expected 2")
-(bad / "fprs_func.sdc").write_text(sdc + "set budget 445\n")
+(bad / f"{cell}_func.sdc").write_text(sdc + "set budget 445\n")
 
 # disp_valid's setup arc 20% longer
-lib = (views / "fprs_func_slow.lib").read_text()
+lib = (views / f"{cell}_func_slow.lib").read_text()
 pin = re.search(r'\n    pin\("disp_valid"\) \{\n.*?\n    \}\n', lib, re.S)
 setup = re.search(r"timing_type : setup_rising;.*?\n      \}\n", pin.group(0), re.S) if pin else None
 if not setup:
@@ -50,5 +51,5 @@ scaled = re.sub(r"-?\d+\.\d+|-?\d+(?=[,\"])",
                 setup.group(0).split("timing_type : setup_rising;", 1)[1])
 arc = "timing_type : setup_rising;" + scaled
 start = pin.start() + setup.start()
-(bad / "fprs_func_slow.lib").write_text(lib[:start] + arc + lib[start + len(setup.group(0)):])
-print(f"damage: fprs.lef, fprs_func.sdc and fprs_func_slow.lib written to {bad}")
+(bad / f"{cell}_func_slow.lib").write_text(lib[:start] + arc + lib[start + len(setup.group(0)):])
+print(f"damage: {cell}.lef, {cell}_func.sdc and {cell}_func_slow.lib written to {bad}")

@@ -5,10 +5,11 @@ from pathlib import Path
 import klayout.db as db
 
 views, bad = Path(sys.argv[1]), Path(sys.argv[2])
+cell = sys.argv[3] if len(sys.argv) > 3 else "fprs"
 bad.mkdir(parents=True, exist_ok=True)
 
 layout = db.Layout()
-layout.read(str(views / "fprs.gds"))
+layout.read(str(views / f"{cell}.gds"))
 top = layout.top_cell()
 die = top.bbox()
 micron = round(1 / layout.dbu)
@@ -37,6 +38,6 @@ shape.delete()
 top.shapes(drawing).insert(db.Box(die.right + 4 * micron, micron, die.right + 5 * micron, 2 * micron))
 
 top.name = "fprs_top"
-layout.write(str(bad / "fprs.gds"))
-shutil.copy(views / "fprs.lef", bad / "fprs.lef")
-print(f"damage: {bad}/fprs.gds and {bad}/fprs.lef written")
+layout.write(str(bad / f"{cell}.gds"))
+shutil.copy(views / f"{cell}.lef", bad / f"{cell}.lef")
+print(f"damage: {bad}/{cell}.gds and {bad}/{cell}.lef written")
