@@ -345,6 +345,58 @@ against 1.4%. In the workload at the typical corner it takes 30.1 mW against
 (run r21). A chip that places the grade must plan for its own power and the
 smaller share of the IR drop given above.
 
+Release 1.4
+-----------
+
+Release 1.4 is a clock-gated derivative of release 1.2 for the 900 MHz bin.
+It has release 1.2's function at the ports, cycle for cycle, and the same
+clocks, modes, port names, port budgets and 16 scan chains. Its outline is
+its own, sized anew for 50% starting utilization of a smaller core, so the
+block is not a drop-in for release 1.2's site. The pins keep release 1.2's
+edges and order, as given under Pins, but not their positions. The 14 x 14
+um keep-out is centred 65% across and 55% up the new outline, and the
+monitor corridor runs from it to the east edge on M6 as before.
+``fprs_lp.lef`` and ``fprs_lp_keepout.rpt`` give their rectangles. The chip
+must give the block a site and wiring of its own.
+
+Every view names the cell ``fprs_lp``, so that the chip cannot place two
+footprints under one name: the GDS top cell, the LEF macro, the Liberty cell
+and libraries (``fprs_lp_func_slow`` and so on), the netlist module, the
+SPEF design and the ``current_design`` of both SDC files. The files carry
+the same name (``fprs_lp.gds``, ``fprs_lp.lef``, ``fprs_lp_func_slow.lib``
+and so on), apart from ``fakeregfile_64x64.lib`` and ``slice_place.tcl``.
+The RTL top module keeps the name ``fprs``, which only the hand-off copies
+change. The timing views, the netlist, the parasitics, the constraints'
+reference registers, the slice report and the scan chain list are the
+derivative's own. ``make lp-handoff`` writes the views into
+``build/fprs_lp/handoff`` with a ``MANIFEST`` that names the release and the
+cell, and the view check also fails on any view that names ``fprs`` or a
+second cell.
+
+The figures below are those of the derivative's own layout and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.4
+   * - die, um
+     - 101.736 x 152.550
+     - not yet measured
+   * - die area, um2
+     - 15,520
+     - not yet measured
+   * - workload power at the typical corner, mW
+     - 26.9
+     - not yet measured
+   * - static IR drop within the block, VDD and VSS, 1.5 mW for each SRAM
+     - 0.60% and 0.54%
+     - not yet measured
+   * - share of the 2% left to the chip's grid, VDD and VSS
+     - 1.40% and 1.46%
+     - not yet measured
+
 Estimates
 ---------
 
