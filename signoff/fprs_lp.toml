@@ -101,6 +101,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte offset of an address is not decoded"
 
+# a gate of the age matrix opened beyond its bits' loads changes no port, so the
+# assertion beside it must fail the bench
+[[fault]]
+name = "age_matrix_gate_widened"
+build = "sed -i 's/assign enable = write & (alloc_select/assign enable = (alloc_select/' build/fprs_lp/src/rtl/fprs_select.sv"
+fails = "bench"
+
 [power]
 mode = "func"
 
