@@ -17,9 +17,17 @@
 # listed registers cut, where no point is left undecided.
 package require json
 
-set gated [expr {[lindex $argv 1] eq "-gated"}]
-if {$gated} {
-  set argv [lreplace $argv 1 1]
+# diff -added NAMES: registers that only the candidate has. Each is replaced by a new
+# input eco_added_N, in both netlists, so that they need no partner, and any register
+# that reads one compares against a free value.
+set gated 0
+set added {}
+while {[string match -* [lindex $argv 1]]} {
+  switch -- [lindex $argv 1] {
+    -gated { set gated 1; set argv [lreplace $argv 1 1] }
+    -added { set added [lindex $argv 2]; set argv [lreplace $argv 1 2] }
+    default { puts "FAIL eco diff: unknown option [lindex $argv 1]"; exit 1 }
+  }
 }
 lassign $argv mode run_dir golden candidate result
 set libraries [lrange $argv 5 end]
@@ -36,8 +44,8 @@ file mkdir $run_dir
 # each register in cut has its data pin driven from a new input eco_cut_N.
 # with gates taken as enables the cut register's clock is also taken from ahead
 # of its gates, or its enable would still differ and the cut would hold nothing.
-proc prepare {source target cut} {
-  global gated
+proc prepare {source target cut {replaced {}}} {
+  global gated added
   set file [open $source]
   set text [read $file]
   close $file
@@ -52,6 +60,26 @@ proc prepare {source target cut} {
     }
   }
   set inputs {}
+  set index 0
+  foreach register $replaced {
+    set name "\\$register "
+    set start [string first $name $text]
+    if {$start < 0 || [string first $name $text [expr {$start + 1}]] >= 0} {
+      puts "FAIL eco diff: added register $register is not found once in $source"
+      exit 1
+    }
+    set end [expr {[string first ");" $text $start] + 1}]
+    if {![regexp {\.QN?\(\s*([^\s)]+)\s*\)} [string range $text $start $end] -> output]} {
+      puts "FAIL eco diff: added register $register has no output in $source"
+      exit 1
+    }
+    set begin [expr {[string last "\n" $text $start] + 1}]
+    set text [string replace $text $begin $end "  assign $output = eco_added_$index;"]
+    incr index
+  }
+  for {set index 0} {$index < [llength $added]} {incr index} {
+    lappend inputs eco_added_$index
+  }
   set index 0
   foreach register $cut {
     set name "\\$register "
@@ -97,10 +125,10 @@ proc prepare {source target cut} {
 
 # one run of the tool in folder: returns its exit code and report
 proc check {folder mode cut} {
-  global golden candidate libraries gated
+  global golden candidate libraries gated added
   file mkdir $folder/in $folder/out
   prepare $golden $folder/in/golden.v $cut
-  prepare $candidate $folder/in/candidate.v $cut
+  prepare $candidate $folder/in/candidate.v $cut $added
   set file [open $folder/job.yaml w]
   puts $file "input_paths: \['in/golden.v', 'in/candidate.v'\]"
   puts $file "verilog_design1_top: fprs"
