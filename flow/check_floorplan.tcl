@@ -42,6 +42,12 @@ foreach name {platform_dir tech_lef cell_lefs macro_lef macro_cell die_size
               corridor_layer corridor_edge corridor_tracks corridor_spacing_tracks} {
   set setting($name) [$settings_interp eval [list set $name]]
 }
+# an outline drawn in the floorplan has its aspect, utilization and largest area as settings
+foreach name {die_aspect start_utilization die_area_limit} {
+  if {[$settings_interp eval [list info exists $name]]} {
+    set setting($name) [$settings_interp eval [list set $name]]
+  }
+}
 interp delete $settings_interp
 
 # floorplan, before scan and placement, in a database of its own
@@ -62,9 +68,16 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 verdict outline [expr {abs($die_height / $die_width - $target(aspect)) < 0.01}] \
   [format "die %.3f x %.3f um, height over width %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
-lassign $setting(die_size) setting_width setting_height
-verdict die [expr {[$die dx] == round($setting_width * $dbu) && [$die dy] == round($setting_height * $dbu)}] \
-  [format "die %.3f x %.3f um, setting %.3f x %.3f um" $die_width $die_height $setting_width $setting_height]
+if {$setting(die_size) ne {}} {
+  lassign $setting(die_size) setting_width setting_height
+  verdict die [expr {[$die dx] == round($setting_width * $dbu) && [$die dy] == round($setting_height * $dbu)}] \
+    [format "die %.3f x %.3f um, setting %.3f x %.3f um" $die_width $die_height $setting_width $setting_height]
+} else {
+  set die_area [expr {$die_width * $die_height}]
+  verdict die [expr {$die_area <= $setting(die_area_limit) && abs($die_height / $die_width - $setting(die_aspect)) < 0.01}] \
+    [format "die %.3f x %.3f um, %.1f um2 of %.1f um2 allowed, drawn for height over width %.3f" \
+       $die_width $die_height $die_area $setting(die_area_limit) $setting(die_aspect)]
+}
 
 set used 0.0
 foreach inst [$floorplan getInsts] {
@@ -337,8 +350,14 @@ foreach inst [$block getInsts] {
 verdict supplies [expr {$unconnected eq {}}] "[llength $unconnected] supply pins unconnected [lrange $unconnected 0 3]"
 
 # the flow's settings against the targets
-verdict settings_outline [expr {abs($setting_height / $setting_width - $target(aspect)) < 0.01}] \
-  [format "die_size %.3f x %.3f um, height over width %.3f" $setting_width $setting_height [expr {$setting_height / $setting_width}]]
+if {$setting(die_size) ne {}} {
+  verdict settings_outline [expr {abs($setting_height / $setting_width - $target(aspect)) < 0.01}] \
+    [format "die_size %.3f x %.3f um, height over width %.3f" $setting_width $setting_height [expr {$setting_height / $setting_width}]]
+} else {
+  verdict settings_outline [expr {$setting(die_aspect) == $target(aspect) && $setting(start_utilization) == $target(utilization)}] \
+    [format "die drawn for height over width %.3f at %.0f%% starting utilization" \
+       $setting(die_aspect) [expr {100 * $setting(start_utilization)}]]
+}
 verdict settings_keepout [expr {$setting(keepout_size) == $target(keepout_size) && $setting(keepout_centre) eq $target(keepout_centre)
                                 && $setting(keepout_layers) eq $target(keepout_layers)}] \
   "$setting(keepout_size) um at $setting(keepout_centre), blocked on $setting(keepout_layers)"

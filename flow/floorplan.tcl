@@ -33,6 +33,21 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# without a frozen die, the core is sized for the starting utilization in whole
+# sites and rows, and the die of the wanted aspect is drawn around it
+if {$die_size eq {}} {
+  set margin [expr {2 * $core_margin}]
+  set core_goal [expr {($cell_area + $macro_area) / $start_utilization}]
+  set linear [expr {$margin * (1 + $die_aspect)}]
+  set width [expr {($linear + sqrt($linear * $linear - 4 * $die_aspect * ($margin * $margin - $core_goal))) / (2 * $die_aspect)}]
+  set sites [expr {round(($width - $margin) / $site_width)}]
+  set rows [expr {round(($die_aspect * $width - $margin) / $row_height)}]
+  set die_size [list [format %.3f [expr {$sites * $site_width + $margin}]] [format %.3f [expr {$rows * $row_height + $margin}]]]
+  if {[tcl::mathop::* {*}$die_size] > $die_area_limit} {
+    error [format "floorplan: the die of %.1f um2 is larger than the %.1f um2 allowed" [tcl::mathop::* {*}$die_size] $die_area_limit]
+  }
+}
 lassign $die_size die_width die_height
 set sites [expr {round(($die_width - 2 * $core_margin) / $site_width)}]
 set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]

@@ -10,8 +10,11 @@ PLACED_NETLIST = $(BUILD_DIR)/place.v
 PLACED_DEF = $(BUILD_DIR)/place.def
 export BUILD_DIR PLATFORM_DIR SYNTH_NETLIST MACRO_LIB FUNC_SDC
 
+# a derivative's own settings over flow/settings.tcl; none for the releases
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
 
-FLOW_COMMON = flow/flow.mk flow/settings.tcl flow/libraries.tcl
+FLOW_COMMON = flow/flow.mk flow/settings.tcl flow/libraries.tcl $(LAYOUT_SETTINGS)
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl $(SYNTH_NETLIST) $(MACRO_LIB)
 PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/timing.tcl flow/scan_swap.tcl flow/slice_place.tcl \
   flow/scan_stitch.tcl flow/slice_report.tcl $(FUNC_SDC) $(BUILD_DIR)/floorplan.odb
@@ -220,6 +223,7 @@ floorplan-check: $(BUILD_DIR)/floorplan.def $(CHECK_DEF) $(BUILD_DIR)/scan_chain
 
 # the same check must fail on a layout with planted faults, and name each of them
 BAD_CASE = tests/cases/floorplan_bad
+BAD_SETTINGS ?= $(BAD_CASE)/settings.tcl
 BAD_DIR = $(BUILD_DIR)/floorplan_bad
 
 .PHONY: floorplan-check-bad
@@ -229,7 +233,7 @@ floorplan-check-bad: $(BUILD_DIR)/floorplan.def $(PLACED_DEF) $(BUILD_DIR)/scan_
 	  $(OPENROAD) -no_splash -exit $(BAD_CASE)/plant_faults.tcl > $(BAD_DIR)/plant.log 2>&1 \
 	  || (tail -20 $(BAD_DIR)/plant.log; false)
 	@FLOORPLAN_DEF=$(BAD_DIR)/floorplan.def CHECK_DEF=$(BAD_DIR)/place.def CHAIN_FILE=$(BUILD_DIR)/scan_chains.txt \
-	  FLOW_SETTINGS=$(BAD_CASE)/settings.tcl $(FLOORPLAN_CHECK) > $(BAD_DIR)/check.log 2>&1; \
+	  FLOW_SETTINGS=$(BAD_SETTINGS) $(FLOORPLAN_CHECK) > $(BAD_DIR)/check.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|floorplan check)" $(BAD_DIR)/check.log; \
 	  if [ $$status -ne 1 ]; then echo "the check ended with $$status on the bad case, not 1"; exit 1; fi
 	@missed=0; for item in $$(grep -v '^#' $(BAD_CASE)/expected_failures); do \

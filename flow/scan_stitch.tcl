@@ -1,11 +1,39 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# a flop's clock is the net at the root of its clock, back through clock gates and
+# buffers; a gate with a generated clock on its output starts a clock of its own
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    if {![get_property $pin is_port]} {
+      lappend clock_sources [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+}
+proc clock_root {net sources} {
+  while {[$net getName] ni $sources} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [[$driver getInst] findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set input [[$driver getInst] findITerm A]
+    } else {
+      break
+    }
+    if {[$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return [$net getName]
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [clock_root [[$inst findITerm CLK] getNet] $clock_sources]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
     incr clock_flops($clock)
   }
@@ -170,7 +198,7 @@ set clock_changes 0
 foreach members $chains {
   set previous {}
   foreach inst $members {
-    set clock [[$inst findITerm CLK] getNet]
+    set clock [clock_root [[$inst findITerm CLK] getNet] $clock_sources]
     if {$previous ne {} && $clock ne $previous} {
       incr clock_changes
     }

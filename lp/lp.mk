@@ -13,8 +13,8 @@ lp-src: $(LP_SRC)/sources.sum
 
 # a sub-make in the derivative's folder without its constraints would lay out release 1.1 there
 ifeq ($(BUILD_DIR),$(LP_DIR))
-ifneq ($(FUNC_SDC) $(DESIGN_FILE),$(LP_FUNC_SDC) lp/design.json)
-$(error $(LP_DIR) is built only with $(LP_FUNC_SDC) and lp/design.json; use the lp-* targets)
+ifneq ($(FUNC_SDC) $(DESIGN_FILE) $(LAYOUT_SETTINGS),$(LP_FUNC_SDC) lp/design.json lp/settings.tcl)
+$(error $(LP_DIR) is built only with $(LP_FUNC_SDC), lp/design.json and lp/settings.tcl; use the lp-* targets)
 endif
 endif
 
@@ -24,12 +24,15 @@ ifneq ($(BUILD_DIR),$(LP_DIR))
 # the flow's own rules, in the derivative's folder with its constraints, design file and clock gating
 LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_FILE=lp/design.json MACRO_LIB=$(MACRO_LIB) \
   FUNC_SDC=$(LP_FUNC_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) VIEW_LIBRARY=fprs_lp \
-  SYNTH_CLOCK_GATING=1
+  SYNTH_CLOCK_GATING=1 LAYOUT_SETTINGS=lp/settings.tcl
 
-.PHONY: lp-synth lp-place lp-final lp-sources lp-equiv lp-early
+.PHONY: lp-synth lp-floorplan lp-place lp-final lp-sources lp-equiv lp-early
 .PHONY: lp-floorplan-check lp-floorplan-check-bad lp-layout lp-checks
 lp-synth: $(LP_SRC)/sources.sum $(MACRO_LIB)
 	+$(LP_MAKE) synth
+
+lp-floorplan: lp-synth
+	+$(LP_MAKE) floorplan
 
 lp-place: lp-synth
 	+$(LP_MAKE) place
@@ -52,7 +55,7 @@ lp-floorplan-check: lp-place
 	+$(LP_MAKE) floorplan-check
 
 lp-floorplan-check-bad: lp-place
-	+$(LP_MAKE) floorplan-check-bad
+	+$(LP_MAKE) floorplan-check-bad BAD_SETTINGS=tests/cases/floorplan_bad/lp_settings.tcl
 
 # the four-state check reads the derivative's copy
 $(LP_SRC)/fprs_xcheck.sum: tb/fprs_xcheck.f $(LP_SRC)/sources.sum FORCE
