@@ -23,16 +23,17 @@ foreach inst [$block getInsts] {
 }
 
 # one tree from clk, through the axi clock gate
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$clock_tree_options
 
 # each SRAM gets a buffer of its own beside its clock pins, fed from the net
 # that feeds the nearest leaf buffer, so that it is clocked with the registers
 # around it. Its two pins load a leaf far more than a cluster of flip-flops.
+# Leaves behind a clock gate are passed over, because they stop with their gate.
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+  if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && ![behind_gate [$inst findITerm CLK]]} {
     dict set leaf_drivers [[[$net getFirstOutput] getInst] getName] [[$net getFirstOutput] getInst]
   }
 }

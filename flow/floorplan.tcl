@@ -125,7 +125,7 @@ if {[array size payload] != 6} {
 # macros' M4 obstructions end face to face, and the end-of-line rule wants
 # macro_stack_gap between them.
 set pin_pitch [expr {double([[[$db getTech] findLayer M4] getPitch]) / $dbu}]
-set macro_step [expr {ceil(($macro_height + $macro_stack_gap) / $pin_pitch - 1e-6) * $pin_pitch}]
+set macro_step [expr {ceil(($macro_height + max($macro_stack_gap, $macro_pass_gap)) / $pin_pitch - 1e-6) * $pin_pitch}]
 set stack_height [expr {2 * $macro_step + $macro_height}]
 set stack_bottom [expr {$core_margin + round(($core_height - $stack_height) / 2 / $row_height) * $row_height}]
 set stack_east [expr {[lindex $keepout_box 0] - $macro_clearance - $macro_channel}]
@@ -137,6 +137,31 @@ foreach copy {1 0} {
     $payload($copy,$part) setPlacementStatus FIRM
   }
   set stack_east [expr {$x - $macro_channel}]
+}
+
+# the channel between the stacks carries copy 0's pins across copy 1 on M6, which
+# leaves no room there for other nets; a soft blockage keeps logic out of the
+# channel, and repair may still put buffers into it
+if {$macro_channel_blockage} {
+  set channel_x1 [expr {round(($stack_east + $macro_channel + $macro_width) * $dbu)}]
+  set channel_x2 [expr {round(($stack_east + 2 * $macro_channel + $macro_width) * $dbu)}]
+  set channel_y1 [expr {round($stack_bottom * $dbu)}]
+  set channel_y2 [expr {round(($stack_bottom + $stack_height) * $dbu)}]
+  [odb::dbBlockage_create $block $channel_x1 $channel_y1 $channel_x2 $channel_y2] setSoft
+  puts [format "floorplan: soft blockage over the channel between the stacks, %.3f %.3f %.3f %.3f" \
+          {*}[lmap value [list $channel_x1 $channel_y1 $channel_x2 $channel_y2] {expr {double($value) / $dbu}}]]
+
+  # gaps between the macros of a stack let horizontal routes pass on M2 and M4
+  set west [expr {round(($stack_east + $macro_channel) * $dbu)}]
+  set east [expr {round(($stack_east + 2 * $macro_channel + 2 * $macro_width) * $dbu)}]
+  foreach part {0 1} {
+    set gap_y1 [expr {round(($stack_bottom + $part * $macro_step + $macro_height) * $dbu)}]
+    set gap_y2 [expr {round(($stack_bottom + ($part + 1) * $macro_step) * $dbu)}]
+    if {$gap_y2 - $gap_y1 < $row_height * $dbu} continue
+    [odb::dbBlockage_create $block $west $gap_y1 $east $gap_y2] setSoft
+    puts [format "floorplan: soft blockage over the gap above part %d, %.3f %.3f %.3f %.3f" $part \
+            {*}[lmap value [list $west $gap_y1 $east $gap_y2] {expr {double($value) / $dbu}}]]
+  }
 }
 
 # rows, taps and power

@@ -39,7 +39,7 @@ stage_figures "grt: routed"
 # repair on the global routes, which are updated for the changed nets
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$grt_repair_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt

@@ -33,13 +33,37 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    set clock [clock_root [[$inst findITerm CLK] getNet] $clock_sources]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock [clock_root $clock_net $clock_sources]
+    set gate [expr {[$clock_net getName] eq $clock ? "" : [$clock_net getName]}]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock $gate]
     incr clock_flops($clock)
   }
 }
 set flop_count [llength $flops]
 set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get clock_flops]] 0]
+
+# flops behind one clock gate are kept together, at the mean height of the group,
+# so that a chain seldom steps from one subtree of the clock into another and back
+proc gate_order {flops order} {
+  array set heights {}
+  foreach flop $flops {
+    if {[lindex $flop 4] ne ""} {
+      lappend heights([lindex $flop 4]) [lindex $flop 2]
+    }
+  }
+  set keyed {}
+  foreach flop [lsort -integer $order -index 2 $flops] {
+    set gate [lindex $flop 4]
+    if {$gate eq ""} {
+      set key [lindex $flop 2]
+    } else {
+      set key [expr {[tcl::mathop::+ {*}$heights($gate)] / double([llength $heights($gate)])}]
+    }
+    lappend keyed [list $key $flop]
+  }
+  return [lmap item [lsort -real $order -index 0 $keyed] {lindex $item 1}]
+}
 
 # sixteen strips by x, each climbing its west half and coming down its east half, so
 # that every chain starts and ends near its scan pins on the south edge; flops of other
@@ -59,9 +83,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
   }
   set half [expr {[llength $main] / 2}]
-  set up [lsort -integer -index 2 [lrange $main 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $main $half end]]
-  set other [lsort -integer -decreasing -index 2 $other]
+  set up [gate_order [lrange $main 0 [expr {$half - 1}]] -increasing]
+  set down [gate_order [lrange $main $half end] -decreasing]
+  set other [gate_order $other -decreasing]
   lappend chains [lmap flop [concat $up $down $other] {lindex $flop 0}]
   set first $last
 }

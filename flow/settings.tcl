@@ -45,7 +45,9 @@ set macro_orient MY
 set macro_clearance 1.0
 set macro_channel 6.0
 set macro_stack_gap 0.04
+set macro_pass_gap 0.0
 set macro_halo 1.08
+set macro_channel_blockage 0
 
 # pins
 set pin_layer_horizontal M4
@@ -64,6 +66,7 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set port_skew_limit 30.0
 set clock_slew_limit 60.0
+set clock_tree_options {}
 
 # repair, in ps
 set setup_margin 60.0
@@ -75,6 +78,7 @@ set clock_layers M4-M7
 # it carries copy 0's pins across copy 1, so no layer's capacity is held back.
 set routing_adjustment {M2-M7 0.0}
 set congestion_iterations 100
+set grt_repair_options {}
 set route_slack_limit 30.0
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
