@@ -27,7 +27,7 @@ LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_FILE=lp/design.json MACRO_LIB=$(MAC
   SYNTH_CLOCK_GATING=1 LAYOUT_SETTINGS=lp/settings.tcl
 
 .PHONY: lp-synth lp-floorplan lp-place lp-final lp-sources lp-equiv lp-early
-.PHONY: lp-floorplan-check lp-floorplan-check-bad lp-layout lp-checks
+.PHONY: lp-floorplan-check lp-floorplan-check-bad lp-slice-check lp-check-vt lp-layout lp-checks
 lp-synth: $(LP_SRC)/sources.sum $(MACRO_LIB)
 	+$(LP_MAKE) synth
 
@@ -56,6 +56,12 @@ lp-floorplan-check: lp-place
 
 lp-floorplan-check-bad: lp-place
 	+$(LP_MAKE) floorplan-check-bad BAD_SETTINGS=tests/cases/floorplan_bad/lp_settings.tcl
+
+lp-slice-check: lp-final
+	+$(LP_MAKE) slice-check
+
+lp-check-vt: lp-final
+	+$(LP_MAKE) check-vt
 
 # the four-state check reads the derivative's copy
 $(LP_SRC)/fprs_xcheck.sum: tb/fprs_xcheck.f $(LP_SRC)/sources.sum FORCE
