@@ -139,9 +139,9 @@ foreach copy {1 0} {
   set stack_east [expr {$x - $macro_channel}]
 }
 
-# the channel between the stacks carries copy 0's pins across copy 1 on M6, which
-# leaves no room there for other nets; a soft blockage keeps logic out of the
-# channel, and repair may still put buffers into it
+# copy 0's pins leave through the channel between the stacks and cross copy 1 on
+# M6, which leaves no room there for other nets. Soft blockages keep logic out of
+# the channel, and repair may still put buffers into it.
 if {$macro_channel_blockage} {
   set channel_x1 [expr {round(($stack_east + $macro_channel + $macro_width) * $dbu)}]
   set channel_x2 [expr {round(($stack_east + 2 * $macro_channel + $macro_width) * $dbu)}]
