@@ -82,10 +82,12 @@ foreach layer_name $keepout_layers {
 }
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" {*}$keepout_box]
 
-# rows stop at the keep-out, so that no rail, tap or filler lands in it
+# rows stop at the keep-out, so that no rail, tap or filler lands in it. A row whose
+# rail reaches into the keep-out stops too, because its rail is cut there.
+set rail_half_width [expr {round(0.009 * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2} continue
+  if {[$box yMax] + $rail_half_width <= $keepout_y1 || [$box yMin] - $rail_half_width >= $keepout_y2} continue
   lassign [$row getOrigin] row_x row_y
   set spacing [$row getSpacing]
   set west_sites [expr {($keepout_x1 - $row_x) / $spacing}]
@@ -139,9 +141,9 @@ foreach copy {1 0} {
   set stack_east [expr {$x - $macro_channel}]
 }
 
-# copy 0's pins leave through the channel between the stacks and cross copy 1 on
-# M6, which leaves no room there for other nets. Soft blockages keep logic out of
-# the channel, and repair may still put buffers into it.
+# the channel between the stacks carries copy 0's pins across copy 1 on M6, which
+# leaves no room there for other nets; a soft blockage keeps logic out of the
+# channel, and repair may still put buffers into it
 if {$macro_channel_blockage} {
   set channel_x1 [expr {round(($stack_east + $macro_channel + $macro_width) * $dbu)}]
   set channel_x2 [expr {round(($stack_east + 2 * $macro_channel + $macro_width) * $dbu)}]
