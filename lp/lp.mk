@@ -21,8 +21,11 @@ endif
 # the rules below run from the top folder; the derivative's own sub-makes leave them out
 ifneq ($(BUILD_DIR),$(LP_DIR))
 
-# the flow's own rules, in the derivative's folder with its constraints, design file and clock gating
+# the flow's own rules, in the derivative's folder with its constraints, design file, netlist,
+# settings, clock gating and cell name. The netlist is named, because release 1.1's exported
+# one would otherwise be the floorplan's prerequisite.
 LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_FILE=lp/design.json MACRO_LIB=$(MACRO_LIB) \
+  SYNTH_NETLIST=$(LP_DIR)/synth/fprs.v VIEW_CELL=fprs_lp \
   FUNC_SDC=$(LP_FUNC_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) VIEW_LIBRARY=fprs_lp \
   SYNTH_CLOCK_GATING=1 LAYOUT_SETTINGS=lp/settings.tcl
 
@@ -78,9 +81,12 @@ lp-checks: lp-layout $(LP_SRC)/fprs_xcheck.f
 	$(LP_MAKE) slice-check || status=1; \
 	$(LP_MAKE) check-vt || status=1; \
 	$(LP_MAKE) scan-shift SCAN_NETLIST=$(LP_DIR)/final.v SCAN_DIR=$(LP_DIR)/scan || status=1; \
+	$(MAKE) lp-scan-shift-gate-bad LP_SCAN_NETLIST=$(LP_DIR)/final.v || status=1; \
 	$(MAKE) xcheck XCHECK_FILES=$(LP_SRC)/fprs_xcheck.f XCHECK_DIR=$(LP_DIR)/xcheck || status=1; \
+	$(MAKE) lp-release-diff || status=1; \
 	cmp -s $(LP_DIR)/fprs.sources.toml signoff/fprs_lp.sources.toml \
 	  || echo "signoff/fprs_lp.sources.toml differs from the one built from the derivative's layout"; \
 	exit $$status
 
 endif
+include lp/handoff.mk
