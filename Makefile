@@ -44,15 +44,15 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 
 # the project's own checks first, then the sign-off command on release 1.1's
 # layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the same for
-# the ECO of release 1.2 and for the 1.0 GHz grade, each followed by its
-# hand-off views, checked against its whole run's figures, never timed again
-# into its folder.
+# the ECO of release 1.2, the 1.0 GHz grade and the clock-gated derivative,
+# each followed by its hand-off views, checked against its whole run's
+# figures, never timed again into its folder.
 # there is one level, so there is no flat timing across a hierarchy to run.
 # each step is a line of its own, because make -n runs every line that calls
 # make, and a sign-off run sharing such a line would then run for real.
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
-signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout grade-layout
+signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout grade-layout lp-layout
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || echo floorplan-check >> $(SIGNOFF_FAILED)
 	$(MAKE) slice-check || echo slice-check >> $(SIGNOFF_FAILED)
@@ -77,10 +77,14 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout grade-
 	signoff run signoff/fprs_1ghz.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_1ghz.toml >> $(SIGNOFF_FAILED)
 	$(MAKE) grade-handoff grade-handoff-check-bad GRADE_SIGNOFF_REPORT=build/signoff/fprs_1ghz/report.json \
 	  || echo grade-handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) lp-checks || echo lp-checks >> $(SIGNOFF_FAILED)
+	signoff run signoff/fprs_lp.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_lp.toml >> $(SIGNOFF_FAILED)
+	$(MAKE) lp-handoff lp-handoff-check-bad LP_SIGNOFF_REPORT=build/signoff/fprs_lp/report.json \
+	  || echo lp-handoff >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # each grade's views in a folder of its own, checked against its own timing run
-handoff: eco-handoff grade-handoff
+handoff: eco-handoff grade-handoff lp-handoff
 
 clean:
 	rm -rf $(BUILD_DIR)

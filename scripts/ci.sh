@@ -52,6 +52,15 @@ step grade-equivalence after grade-placement make grade-equiv
 step grade-early after grade-placement make grade-early
 step grade-floorplan after grade-placement make grade-floorplan-check
 step grade-floorplan-bad after grade-placement make grade-floorplan-check-bad
+step lp-source make lp-src
+step lp-function after lp-source signoff run signoff/fprs_lp.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-lp-function
+step lp-synthesis make lp-synth
+step lp-placement after lp-synthesis make lp-place
+step lp-equivalence after lp-placement make lp-equiv
+step lp-early after lp-placement make lp-early
+step lp-floorplan after lp-placement make lp-floorplan-check
+step lp-floorplan-bad after lp-placement make lp-floorplan-check-bad
 step reset-sweep make reset-sweep
 step contract-bad make contract-bad
 
