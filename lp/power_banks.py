@@ -508,16 +508,15 @@ def main():
         stop = statistics.mean(stop_w(r) for r in members)
         per_register = (1 - share) * stop + feedback_w / len(members)
         breakeven = gate_w(share, 2 * CLOCK_HZ * share * (1 - share), 8) / per_register if per_register > 0 else math.inf
-        # synthesis names a register with a load enable _DFFE_; where its cone was too large to follow
-        # the register is counted as loading in every cycle
+        # synthesis names a register with a load enable _DFFE_, and one whose hold is not found
+        # within the cone's depth is counted as loading in every cycle
         unresolved = sum(1 for r in members if "_DFFE_" in r and r not in hold and not gate_of.get(r))
         rows.append([bank, len(members), unresolved, sum(1 for r in members if gate_of.get(r)), len(bank_gates),
                      internal, switching, leakage, internal + switching + leakage, feedback_w, gates_w,
                      share, breakeven, best[1] or "", best[2] or "", best[0], note])
 
     def instance_sum(names):
-        totals = [sum(power.get(n, (0, 0, 0))[i] for n in names) for i in range(3)]
-        return totals
+        return [sum(power.get(n, (0, 0, 0))[i] for n in names) for i in range(3)]
 
     feedback_gates = {c for chain in feedback.values() for c in chain}
     clock_cells = [n for n in tree if cells[n][0] not in gates]
