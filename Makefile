@@ -14,6 +14,8 @@ include tools/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include tools/lp.mk
+include tools/power.mk
+include lp/power.mk
 
 .PHONY: all ci early check-vt signoff handoff clean
 all: place
