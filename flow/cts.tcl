@@ -25,6 +25,43 @@ foreach inst [$block getInsts] {
 # one tree from clk, through the axi clock gate
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$clock_tree_options
 
+# a gate with few registers behind one buffer drives them itself, because the buffer
+# costs more clock power than the slew that it saves
+set direct_gates {}
+if {$gate_direct_sinks > 0} {
+  set direct 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  foreach inst $gates {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set leaf [[$buffer findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] > $gate_direct_sinks} continue
+    if {[llength [lsearch -all -inline -not -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] SDFH*]] > 0} continue
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    lappend direct_gates [list $inst [$buffer getMaster] [$buffer getLocation] [$leaf getName]]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr direct
+  }
+  puts "clock: $direct gates drive their registers without a buffer"
+}
+
 # each SRAM gets a buffer of its own beside its clock pins, fed from the net
 # that feeds the nearest leaf buffer, so that it is clocked with the registers
 # around it. Its two pins load a leaf far more than a cluster of flip-flops.
@@ -75,6 +112,39 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# a gate whose registers then see too slow an edge gets its buffer back
+set restored 0
+foreach item $direct_gates {
+  lassign $item gate master location leaf_name
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set worst 0.0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst <= $gate_direct_slew} continue
+  set buffer [odb::dbInst_create $block $master ${leaf_name}_buffer]
+  set leaf [odb::dbNet_create $block $leaf_name]
+  $leaf setSigType CLOCK
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  incr restored
+}
+if {$restored > 0} {
+  puts "clock: $restored gates got their buffer back for a clock edge slower than $gate_direct_slew ps"
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
 stage_figures "cts: tree built"
 clock_figures "cts: tree built"
 report_clock_skew > $report_dir/cts_skew.rpt

@@ -67,6 +67,8 @@ set clock_wire_layer M5
 set port_skew_limit 30.0
 set clock_slew_limit 60.0
 set clock_tree_options {}
+set gate_direct_sinks 0
+set gate_direct_slew 0.0
 
 # repair, in ps
 set setup_margin 60.0

@@ -12,6 +12,8 @@ set macro_channel_blockage 1
 # clock tree
 set report_gated_sinks 1
 set clock_tree_options {-max_slew 40}
+set gate_direct_sinks 20
+set gate_direct_slew 80.0
 
 # global route
 # the nets that repair changes lost up to 65 ps when they were routed again
