@@ -750,6 +750,97 @@ need it. In the routed grade 7.8% of cells are SLVT, and 3,101 of those
 on result to operand (run r21). Its synthesized cells must fit the fixed
 core at the floorplan check's 50% within 1%, which leaves at most 6,233 um2.
 
+Clock-gated derivative
+----------------------
+
+The clock-gated derivative is release 1.2 at 900 MHz with the clocks of its
+register banks gated while they hold their value. Its function at the ports
+is release 1.2's cycle for cycle, and its ports, clocks, modes, port budgets
+and constraints are release 1.2's, except that the constraints find the AXI
+clock gate by its instance name (``u_axi_clk_gate.u_icg``), because the
+banks' gates share its cell and module. Its goal is a workload power at TT of
+at most 22.0 mW, against release 1.2's 26.86 mW, and it is released as
+release 1.4 with the cell name ``fprs_lp``.
+
+Every gate is the kit's integrated clock gate (``ICGx2_ASAP7_75t_L``) with
+its test enable on ``scan_en``, so that every register shifts in every shift
+cycle. Synthesis turns the load enables that a bank shares into gates, which
+takes out each register's feedback gate. Where a bank's enables differ bit by
+bit, the RTL groups the bank behind ``fprs_clock_gate`` instances, and each
+bit keeps its own write enable inside its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - registers
+     - gated by
+   * - station source tags and destinations, timers
+     - 1,408 and 384
+     - the entry's allocation and the timer's advance, by synthesis
+   * - age matrix (``u_select.g_row``)
+     - 1,956 of 2,016
+     - row and block of 16 columns, in the RTL
+   * - payload and operand words, history words
+     - 656 and 492
+     - the payload load, the issue valid and the history's result bits, by synthesis
+   * - dispatch's kept words, wakeup line tags, grants, picks, AXI data and the rest
+     - 1,009
+     - their own loads, by synthesis
+   * - station state, producers, ready and valid bits, counters, capture, input and port registers
+     - 1,932
+     - not gated
+
+In all 5,905 of the 7,837 registers are gated, by 536 gates (399 from
+synthesis, 136 in the RTL and the AXI clock's gate).
+
+The age-matrix bit of entries i and j needs a clock only when i or j is
+allocated, so the group of row i and columns b to b + B − 1 is enabled by
+``write`` and an allocation of i or of any column in the block. The group
+is clocked in about (1 + B) of 64 allocations. Its clock-pin load per bit and
+cycle is 2.19/B + 0.47 (1 + B)/64 fF against 0.47 fF ungated, which is
+least at B = √(64 × 2.19 / 0.47) ≈ 17, so B is 16. A group at the diagonal
+with fewer than six bits stays on ``clk``, since its gate would cost more
+than it saves. This gives 136 gates over 1,956 bits.
+
+The input words take their pins in every cycle that the pipe is not held, so
+a gate would stay open in 98% of cycles. Their enable would also have to come
+from the valid pins, which would put logic between an input and its port
+register. They stay ungated.
+
+The history words load only when a result moves into them. Each stage's
+result bit (``add_hist_result_q`` and ``mul_hist_result_q``, four registers
+new in the derivative) carries the input register's valid bit along the
+stages, and is reset by the core reset. The insertion-valid bits cannot serve
+as the enable, because the crossbar and the capture write take a stage by the
+consumer's timer, also after the bit is cleared. A history word that is not
+loaded is never read, because every reader selects a stage only for a result
+that the pipe presented at its latency. The valid and tag bits advance as in
+release 1.2. These six words are the only registers whose load condition
+changes.
+
+An assertion beside each RTL gate requires its enable to equal the OR of the
+write enables of the registers behind it, and one beside the history requires
+the result bits to follow the valid bits. A gate enable that is widened
+changes no port, so only these assertions make the testbench fail on it.
+
+The outline is derived as release 1.1's was: 5,714 um2 of standard cells and
+1,405 um2 of SRAMs at 50% need a core of 14,227 um2, which at 1.5 to 1 is
+97.038 by 146.610 um, and with the 1.08 um margin a die of 99.198 by
+148.770 um (14,758 um2, run r25). The keep-out is 14 by 14 um centred at 65%
+and 55% of this outline, at x 57.479 to 71.479 um and y 74.824 to 88.824 um,
+and the monitor corridor runs on M6 from its west side to the east edge at y
+81.152 to 82.272 um. The pins keep release 1.2's edges and order, spread over
+the new edges, and each of the 82 bits owns five cell rows of the east edge.
+The three SRAMs of a stack stand 4.32 um apart, with soft blockages over the
+gaps and the pin channel, so that routes cross the stacks on M2 and M4 as well
+as on M6. The slice band runs from x 86.130 um to the east edge.
+
+The clock tree balances gated and free-running registers together. A gate
+with up to 20 registers behind a single buffer drives them without it, unless
+its registers' clock edge would then pass 80 ps at SS, because the buffer
+costs more clock power than the slew that it saves.
+
 Sizes and margins
 -----------------
 

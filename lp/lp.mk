@@ -88,5 +88,13 @@ lp-checks: lp-layout $(LP_SRC)/fprs_xcheck.f
 	  || echo "signoff/fprs_lp.sources.toml differs from the one built from the derivative's layout"; \
 	exit $$status
 
+# the derivative's picture for runs/
+.PHONY: lp-image
+lp-image: lp-layout
+	+$(LP_MAKE) final-image
+
+runs/layout_lp.png: lp-image
+	convert $(LP_DIR)/reports/final.png -resize 320x -colors 32 PNG8:$@
+
 endif
 include lp/handoff.mk
