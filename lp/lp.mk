@@ -88,6 +88,20 @@ lp-checks: lp-layout $(LP_SRC)/fprs_xcheck.f
 	  || echo "signoff/fprs_lp.sources.toml differs from the one built from the derivative's layout"; \
 	exit $$status
 
+# leakage of the derivative at the slow corner, from the layout's own power report
+$(LP_DIR)/reports/leakage.sum: grade/leakage.tcl $(FLOW_COMMON) $(LP_FUNC_SDC) $(LP_DIR)/final.odb FORCE
+	$(input_sums)
+
+$(LP_DIR)/reports/leakage.rpt: $(LP_DIR)/reports/leakage.sum
+	@mkdir -p $(LP_DIR)/logs
+	LEAKAGE_DB=$(LP_DIR)/final.odb LEAKAGE_REPORT=$@.new FUNC_SDC=$(LP_FUNC_SDC) \
+	  $(LAYOUT) grade/leakage.tcl > $(LP_DIR)/logs/leakage.log 2>&1 || (tail -20 $(LP_DIR)/logs/leakage.log; false)
+	mv $@.new $@
+	@grep "^leakage:" $(LP_DIR)/logs/leakage.log
+
+.PHONY: lp-leakage
+lp-leakage: lp-layout $(LP_DIR)/reports/leakage.rpt
+
 # the derivative's picture for runs/
 .PHONY: lp-image
 lp-image: lp-layout
