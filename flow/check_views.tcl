@@ -261,7 +261,10 @@ proc check_lef {} {
   }
 
   # keep-out open on the layers the floorplan blocks
-  set blockages [$block getBlockages]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend blockages $blockage }
+  }
   if {[llength $blockages] != 1} {
     fail lef_keepout "[llength $blockages] placement blockages in the final layout, expected the keep-out alone"
     return
@@ -311,7 +314,10 @@ proc check_corridor {} {
   global corridor_layer corridor_tracks corridor_spacing_tracks dbu
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set blockages [$block getBlockages]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend blockages $blockage }
+  }
   set keepout [[lindex $blockages 0] getBBox]
   set corridors {}
   foreach obstruction [$block getObstructions] {

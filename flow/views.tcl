@@ -144,8 +144,12 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# the keep-out as the floorplan left it
-set blockages [$block getBlockages]
+# the keep-out as the floorplan left it. Soft blockages only keep logic out of
+# channels and are no part of the abstract.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} { lappend blockages $blockage }
+}
 if {[llength $blockages] != 1} {
   error "views: [llength $blockages] placement blockages, expected the keep-out alone"
 }
