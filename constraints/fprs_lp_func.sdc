@@ -47,17 +47,22 @@ set axi [at_mean_arrival axi_clk]
 # can stand 5 ps before that of the layout's own pick.
 set input_min [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
 
+# the layout also repairs output hold past the budget. The clock tree path of the
+# views spans the gated branches, and a chip that captures at its latest end sees
+# up to 45 ps less hold at an output than the block's own timing gives.
+set output_min [expr {[info exists ::env(OUTPUT_HOLD_MARGIN)] ? $::env(OUTPUT_HOLD_MARGIN) : 0}]
+
 # dispatch
 set dispatch_in [get_ports -filter "direction == input" disp_*]
 set_input_delay {*}$core -max 445 $dispatch_in
 set_input_delay {*}$core -min $input_min $dispatch_in
 set_output_delay {*}$core -max 500 [get_ports disp_ready]
-set_output_delay {*}$core -min 0 [get_ports disp_ready]
+set_output_delay {*}$core -min $output_min [get_ports disp_ready]
 
 # operand ports and hold
 set issue_out [get_ports {add_iss_* mul_iss_* pipe_hold}]
 set_output_delay {*}$core -max 500 $issue_out
-set_output_delay {*}$core -min 0 $issue_out
+set_output_delay {*}$core -min $output_min $issue_out
 
 # pipe results
 set result_in [get_ports {add_res_* mul_res_*}]
@@ -69,7 +74,7 @@ set load_in [get_ports -filter "direction == input" ld_*]
 set_input_delay {*}$core -max 610 $load_in
 set_input_delay {*}$core -min $input_min $load_in
 set_output_delay {*}$core -max 500 [get_ports ld_hold]
-set_output_delay {*}$core -min 0 [get_ports ld_hold]
+set_output_delay {*}$core -min $output_min [get_ports ld_hold]
 
 # axi4-lite
 set axi_in [get_ports -filter "direction == input" s_axi_*]
@@ -77,7 +82,7 @@ set axi_out [get_ports -filter "direction == output" s_axi_*]
 set_input_delay {*}$axi -max 1110 $axi_in
 set_input_delay {*}$axi -min $input_min $axi_in
 set_output_delay {*}$axi -max 1110 $axi_out
-set_output_delay {*}$axi -min 0 $axi_out
+set_output_delay {*}$axi -min $output_min $axi_out
 
 # axi clock enable, timed at the gate
 set_input_delay {*}$core -max 555 [get_ports axi_clk_en]
@@ -88,7 +93,7 @@ set scan_in [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -max 500 $scan_in
 set_input_delay {*}$core -min $input_min $scan_in
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -min $output_min [get_ports scan_out*]
 
 # both resets are asynchronous and go only to their two-stage synchronizers. The bound of one core
 # period keeps their wires short, and hold is left out because the synchronizers absorb any arrival.

@@ -29,6 +29,17 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$
 # costs more clock power than the slew that it saves
 set direct_gates {}
 if {$gate_direct_sinks > 0} {
+  # port registers keep their buffer, so that they stay near the mean arrival that
+  # the port budgets count from
+  set inputs [get_ports -filter "direction == input" {disp_* add_res_* mul_res_* ld_* s_axi_* axi_clk_en}]
+  set outputs [get_ports -filter "direction == output" {disp_* add_iss_* mul_iss_* pipe_hold ld_hold s_axi_*}]
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_property $pin instance]] 1
+    }
+  }
+
   set direct 0
   set gates {}
   foreach inst [$block getInsts] {
@@ -50,6 +61,7 @@ if {$gate_direct_sinks > 0} {
     }
     if {[llength $sinks] > $gate_direct_sinks} continue
     if {[llength [lsearch -all -inline -not -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] SDFH*]] > 0} continue
+    if {[llength [lmap iterm $sinks {expr {[dict exists $port_registers [[$iterm getInst] getName]] ? 1 : [continue]}}]] > 0} continue
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $gated_net

@@ -29,11 +29,12 @@ define input_sums
 endef
 
 # the layout stages leave scan_en free, so that repairs also see the scan paths,
-# and hold the inputs 5 ps past their budget. Everything else, sign-off and the
-# views included, holds scan_en at 0 in func and times the budgets as written.
+# and hold the inputs 5 ps past their budget, and the outputs LAYOUT_OUTPUT_HOLD
+# ps past theirs where it is set. Everything else, sign-off and the views
+# included, holds scan_en at 0 in func and times the budgets as written.
 define layout_stage
 	@mkdir -p $(BUILD_DIR)/logs
-	SCAN_EN_FREE=1 PORT_HOLD_MARGIN=5 $(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	SCAN_EN_FREE=1 PORT_HOLD_MARGIN=5 $(if $(LAYOUT_OUTPUT_HOLD),OUTPUT_HOLD_MARGIN=$(LAYOUT_OUTPUT_HOLD) )$(LAYOUT) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
 	  || (tail -30 $(BUILD_DIR)/logs/$(1).log; false)
 	@grep -E "^(floorplan|pins|scan|slice|place|clock|cts|grt|route|eco|final|views):" $(BUILD_DIR)/logs/$(1).log
 endef

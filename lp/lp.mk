@@ -27,7 +27,7 @@ ifneq ($(BUILD_DIR),$(LP_DIR))
 LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) DESIGN_FILE=lp/design.json MACRO_LIB=$(MACRO_LIB) \
   SYNTH_NETLIST=$(LP_DIR)/synth/fprs.v VIEW_CELL=fprs_lp \
   FUNC_SDC=$(LP_FUNC_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) VIEW_LIBRARY=fprs_lp \
-  SYNTH_CLOCK_GATING=1 LAYOUT_SETTINGS=lp/settings.tcl
+  SYNTH_CLOCK_GATING=1 LAYOUT_SETTINGS=lp/settings.tcl LAYOUT_OUTPUT_HOLD=25
 
 .PHONY: lp-synth lp-floorplan lp-place lp-final lp-sources lp-equiv lp-early
 .PHONY: lp-floorplan-check lp-floorplan-check-bad lp-slice-check lp-check-vt lp-layout lp-checks
