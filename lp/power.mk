@@ -56,23 +56,24 @@ $(eval $(call placed_power,$(ECO_DIR)/power,$(ECO_DIR)/final.odb,$(ECO_DIR)/fina
 # the derivative's placed database has no clock tree yet, so it gets a trial
 # tree; POWER_LP_CLOCKS=ideal leaves the tree out
 POWER_LP_CLOCKS ?= trial
-$(eval $(call placed_power,$(LP_DIR)/power,$(LP_DIR)/place.odb,$(LP_DIR)/place.v,$(LP_FUNC_SDC),$(LP_SRC),$(POWER_LP_CLOCKS),r23a,lp-place))
+POWER_LP_RUN ?= r23a
+$(eval $(call placed_power,$(LP_DIR)/power,$(LP_DIR)/place.odb,$(LP_DIR)/place.v,$(LP_FUNC_SDC),$(LP_SRC),$(POWER_LP_CLOCKS),$(POWER_LP_RUN),lp-place))
 
 .PHONY: eco-power lp-power
 eco-power: $(ECO_DIR)/power/summary.tsv $(ECO_DIR)/power/banks.tsv
 
 lp-power: $(LP_DIR)/power/summary.tsv $(LP_DIR)/power/banks.tsv
 
-# the derivative's first placed figure and its table by bank, kept in runs/
-POWER_LP_RECORD = runs/power_r23a_summary.tsv runs/power_r23a.tsv runs/power_r23a_groups.tsv
+# the derivative's placed figure and its table by bank, kept in runs/ under the run's name
+POWER_LP_RECORD = $(addprefix runs/power_$(POWER_LP_RUN),_summary.tsv .tsv _groups.tsv)
 
-runs/power_r23a_summary.tsv: $(LP_DIR)/power/summary.tsv
+runs/power_$(POWER_LP_RUN)_summary.tsv: $(LP_DIR)/power/summary.tsv
 	cp $< $@
 
-runs/power_r23a.tsv: $(LP_DIR)/power/banks.tsv
+runs/power_$(POWER_LP_RUN).tsv: $(LP_DIR)/power/banks.tsv
 	cp $< $@
 
-runs/power_r23a_groups.tsv: $(LP_DIR)/power/groups.tsv
+runs/power_$(POWER_LP_RUN)_groups.tsv: $(LP_DIR)/power/groups.tsv
 	cp $< $@
 
 .PHONY: lp-power-record
