@@ -11,7 +11,8 @@ an ECO on release 1.1's layout, and rows R32 to R35 are that change's own
 hazards. Rows R36 to R43 were found when release 1.2 was rebuilt from a clean
 checkout and its verification was read again. Rows G1 to G6 were found in
 the plan of the 1.0 GHz grade, a second speed grade of release 1.2 for the
-same site. Each finding was worked as a
+same site. Rows L1 to L8 were found in the plan of the clock-gated
+derivative, and rows R44 to R46 while it was laid out. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -300,3 +301,58 @@ covers the finding.
      - minor
      - Failing paths are sorted by class before and after the layout, SLVT cells are counted by the class of their worst path, leakage is also reported at SS and 100 C from the layout's own power report, and the Liberty library and the manifest carry the grade's name while the cell stays ``fprs``.
      - runs r20 and r21: no SLVT cell on result to operand, 3,101 of 4,345 on wakeup and select and on dispatch to ready; ``make grade-leakage``; the grade's ``MANIFEST`` and Liberty views
+   * - L1
+     - The history words and the input words load in every cycle without a hold, so gates inferred from their enables stay open. An age-matrix group of a row and eight columns is clocked in (1 + 8)/64 of cycles, not 2/64, and the kit's gate has a 2.19 fF clock pin against 0.47 fF for a register. The plan's estimate became about 22.0 mW against a goal of 21.5 mW.
+     - serious
+     - The history words load only when a result moves into them, the input words stay ungated, the age-matrix groups are sized by their clock-pin load (16 columns), the gates are costed with the kit's pin capacitance, and the goal is 22.0 mW. Gating choices are judged by sign-off's power check on whole layouts and by a placed power figure.
+     - release 1.2's power by bank (``runs/power_release_1_2.rst``); placed power of run r23a; sign-off power of runs r24, r25 and r26 (21.78 mW)
+   * - L2
+     - A group enable of the age matrix tied high clocks its bits in every cycle and changes no port in any cycle, so the mutant survives the locked testbench.
+     - serious
+     - An assertion beside each RTL gate requires its enable to equal the OR of the write enables of the registers behind it. Mutants of a test enable show only in shift; sign-off proves those that stay on ``scan_en`` equal in function, and the scan shift simulation through every chain on the final netlist, with every functional enable held at 0, covers the others.
+     - fault ``age_matrix_gate_widened``: the testbench fails in ``test=workload`` on ``gate_enable_exact``; ``make lp-scan-shift-gate-bad``; the mutant check of run r26
+   * - L3
+     - The timers advance in every cycle that a source is woken or late, and the input words' enables would have to come from the valid pins, which would put logic between an input and its port register.
+     - minor
+     - The table counts the timers from their measured load share, and the input words are not gated.
+     - release 1.2's power by bank; the derivative's synthesized netlist (no gate on ``add_res_q``, ``mul_res_q`` or ``ld_data_q``)
+   * - L4
+     - A word gate in the slice band would drive 82 registers over about 140 um, and hold paths between neighbouring history columns become plain register to register once the feedback gate is gone.
+     - minor
+     - Synthesis splits each word into gates of about 15 registers, each driving a buffer or its registers directly, and hold buffers in the band keep the slice registers on their sites. The path into ``u_station.ready_q`` is watched.
+     - slice check of run r26: 1,312 registers at 0.000 um, in bit order, result to operand +672.1 ps; the worst path into ``u_station.ready_q`` +88.2 ps at the layout's extraction
+   * - L5
+     - The derivative's LEF has another size and pin places, so a view named ``fprs`` could be mixed with release 1.2's by the chip.
+     - minor
+     - Every hand-off view names the cell ``fprs_lp``, while the RTL top and sign-off stay ``fprs``.
+     - the view check's ten name checks, each seen to fail on its damaged copy (``make lp-handoff-check-bad``, run r26)
+   * - L6
+     - The constraints found the AXI gate by a pattern on its cell and an ``axi`` and ``gate`` name, which the banks' ``fprs_clock_gate`` instances can match.
+     - minor
+     - The derivative's constraints find the gate by its instance name and stop with an error if it is missing.
+     - sign-off's ``sdc`` and ``clocks`` checks of run r26; ``axi_clk`` reaches its 155 registers
+   * - L7
+     - With ``scan_en`` free every gate appears open, and the drop near the stacks is set by the SRAMs' fixed 9 mW, not by the logic.
+     - minor
+     - Sign-off's power runs in ``func``, whose constraints hold ``scan_en`` at 0, and the IR drop is checked on the derivative's own outline and straps.
+     - sign-off's ``power`` and ``ir`` checks of run r26
+   * - L8
+     - The equivalence checks prove the derivative's netlist against its own patched RTL only.
+     - minor
+     - The register diff of the ECO flow runs between release 1.2's synthesized netlist and the derivative's with gates taken as enables, and must end on a proof with only the listed load changes cut. The four result bits that only the derivative has are listed as added and replaced by free inputs.
+     - ``make lp-release-diff``: 492 history bits cut, 4 added, the other 7,341 registers equal release 1.2's; fault ``lp_register_not_listed``
+   * - R44
+     - A sub-make in the grade's or the derivative's folder took release 1.1's exported netlist as its floorplan's prerequisite, so a new netlist of its own would have left its floorplan and placement as they were.
+     - minor
+     - The grade's and the derivative's sub-makes name their own netlist.
+     - ``make -p`` of the sub-make lists the folder's own netlist as the floorplan's prerequisite
+   * - R45
+     - On the derivative's outline the row just above the keep-out kept its sites, while its rail, which reaches 9 nm into the keep-out, was cut there, so 20 cells above the keep-out were off the VDD grid.
+     - minor
+     - A row whose rail reaches into the keep-out stops at it too. Release rows are unchanged, because their rails stay at least 0.1 um clear.
+     - the grid check of the placement stage on the derivative's outline; release 1.1's floorplan DEF unchanged
+   * - R46
+     - The views' clock tree path spans every sink, and the derivative's gated branches widen it to 107 to 157 ps at FF against release 1.2's 94 to 116 ps. The hand-off harness, whose chip captures at the path's late end, found output hold 0.3 ps short at ``add_iss_src1_data[30]`` although sign-off gave the block +44 ps.
+     - minor
+     - The derivative's layout repairs output hold 25 ps past the budget in its own stages only, and port registers keep the buffer behind their gate. Sign-off and the views time the budgets as written.
+     - the harness of ``make lp-handoff`` (run r26): hold +1.1 ps at FF

@@ -383,19 +383,24 @@ The figures below are those of the derivative's own layout and sign-off.
      - release 1.4
    * - die, um
      - 101.736 x 152.550
-     - not yet measured
+     - 99.198 x 148.770
    * - die area, um2
      - 15,520
-     - not yet measured
+     - 14,758
    * - workload power at the typical corner, mW
      - 26.9
-     - not yet measured
+     - 21.9
    * - static IR drop within the block, VDD and VSS, 1.5 mW for each SRAM
      - 0.60% and 0.54%
-     - not yet measured
+     - 0.64% and 0.66%
    * - share of the 2% left to the chip's grid, VDD and VSS
      - 1.40% and 1.46%
-     - not yet measured
+     - 1.36% and 1.34%
+
+The power sources of the derivative's IR drop are the crossings of its own
+M7 straps with the chip's M8 straps at the same 20 um pitch (72 points on VDD
+and 63 on VSS, ``signoff/fprs_lp.sources.toml``), and its figures are from
+run r26.
 
 Estimates
 ---------

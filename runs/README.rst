@@ -353,6 +353,54 @@ beside this table.
      - 0
      - 7,491
      - `r22_release_1_3`_
+   * - r23a
+     - f1c101e
+     - the derivative's first placed power figure, on release 1.1's floorplan, with a trial tree
+     - 64
+     - 45,073
+     - +0.024
+     - 0
+     - not run
+     - not run
+     - not run
+     - not run
+     - `r23a_placed_power`_
+   * - r24
+     - a3d7545
+     - the derivative's first layout, on release 1.2's RTL: sign-off passes but for the power goal (25.63 mW) and the record
+     - 64
+     - 51,525
+     - +0.079
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - not recorded
+     - `r24_lp_first_layout`_
+   * - r25
+     - db7bcb8, 8f57c07
+     - three layouts of the derivative judged on power: 22.27 mW, 21.86 mW with a clock slew miss, 21.78 mW passing
+     - 64
+     - 51,317
+     - +0.075
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 7,207
+     - `r25_lp_power`_
+   * - r26
+     - d5ccfb7
+     - the derivative signed off with its record, 21.87 mW, every project check and its hand-off check passing
+     - 64
+     - 51,741
+     - +0.088
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 7,255
+     - `r26_lp_signoff`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -375,3 +423,7 @@ beside this table.
 .. _r20_grade_start: r20_grade_start.rst
 .. _r21_grade_signoff: r21_grade_signoff.rst
 .. _r22_release_1_3: r22_release_1_3.rst
+.. _r23a_placed_power: r23a_placed_power.rst
+.. _r24_lp_first_layout: r24_lp_first_layout.rst
+.. _r25_lp_power: r25_lp_power.rst
+.. _r26_lp_signoff: r26_lp_signoff.rst

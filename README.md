@@ -9,11 +9,14 @@ forwarded from recent results. It does not compute or round a value. It is a
 hard macro in ASAP7 for 900 MHz at SS (0.63 V, 100 C), placed once in each
 of the chip's 64 cores. A second speed grade of the same function and pins
 closes at 1.0 GHz, so that the chip's faster bin can place it at the same
-site with the same wiring.
+site with the same wiring. A clock-gated derivative of the same function at
+900 MHz, in a smaller outline of its own with the same pin edges and order,
+takes the workload power at TT below 22 mW.
 
 ![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge, and the monitor corridor from the east edge into the keep-out (run r13)](runs/layout.png)
 ![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
 ![The 1.0 GHz grade, placed and routed anew inside release 1.2's outline, pins, keep-out and corridor (run r21)](runs/layout_1ghz.png)
+![The clock-gated derivative in its own outline: the stacks with gaps for M2 and M4, the keep-out with its corridor and the slice band (run r26)](runs/layout_lp.png)
 
 The targets below are those of release 1.2, which is release 1.1's layout
 with the ECO of the counters (run r16, commit b5ecad1).
@@ -53,7 +56,7 @@ fd6e0d4). Rows that are the same as release 1.2's are left out.
 | AXI4-Lite clock | 2.000 ns, divided from the core clock | met, in the same runs | r21 |
 | port budgets | the specification's in ps, as for release 1.2 | met; worst port path +0.087 ns at the layout's extraction | r21 |
 | scan shift | 200 MHz, 16 chains | setup +0.947 ns, hold +0.026 ns; 16 chains of 489 or 490, shifted clean | r21 |
-| cells | about 50,000 | 44,337 after synthesis, 55,564 placed with buffers and the tree | r21 |
+| cells | about 50,000 | 44,337 standard cells after synthesis (44,343 with the six SRAMs), 55,564 placed with buffers and the tree | r21 |
 | function | release 1.2's, cycle for cycle | the locked testbench, coverage and mutants pass on the grade's copy | r21 |
 | drop-in | release 1.2's ports, pins, pin order, outline, keep-out, corridor and supply shapes | the sign-off frozen check and the abstract comparison pass | r21 |
 | SLVT share | at most 28% of cells | 7.8% (4,345 of 55,564), 3,101 on wakeup and select and dispatch to ready, none on result to operand | r21 |
@@ -64,13 +67,44 @@ fd6e0d4). Rows that are the same as release 1.2's are left out.
 | power | (no limit) | 30.1 mW in the workload (estimate), leakage 0.08 mW at TT and 0.47 mW at SS and 100 C | r21 |
 | DRC, LVS | no class of error beyond a stock block's | pass | r21 |
 
+The clock-gated derivative is release 1.2's RTL with its own patch, whose
+register banks are clock gated, synthesized and laid out anew at 900 MHz in
+an outline drawn for 50% from its own netlist, and is released as release
+1.4 with the cell name `fprs_lp` (run r26, commit d5ccfb7). Rows that are the same as
+release 1.2's are left out.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| power | at most 22.0 mW in the workload at TT | 21.87 mW (clock 3.53, registers 4.92, combinational 4.10, SRAMs 9.33, leakage 0.050), against release 1.2's 26.87 mW; placed figure before routing 21.90 mW; leakage at SS and 100 C 0.347 mW against 0.208 mW (estimates) | r26 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.088 ns | r26 |
+| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.025 ns | r26 |
+| function | release 1.2's, cycle for cycle | the locked testbench, coverage (100% of lines and branches) and mutants pass on the derivative's copy; the register diff against release 1.2 cuts only the six listed history words | r26 |
+| clock gating | gated and free-running sinks in one tree | 536 gates (399 from synthesis, 136 in the RTL and the AXI clock's) before 5,905 of 7,837 registers; insertion 192.8 to 247.5 ps at SS, skew 55.2 ps, slowest clock pin 49.3 ps at TT | r26 |
+| scan shift | 200 MHz, 16 chains, every gate's test enable on `scan_en` | 16 chains of 489 or 490 shifted clean with every functional gate enable at 0; fails with one test enable tied off | r26 |
+| cells | about 50,000 | 40,391 standard cells after synthesis (40,397 with the six SRAMs), 51,741 placed | r26 |
+| outline | 1.5 tall to 1 wide, 50% at the start, at most 15,520 um2 | 99.198 x 148.770 um (14,758 um2), 50.0% | r26 |
+| pins | release 1.2's ports, pin edges and pin order | the sign-off frozen check passes with 0 changes | r26 |
+| keep-out and corridor | 14 x 14 um at 65% and 55% of the outline, corridor on M6 to the east edge | x 57.479 to 71.479 um, y 74.824 to 88.824 um; 18 M6 tracks, clear in the DEF and open in the LEF | r26 |
+| SLVT share | at most 28% of cells | 4.1% (2,107 of 51,741) against release 1.2's 1.4% | r26 |
+| slice registers | as for release 1.2 | 1,312 of 1,312 at 0.000 um, result to operand +0.672 ns | r26 |
+| port registers | within 5% or 30 ps of their mean arrival | within 25.0 ps | r26 |
+| IR drop | 2% per rail, 1.5 mW per SRAM | 0.64% on VDD, 0.66% on VSS (estimate) | r26 |
+| DRC, LVS | no class of error beyond a stock block's | pass | r26 |
+
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and each run that decided something is recorded in
 [runs/](runs/README.rst).
 
 ## Status
 
-Both grades are **signed off**. Release 1.2 is release 1.1's routed layout
+Releases 1.1 to 1.4 are **signed off**. Release 1.4 is the clock-gated
+derivative of release 1.2 at 900 MHz, laid out in its own outline with
+release 1.2's ports and pin order, and signed off at 21.87 mW in the
+workload against the goal of 22.0 mW (run r26). Its layout rebuilt byte for
+byte in the release's `make signoff` beside releases 1.1, 1.2 and 1.3 (run
+r27).
+
+Both grades of release 1.2 are signed off. Release 1.2 is release 1.1's routed layout
 with a functional ECO that stops the seven counters at 0xFFFF_FFFF, for
 900 MHz. Release 1.3 is the 1.0 GHz grade of release 1.2: the same RTL,
 ports, pins, outline, keep-out, corridor and supply shapes, synthesized and
@@ -94,13 +128,19 @@ they are: its change is a set of patches in `eco/`, applied to a copy under
 ECO stage (run r15). The 1.0 GHz grade takes the same patched copy under
 `build/fprs_1ghz/src` with no patch of its own, because no path class needed
 an RTL change (run r20), and its own constraints, design file
-(`grade/design.json`) and sign-off configuration.
+(`grade/design.json`) and sign-off configuration. The clock-gated
+derivative takes the same patched copy under `build/fprs_lp/src` with a
+patch of its own (`lp/rtl.patch`), which groups the age matrix behind clock
+gates and makes the six history words load only when a result moves in. The
+words whose load condition changes, and the four registers that only the
+derivative has, are listed with their reasons in `lp/load_changes.tsv`.
 
 ## Hand-off
 
-`make handoff` builds the views of each grade in a folder of its own:
-release 1.2's, the ECO's, in `build/eco/handoff`, and the 1.0 GHz grade's in
-`build/fprs_1ghz/handoff`. For each it writes `MANIFEST` with the views' md5
+`make handoff` builds the views of each release in a folder of its own:
+release 1.2's, the ECO's, in `build/eco/handoff`, the 1.0 GHz grade's in
+`build/fprs_1ghz/handoff` and the clock-gated derivative's in
+`build/fprs_lp/handoff`. For each it writes `MANIFEST` with the views' md5
 sums, the grade's name, the commit and the layout they come from, and runs
 the view check, which fails on any miss. The check takes sign-off's figures
 for the grade's own configuration from a timing run of its own in
@@ -108,10 +148,15 @@ for the grade's own configuration from a timing run of its own in
 signoff` checks the views against its whole run of that configuration. The
 view check takes the core period from the grade's own constraints. `make
 eco-handoff-check-bad` and `make grade-handoff-check-bad` run the checks on
-damaged copies and fail unless every damage is named. The files have the
-same names in both folders. The Liberty libraries carry the grade's name
+damaged copies and fail unless every damage is named. The files of releases 1.2 and
+1.3 have the same names. Their Liberty libraries carry the grade's name
 (`fprs_func_slow` or `fprs_1ghz_func_slow`), and the cell is `fprs` in every
-view. The integration notes say which views changed in release 1.2 and how
+view. The derivative's footprint differs, so every view of it names the cell
+`fprs_lp` (GDS top cell, LEF macro, Liberty cell and library, netlist
+module, SPEF and SDC design) and its files follow that name (`fprs_lp.lef`,
+`fprs_lp_func_slow.lib` and so on), while its RTL top and sign-off stay
+`fprs`. Its view check has ten more checks of the name, and
+`make lp-handoff-check-bad` damages each renamed view back to `fprs`. The integration notes say which views changed in release 1.2 and how
 the grade differs.
 
 | view | file | check |
@@ -131,6 +176,26 @@ resets, the rename contract, the hold protocol, the power grid, the keep-out
 with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
+
+Release 1.4 is commit @RELCOMMIT@ (run r27). It is the clock-gated derivative of
+release 1.2 at 900 MHz, for the chip's low-power bin. @RELTEXT@
+
+New in release 1.4, against release 1.2:
+
+- the register banks are clock gated: 536 gates of the kit's integrated
+  clock gate, every test enable on `scan_en`, before 5,905 of 7,837
+  registers (specification, Clock-gated derivative);
+- the same function at the ports, cycle for cycle: the locked testbench and
+  model with release 1.2's patches, coverage and mutants pass on the
+  derivative's copy, and the register diff against release 1.2's netlist,
+  with gates taken as enables, cuts only the six history words listed in
+  `lp/load_changes.tsv` (review rows L2 and L8);
+- a new outline of 99.198 by 148.770 um drawn for 50% from the derivative's
+  netlist, with release 1.2's ports, pin edges and pin order, held by the
+  sign-off command's frozen check, so it is not a drop-in for release 1.2's
+  site (integration notes, Release 1.4);
+- 21.87 mW in the workload against 26.87 mW, with an IR drop of 0.66%;
+- views in `build/fprs_lp/handoff` that name the cell `fprs_lp`.
 
 Release 1.3 is commit fd6e0d4 (run r22). It is the 1.0 GHz grade of
 release 1.2, for the chip's faster bin, at the same site with the same
@@ -304,6 +369,41 @@ r21) beside the requirements' figure. The grade's locked limits hold the
 same 100,000, and no other of its limits was found to misstate the
 requirements.
 
+The derivative's locked limits hold the same 100,000 cells, and no other
+of its limits was found to misstate the requirements.
+
+Open for the clock-gated derivative (release 1.4):
+
+- Its power is 21.87 mW against the goal of 22.0 mW, a margin of 0.13 mW
+  (runs r25 and r26). What is left to take power from is the tree's trunk,
+  built for 40 ps slews at the leaves, and the 1,932 registers without gates.
+- Gating the counters was tried and put back, because per-counter clocks made
+  the counter array a memory that sign-off's mutant check cannot model.
+- The clock skew over every sink is 55.2 ps against release 1.2's 14.2 ps,
+  because gated branches are balanced against free-running ones coarsely,
+  and a gate that drives its registers without a buffer clocks them early.
+  The port registers, which the budgets count from, stay within 25.0 ps
+  of their mean arrival. The views' clock tree path spans the whole spread,
+  so the layout repairs output hold 25 ps past the budget (layout stages
+  only), and the hand-off harness's worst hold at FF is +1.1 ps.
+- The three SRAMs of a stack stand 4.32 um apart, where the plan had them
+  abut, so that routes cross the stacks on M2 and M4 as well as M6 (run r24).
+- Mutant 2 of the `--seed 3` draw on the derivative (`add_hist_result_q[2]`
+  stuck at 1, which loads age 3 in every cycle as release 1.2 does) differs
+  only when a pipe fails to present a result at its latency, so no port test
+  within the locked testbench can show it, and it is not proved. Sign-off's
+  mutant runs leave the RTL's assertions out, so a widened gate enable is
+  caught by the testbench's own runs (fault `age_matrix_gate_widened`) and
+  not by the mutant check, which proves such mutants equal in function.
+- Survivor 98 is the same mutant as release 1.2's, on the derivative's copy.
+- Leakage at SS and 100 C is 0.347 mW against release 1.2's 0.208 mW
+  (layout's own report, an estimate), because 4.1% of the cells are SLVT and
+  the hold repair added cells. No leakage limit is specified.
+- The placed power figure builds a trial tree in memory without the
+  derivative's gate buffering, and differs from sign-off's by 0.03 mW
+  (r26). The activity of buffers below gates is taken from the gate's output.
+- The derivative's layout ran at eight threads only.
+
 There is one level, so there is no flat timing across a hierarchy to run.
 
 ## Using the repository
@@ -329,9 +429,12 @@ placement, the equivalence of the placed netlist with the RTL, `signoff run
 case, the same seven steps for the 1.0 GHz grade (`signoff/fprs_1ghz.toml`
 on the grade's copy from `make grade-src`, `make grade-synth`,
 `grade-place`, `grade-equiv`, `grade-early`, `grade-floorplan-check` and
-`grade-floorplan-check-bad`), the reset sweep and the rename contract's
-failing case. On a clean clone with an empty HOME it passed 19 of 19 steps
-in 12 minutes (run r22).
+`grade-floorplan-check-bad`), the same for the clock-gated derivative
+(`signoff/fprs_lp.toml` on its copy from `make lp-src`, `make lp-synth`,
+`lp-place`, `lp-equiv`, `lp-early`, `lp-floorplan-check` and
+`lp-floorplan-check-bad`), the reset sweep and the rename contract's
+failing case. On a clean clone with an empty HOME it passed 27 of 27 steps
+in @CITIME@ minutes (run r27).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
@@ -346,8 +449,12 @@ hand-off with its bad cases against that run's figures. Last it lays out
 the 1.0 GHz grade in `build/fprs_1ghz` (`make grade-layout`), runs the
 project checks on it with the comparison of its abstract against release
 1.2's (`make grade-checks`), then `signoff run signoff/fprs_1ghz.toml` and
-the grade's hand-off with its bad cases. `SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv for all three. Other targets: `make synth`, `floorplan`,
+the grade's hand-off with its bad cases. Last it lays out the clock-gated
+derivative in `build/fprs_lp` (`make lp-layout`), runs the project checks on
+it with the scan shift through a gate whose test enable is tied off and the
+register diff against release 1.2 (`make lp-checks`), then `signoff run
+signoff/fprs_lp.toml` and the derivative's hand-off with its bad cases.
+`SIGNOFF_FLAGS=--record` renews runs/signoff.csv for all four. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco` (the flow's last repair stage, not the
 functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `reset-sweep`, `contract-bad`, `proof-mutant98`, `proof-mutant11`,
@@ -358,7 +465,12 @@ functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `grade-equiv`, `grade-early`, `grade-checks`, `grade-abstract-check`,
 `grade-handoff`, `grade-handoff-check-bad`, `grade-start-classes` and
 `grade-classes` (failing endpoints by path class, run r20 and r21),
-`grade-leakage` and `runs/layout_1ghz.png`. Every stage follows the content
+`grade-leakage` and `runs/layout_1ghz.png`, and for the derivative
+`lp-src`, `lp-synth`, `lp-place`, `lp-final`, `lp-layout`, `lp-equiv`,
+`lp-equiv-synth`, `lp-early`, `lp-checks`, `lp-release-diff`,
+`lp-scan-shift`, `lp-scan-shift-gate-bad`, `lp-handoff`,
+`lp-handoff-check-bad`, `lp-leakage`, `lp-power` (the placed power figure),
+`power-table` (release 1.2's power by bank) and `runs/layout_lp.png`. Every stage follows the content
 of its inputs, the GDS merge, the views and the pictures included, so a new
 checkout of a build folder redoes none of them (r19, r22).
 
