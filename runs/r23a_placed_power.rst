@@ -18,8 +18,9 @@ the SRAM model's unknown reads toggle to and from X, and the registers that are
 never written hold X, which took 0.5 mW off the register figure. The
 testbench passed on the placed netlist with 4,163 cycles and 3,167 micro-ops.
 
-The clock stage does not yet run on the derivative (its SRAM clock step looks
-for the input of a leaf buffer and finds a clock gate), so the placed
+At this run the clock stage did not yet run on the derivative (its SRAM
+clock step looked for the input of a leaf buffer and found a clock gate; the
+stage was mended before run r24), so the placed
 database has no tree. The layout tool therefore builds a trial tree in memory
 from ``BUFx12f_ASAP7_75t_L`` over all 7,845 sinks, gates included, and times
 the clocks through it. The dump has no signal for the new buffers, so each
