@@ -401,6 +401,18 @@ beside this table.
      - 0
      - 7,255
      - `r26_lp_signoff`_
+   * - r27
+     - 31d6619
+     - release 1.4: releases 1.1, 1.2 and 1.3 and the clock-gated derivative rebuilt from a clean clone, SIGNOFF PASS of all four with their records, and ``--release`` PASS of the derivative
+     - 64
+     - 51,741
+     - +0.088
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 7,255
+     - `r27_release_1_4`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -427,3 +439,4 @@ beside this table.
 .. _r24_lp_first_layout: r24_lp_first_layout.rst
 .. _r25_lp_power: r25_lp_power.rst
 .. _r26_lp_signoff: r26_lp_signoff.rst
+.. _r27_release_1_4: r27_release_1_4.rst

@@ -177,8 +177,16 @@ with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
 
-Release 1.4 is commit @RELCOMMIT@ (run r27). It is the clock-gated derivative of
-release 1.2 at 900 MHz, for the chip's low-power bin. @RELTEXT@
+Release 1.4 is commit 31d6619 (run r27). It is the clock-gated derivative of
+release 1.2 for the 900 MHz bin, at lower power. On that
+commit, from a clean checkout and an empty build folder, `make signoff`
+gave `SIGNOFF PASS fprs: 31 passed`, `SIGNOFF PASS fprs_eco: 32 passed`,
+`SIGNOFF PASS fprs_1ghz: 32 passed` and `SIGNOFF PASS fprs_lp: 32 passed`,
+each with its record check at 17 of 17, with every project check and the
+four hand-off checks passing, in 99 minutes, and `signoff run
+signoff/fprs_lp.toml --release` gave the same verdict. Releases 1.1, 1.2
+and 1.3 came out byte for byte as in r22, and the derivative as in r26. CI
+passed 27 of 27 steps on a clean clone of the same commit in 17 minutes.
 
 New in release 1.4, against release 1.2:
 
@@ -434,7 +442,7 @@ on the grade's copy from `make grade-src`, `make grade-synth`,
 `lp-place`, `lp-equiv`, `lp-early`, `lp-floorplan-check` and
 `lp-floorplan-check-bad`), the reset sweep and the rename contract's
 failing case. On a clean clone with an empty HOME it passed 27 of 27 steps
-in @CITIME@ minutes (run r27).
+in 17 minutes (run r27).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
