@@ -48,5 +48,7 @@ the run into it. Its content follows the final DEF.
 
 CI (``.ci/run``) passed 27 of 27 steps on a clean clone of the same commit
 with an empty HOME in 16 minutes 50 s, beside this build. The derivative's
-eight steps took 282 s. An earlier clone, of commit 7a0c87e, passed the same
-27 steps in 18 minutes beside a sign-off run of the derivative.
+eight steps took 282 s. A clean clone of commit 950b22e, which changes
+documents only, passed the same 27 steps in 16 minutes 56 s with nothing
+else running. An earlier clone, of commit 7a0c87e, passed them in 18 minutes
+beside a sign-off run of the derivative.
