@@ -11,6 +11,8 @@ include tools/contract.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
 include tools/eco.mk
+include spare/spare.mk
+include tools/spare.mk
 include grade/grade.mk
 include lp/lp.mk
 include tools/lp.mk
@@ -46,7 +48,7 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 
 # the project's own checks first, then the sign-off command on release 1.1's
 # layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the same for
-# the ECO of release 1.2, the 1.0 GHz grade and the clock-gated derivative,
+# the ECO of release 1.2, its spare cells, the 1.0 GHz grade and the clock-gated derivative,
 # each followed by its hand-off views, checked against its whole run's
 # figures, never timed again into its folder.
 # there is one level, so there is no flat timing across a hierarchy to run.
@@ -54,7 +56,7 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 # make, and a sign-off run sharing such a line would then run for real.
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
-signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout grade-layout lp-layout
+signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-layout grade-layout lp-layout
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || echo floorplan-check >> $(SIGNOFF_FAILED)
 	$(MAKE) slice-check || echo slice-check >> $(SIGNOFF_FAILED)
@@ -75,6 +77,10 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout grade-
 	signoff run signoff/fprs_eco.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_eco.toml >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-handoff eco-handoff-check-bad ECO_SIGNOFF_REPORT=build/signoff/fprs_eco/report.json \
 	  || echo eco-handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-checks || echo spare-checks >> $(SIGNOFF_FAILED)
+	signoff run signoff/fprs_spare.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_spare.toml >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-handoff spare-handoff-check-bad SPARE_SIGNOFF_REPORT=build/signoff/fprs_spare/report.json \
+	  || echo spare-handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
 	signoff run signoff/fprs_1ghz.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_1ghz.toml >> $(SIGNOFF_FAILED)
 	$(MAKE) grade-handoff grade-handoff-check-bad GRADE_SIGNOFF_REPORT=build/signoff/fprs_1ghz/report.json \
@@ -86,7 +92,7 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout grade-
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # each grade's views in a folder of its own, checked against its own timing run
-handoff: eco-handoff grade-handoff lp-handoff
+handoff: eco-handoff spare-handoff grade-handoff lp-handoff
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -445,10 +445,46 @@ verdict chain_lengths [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::
   "from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 verdict chain_ends [expr {$ends eq {}}] "[llength $ends] chains end on a synchronizer's first stage $ends"
 
+# listed spare flops whose inputs all hang on their own cluster's tie cell
+# are left out of the counts below; any other flop of a spare's name is not
+set left_out {}
+if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+  set file [open $::env(SPARE_LIST)]
+  gets $file
+  set spare_flops {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name kind cell cluster
+    if {$kind eq "tielo"} {
+      set tie_cell($cluster) $name
+    } elseif {[string match SDFH* $cell]} {
+      lappend spare_flops [list $name $cluster]
+    }
+  }
+  close $file
+  foreach spare $spare_flops {
+    lassign $spare name cluster
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![info exists tie_cell($cluster)]} continue
+    set tied 1
+    foreach pin {D SI SE CLK} {
+      set net [[$inst findITerm $pin] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[$driver getInst] getName] ne $tie_cell($cluster) || [$net getBTerms] ne {}} {
+        set tied 0
+      }
+    }
+    if {$tied} {
+      dict set left_out $name 1
+    }
+  }
+  puts "scan check: [dict size $left_out] of [llength $spare_flops] listed spare flops tied off and left out"
+}
+
 set flops 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[dict exists $left_out [$inst getName]]} continue
   if {[string match SDFH* $master]} {
     incr flops
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
@@ -464,6 +500,7 @@ set enables 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  if {[dict exists $left_out [$inst getName]]} continue
   incr enables
   set net [[$inst findITerm SE] getNet]
   set inversions 0

@@ -131,7 +131,10 @@ $(VIEW_PREFIX)_scan_chains.txt: $(VIEW_SUMS)/scan_chains.sum
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/scan_chains.txt $@
 
-HANDOFF_FILES = $(HANDOFF_VIEWS) $(VIEWS_DIR)/slice_place.tcl $(VIEW_PREFIX)_slice.rpt $(VIEW_PREFIX)_scan_chains.txt
+# files that a release adds to its hand-off, such as a spare list
+HANDOFF_EXTRA ?=
+HANDOFF_FILES = $(HANDOFF_VIEWS) $(VIEWS_DIR)/slice_place.tcl $(VIEW_PREFIX)_slice.rpt $(VIEW_PREFIX)_scan_chains.txt \
+  $(HANDOFF_EXTRA)
 
 $(HANDOFF_LIST): $(HANDOFF_FILES) FORCE
 	@echo "commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' modified')" > $@.new

@@ -43,6 +43,8 @@ step equivalence after placement make equiv
 step early after placement make early
 step floorplan after placement make floorplan-check
 step floorplan-bad after placement make floorplan-check-bad
+step spare-placement after placement make spare-placed-check
+step spare-placement-bad after placement make spare-placed-check-bad
 step grade-source make grade-src
 step grade-function after grade-source signoff run signoff/fprs_1ghz.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-grade-function
