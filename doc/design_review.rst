@@ -12,7 +12,9 @@ hazards. Rows R36 to R43 were found when release 1.2 was rebuilt from a clean
 checkout and its verification was read again. Rows G1 to G6 were found in
 the plan of the 1.0 GHz grade, a second speed grade of release 1.2 for the
 same site. Rows L1 to L8 were found in the plan of the clock-gated
-derivative, and rows R44 to R46 while it was laid out. Each finding was worked as a
+derivative, and rows R44 to R46 while it was laid out. Rows S1 to S6 were
+found in the plan of the spare cells of release 1.5, and row R47 in its first
+sign-off run. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -356,3 +358,38 @@ covers the finding.
      - minor
      - The derivative's layout repairs output hold 25 ps past the budget in its own stages only, and port registers keep the buffer behind their gate. Sign-off and the views time the budgets as written.
      - the harness of ``make lp-handoff`` (run r26): hold +1.1 ps at FF
+   * - S1
+     - The released scan check counts every ``SDFH`` instance and needs each on a traced chain and each scan enable on the ``scan_en`` tree. On the spare layout it reads 7,833 of 8,153 scan flops on a chain and 320 enables off the tree.
+     - serious
+     - The check takes the spare list and leaves out a listed spare flop only if its D, SI, SE and clock pins hang on its own cluster's tie cell. Any other flop, a real one under a spare's name included, is counted.
+     - ``make spare-check-bad`` (run r28): the scan check without the list fails (``chain_cover`` 7,833 of 8,153), a spare flop with its SE cut fails it (7,833 of 7,834), a real flop under a spare's name fails the spare check (``ties``, ``fixed``, ``open``); on the spare layout 320 of 320 spare flops are left out and the check passes
+   * - S2
+     - ``NAND2xp5``, ``NOR2xp33``, ``AOI22xp5``, ``OAI22xp5`` and ``XOR2xp5`` match ``*xp*_ASAP7*``, which synthesis and repair never use, so a change derived by synthesis could not map onto them.
+     - serious
+     - The mix uses ``x1`` sizes of kinds that release 1.2's netlist already holds, in R-Vt.
+     - the spare check's ``dont_use`` item against the layout's don't-use list (run r28)
+   * - S3
+     - On a square grid of pitch p the farthest point is p from every grid point, before the cluster's own spread and the edge margin, so a 12 um pitch gave 15.6 to 17.8 um at the east edge, and dropping points under the stacks left the channel between them up to 21.9 um from a spare.
+     - serious
+     - A 10 um pitch with the outer lines within half a pitch of the core edge, and points moved rather than dropped. One cell of each kind is placed first, because with the widest cells first an ``AO21`` stood 12.01 um from a port buffer on the east edge in the first trial. Taps and end caps are not counted, since no change connects to them.
+     - the spare check's ``reach`` item on the routed spare layout: at most 11.83 um (``tielo``) over 55,782 logic cells (run r28); 15.09 um on the copy with a cluster removed
+   * - S4
+     - The routed spare layout needs release 1.1's flow, the ECO's route and the spare stage's route, which CI cannot build in its 20 minutes.
+     - serious
+     - CI places the spares on its own placed database of release 1.1 and runs the spare check, the scan check with the list and the damaged copies there, from placement and connectivity. The routed check runs in ``make signoff``.
+     - CI's ``spare-placement`` and ``spare-placement-bad`` steps, and CI's time on a clean clone (run r29)
+   * - S5
+     - Release 1.2's final DEF holds 5,333 um2 of fill, not 7,500 um2 of free area, and a 14-cell cluster is 1.60 um2.
+     - minor
+     - The specification gives the table from the stage's own report. A cluster of 16 cells is 7.29 um of row (1.97 um2), and 160 clusters take 2,560 cells and 314.9 um2, 5.9% of the fill.
+     - the spare stage's and the spare check's report (run r28)
+   * - S6
+     - 2,673 of release 1.2's 7,833 scan-in hops carry a hold buffer, and a used spare flop stitched into a chain adds two hops with a clock from another leaf net, while a metal-only change has only the cluster's cells for delay.
+     - minor
+     - Each cluster has three ``BUFx2``, two of them meant for hold.
+     - none until a change uses a spare flop
+   * - R47
+     - Sign-off's ``[frozen]`` item ``clock_tree`` counts each of the 320 added spare flops as a change of the tree, although their clock pins are tied low. The item takes every added flip-flop as a new sink, whatever drives its clock pin.
+     - minor
+     - The spare flops are listed under ``except`` (``spare_r*_sdfh_*``) with that reason. The spare check's ``scan_and_clock`` item shows that no spare is on any of the 209 clock nets.
+     - run r28: ``clock_tree`` failed with 320 changes in the first run and passes with the exception; the spare check passes

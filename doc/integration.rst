@@ -402,6 +402,77 @@ M7 straps with the chip's M8 straps at the same 20 um pitch (72 points on VDD
 and 63 on VSS, ``signoff/fprs_lp.sources.toml``), and its figures are from
 run r26.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.2 with 2,560 spare cells, so that a later change of
+function can be made in the metal and via layers alone. It is a drop-in for
+release 1.2's site. The cell is ``fprs`` in every view, and the outline,
+ports, pin shapes and order, keep-out, monitor corridor and supply shapes are
+release 1.2's. ``fprs.lef`` is byte for byte release 1.2's, and
+``spare/compare_abstract.py`` checks its pins, supply shapes and
+obstructions against release 1.2's on every build. Releases 1.3 and 1.4 have
+no spares.
+
+The spares stand in 160 clusters on a 10 um grid, each of the 16 cells that
+the specification lists under Spare cells (two inverters, three buffers, two
+NAND2, two NOR2, an AO21, an AO22, an OAI22, an XOR2, two scan flip-flops and
+a tie-low cell, all R-Vt). Every logic cell of the block lies within 11.83 um
+of a spare of each kind. ``fprs_spares.tsv`` in the hand-off lists every
+spare with its kind, cell, cluster, lower-left corner in um and orientation,
+and a spare can also be found by its name, ``spare_rRR_cCC_KIND_N``. The
+cluster map is the picture ``runs/layout_spare.png``, with the spares
+highlighted in yellow and the slice registers in green (run r28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid rows
+     - y of the row, um
+     - grid columns
+     - x of the column, um
+   * - ``r00`` to ``r15``
+     - 1.275 + 10 RR
+     - ``c00`` to ``c09``
+     - 5.868 + 10 CC
+
+A cluster whose grid point fell in the keep-out, under an SRAM stack or
+where it had no room stands at the nearest point that had, so the columns
+``c03`` and ``c04`` of rows ``r04`` to ``r11`` stand in the channel between
+the stacks, at x 39.108 and 42.628 um. ``clusters.tsv`` in the build folder
+gives each cluster's point and box.
+
+Every spare input is tied low by its own cluster's tie cell, on the net
+``spare_rRR_cCC_tie``, and every spare output is open. A change uses a spare
+as follows.
+
+* The spare's inputs are cut from the tie net and its output wired to its
+  loads. The tie wires run on M2 and above and reach the pins through V1, so
+  removing a tie touches V1 and the metal above it, never M1 or a base layer.
+* A spare flip-flop takes its clock from the nearest leaf net of the tree,
+  which changes that leaf's load and skew, and must be timed again.
+* A spare flip-flop that joins a scan chain is stitched between two flops of
+  a chain, and the two new hops need hold delay. Two of each cluster's three
+  buffers are meant for it, because in release 1.2 2,673 of the 7,833
+  scan-in hops already carry a hold buffer.
+* The change is then routed in the metal and via layers. In this kit it
+  touches only V1 to V6 and M2 to M7, where the signal routing and the tie
+  wires stand. M1 holds the cells' pins and rails and stays as it is, with
+  every layer below it.
+
+A change that uses spares must be signed off on release 1.5's layout with a
+``[frozen]`` table that keeps its base layers.
+
+The spares add leakage and the tie wires' coupling only. Every view was
+written again from the spare layout and passes the view check. The LEF,
+``fprs_keepout.rpt``, ``fprs_libraries.txt``, ``fakeregfile_64x64.lib``,
+``fprs_shift.sdc``, ``slice_place.tcl`` and ``fprs_scan_chains.txt`` are
+release 1.2's. The Liberty views' port timing is within 0.4 ps of release
+1.2's. ``fprs_func.sdc`` counts its budgets from
+``u_bypass.add_opnd2_q[64]$_DFFE_PP_/CLK`` instead of
+``u_bypass.add_opnd2_q[45]$_DFFE_PP_/CLK``, which both lie at the mean clock
+arrival. The GDS, netlist and parasitics carry the spares and their ties.
+
 Estimates
 ---------
 

@@ -841,6 +841,108 @@ with up to 20 registers behind a single buffer drives them without it, unless
 its registers' clock edge would then pass 80 ps at SS, because the buffer
 costs more clock power than the slew that it saves.
 
+Spare cells
+-----------
+
+Release 1.5 is release 1.2's routed layout with a population of spare cells,
+so that a later change of function can be made in the metal and via layers
+alone. Its function, ports, pins, outline, keep-out, corridor, supply shapes,
+clock tree and every released cell's place are release 1.2's, and its cell
+name stays ``fprs``, so it is a drop-in for release 1.2's site.
+
+Spares stand in clusters, each holding the same mix of R-Vt cells that
+synthesis and repair already map to. The ``xp`` sizes are on the design's
+don't-use list, so a change derived by synthesis could never map onto them.
+The mix is kept in ``spare/spares.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity, small fan-out
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 3
+     - a longer net, and hold delay on a new path or a stitched scan hop (two of the three)
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - decode, set and clear terms
+   * - ``ao21``, ``ao22``
+     - ``AO21x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+     - 1 each
+     - set and hold terms, a 2:1 select with decoded controls
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - inverted two-term combine
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compare, toggle
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a state bit that can join a chain
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ties the cluster's inputs
+
+A cluster is 16 cells on 7.29 um of row (1.97 um2). Its cells are named by
+cluster and kind, ``spare_rRR_cCC_KIND_N`` with the grid row RR counted from
+the south and the column CC from the west (``spare_r06_c04_nand2_2``), and
+its tie net is ``spare_rRR_cCC_tie``.
+
+Every logic cell (fill, well taps and end caps not counted) must lie within
+12 um (Manhattan, centre to centre) of a spare of each kind. On a square grid
+of pitch p the farthest point from every grid point is p away, and a
+cluster's cells spread about 2 um around their point, so the pitch is 10 um
+in both directions. The grid lines are spread evenly over the core, with the
+outer ones at most half a pitch inside its edge: 10 columns from x 5.868 um
+and 16 rows from y 1.275 um, 160 clusters. A 12 um pitch cannot meet the
+reach, and dropping the points under the stacks would leave the 6 um channel
+between them too far from any spare.
+
+A grid point in the keep-out, under an SRAM or its 1.08 um halo, on a slice
+register's site, or where an 8 by 8 um box around it cannot hold the cluster,
+moves to the nearest point on a 0.27 um lattice that can. Each cell then
+takes the free site nearest the point inside that box, one cell of each kind
+first, widest first, so that every kind stands near the point. Sites under
+fill count as free. The spares are fixed, fill is taken out only where a
+spare stands, and the gaps left beside them are filled again.
+
+Every input of a spare is tied low by its own cluster's tie cell, and every
+output is open. The flip-flops' D, SI, SE and clock pins are tied low as well,
+so they add no clock sink and no clock power, and leave the tree and the 16
+chains as they are. The tie nets are routed on M2 and above, reached through
+V1, so that a change removes a tie without touching M1 or any layer below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters
+     - 160, of which 24 moved (16 into the channel between the stacks and beside them)
+   * - spares
+     - 2,560 cells, 314.9 um2
+   * - fill
+     - 5,332.5 um2 in release 1.2, 5,017.6 um2 with the spares (5.9% of it taken)
+   * - cluster size
+     - at most 7.45 by 6.75 um, 3.1 by 2.9 um on average
+   * - largest distance to a spare, per kind
+     - 11.83 um (``tielo``), 11.39 um (``sdfh``), 9.88 um (``buf``) and 10.3 to 11.3 um for the rest
+
+These figures come from the spare stage and the spare check on release 1.2's
+layout (run r28).
+
 Sizes and margins
 -----------------
 

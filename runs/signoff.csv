@@ -59,3 +59,18 @@ fprs_lp,setup_slack_ns,0.088096
 fprs_lp,synth_cells,40391
 fprs_lp,timed_endpoints,34466
 fprs_lp,wire_length_um,470297
+fprs_spare,bench_drain_uops_per_cycle,2
+fprs_spare,bench_sustained_uops_per_cycle,1
+fprs_spare,cell_area_um2,7834.21
+fprs_spare,core_area_um2,14975.2
+fprs_spare,die_area_um2,15519.8
+fprs_spare,excepted_endpoints,8
+fprs_spare,exceptions,6
+fprs_spare,hold_slack_ns,0.025879
+fprs_spare,max_delays_ns,1.111
+fprs_spare,period_ns,1.111
+fprs_spare,power_mw,26.872
+fprs_spare,setup_slack_ns,0.067789
+fprs_spare,synth_cells,44668
+fprs_spare,timed_endpoints,33382
+fprs_spare,wire_length_um,452281

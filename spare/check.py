@@ -223,7 +223,7 @@ if args.routed:
                 on_metal1.append(net)
                 break
     verdict("tie_wires", not unrouted and not on_metal1,
-            f"{len(tie_wires) - len(unrouted)} of {len(clusters)} tie nets routed, "
+            f"{len(clusters) - len(unrouted)} of {len(clusters)} tie nets routed, "
             f"{len(on_metal1)} with wires or patches on M1{examples(on_metal1)}")
 
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares.values()) / dbu / dbu
