@@ -414,6 +414,19 @@ beside this table.
      - 7,255
      - `r27_release_1_4`_
 
+   * - r28
+     - 6a51701
+     - spare cells on release 1.2's routed layout: 2,560 spares in 160 clusters, SIGNOFF PASS with the record after the spare flops were excepted from ``clock_tree``
+     - 64
+     - 58,342
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,834
+     - `r28_spare_signoff`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -440,3 +453,4 @@ beside this table.
 .. _r25_lp_power: r25_lp_power.rst
 .. _r26_lp_signoff: r26_lp_signoff.rst
 .. _r27_release_1_4: r27_release_1_4.rst
+.. _r28_spare_signoff: r28_spare_signoff.rst

@@ -11,12 +11,15 @@ of the chip's 64 cores. A second speed grade of the same function and pins
 closes at 1.0 GHz, so that the chip's faster bin can place it at the same
 site with the same wiring. A clock-gated derivative of the same function at
 900 MHz, in a smaller outline of its own with the same pin edges and order,
-takes the workload power at TT below 22 mW.
+takes the workload power at TT below 22 mW. Release 1.5 is release 1.2's
+layout with tied-off spare cells, so that a later change of function needs
+only the metal and via layers.
 
 ![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge, and the monitor corridor from the east edge into the keep-out (run r13)](runs/layout.png)
 ![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
 ![The 1.0 GHz grade, placed and routed anew inside release 1.2's outline, pins, keep-out and corridor (run r21)](runs/layout_1ghz.png)
 ![The clock-gated derivative in its own outline: the stacks with gaps for M2 and M4, the keep-out with its corridor and the slice band (run r26)](runs/layout_lp.png)
+![Release 1.5: release 1.2's layout with 160 clusters of spare cells (yellow) on a 10 um grid, those under the stacks moved into the channel between them, and the slice registers (green) (run r28)](runs/layout_spare.png)
 
 The targets below are those of release 1.2, which is release 1.1's layout
 with the ECO of the counters (run r16, commit b5ecad1).
@@ -91,6 +94,23 @@ release 1.2's are left out.
 | IR drop | 2% per rail, 1.5 mW per SRAM | 0.64% on VDD, 0.66% on VSS (estimate) | r26 |
 | DRC, LVS | no class of error beyond a stock block's | pass | r26 |
 
+Release 1.5 is release 1.2's routed layout with 2,560 tied-off spare cells
+in 160 clusters, added by a scripted stage that moves, removes or resizes
+no released cell (run r28). Rows that are the same as release 1.2's are
+left out.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| spare cells | generic clusters of R-Vt cells that synthesis maps to, every logic cell within 12 um of a spare of each kind | 160 clusters of 16 on a 10 um grid, 2,560 cells, 314.9 um2 (5.9% of release 1.2's fill); at most 11.83 um (`tielo`), 11.39 um (`sdfh`) | r28 |
+| ties | every input tied low by its cluster's tie cell, outputs open, ties on M2 and above | 160 of 160 tie nets routed, none with a wire or patch on M1; no spare on a chain or any of the 209 clock nets | r28 |
+| drop-in | release 1.2's ports, pins, pin order, outline, placement and clock tree | the sign-off frozen check passes, the 320 spare flops excepted from `clock_tree` (review row R47); the LEF is release 1.2's byte for byte | r28 |
+| spare stage | no released cell moved, removed or resized; setup and hold at least 60 and 25 ps | 0 moved, removed or resized; 2,560 cells added, 790 nets routed again | r28 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.068 ns (+0.0678 against +0.0681) | r28 |
+| function | release 1.2's | the final netlist is proved equal to release 1.2's patched synthesized netlist; the spare flops lie outside every compare point | r28 |
+| cells | about 50,000 | 44,668 after synthesis, 58,342 placed with the spares | r28 |
+| scan | 16 chains, every scan flop on a chain | 16 chains of 489 or 490 shifted clean; the scan check leaves out the 320 tied spare flops | r28 |
+| power | (no limit) | 26.87 mW in the workload, leakage 0.027 mW at TT and 0.211 mW at SS and 100 C against 0.208 mW (estimates) | r28 |
+
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and each run that decided something is recorded in
 [runs/](runs/README.rst).
@@ -139,8 +159,8 @@ derivative has, are listed with their reasons in `lp/load_changes.tsv`.
 
 `make handoff` builds the views of each release in a folder of its own:
 release 1.2's, the ECO's, in `build/eco/handoff`, the 1.0 GHz grade's in
-`build/fprs_1ghz/handoff` and the clock-gated derivative's in
-`build/fprs_lp/handoff`. For each it writes `MANIFEST` with the views' md5
+`build/fprs_1ghz/handoff`, the clock-gated derivative's in
+`build/fprs_lp/handoff` and release 1.5's in `build/fprs_spare/handoff`. For each it writes `MANIFEST` with the views' md5
 sums, the grade's name, the commit and the layout they come from, and runs
 the view check, which fails on any miss. The check takes sign-off's figures
 for the grade's own configuration from a timing run of its own in
@@ -156,7 +176,13 @@ view. The derivative's footprint differs, so every view of it names the cell
 module, SPEF and SDC design) and its files follow that name (`fprs_lp.lef`,
 `fprs_lp_func_slow.lib` and so on), while its RTL top and sign-off stay
 `fprs`. Its view check has ten more checks of the name, and
-`make lp-handoff-check-bad` damages each renamed view back to `fprs`. The integration notes say which views changed in release 1.2 and how
+`make lp-handoff-check-bad` damages each renamed view back to `fprs`.
+Release 1.5's views are named as release 1.2's, its `MANIFEST` names the
+release, and its folder adds the spare list `fprs_spares.tsv` (instance,
+kind, cell, cluster, lower-left corner and orientation). `make
+spare-handoff` also compares its LEF with release 1.2's (pins, supply shapes
+and obstructions), and `make spare-handoff-check-bad` damages a copy of it.
+The integration notes say which views changed in release 1.2 and 1.5 and how
 the grade differs.
 
 | view | file | check |
@@ -170,6 +196,7 @@ the grade differs.
 | SRAM view and library list | `fakeregfile_64x64.lib`, `fprs_libraries.txt` | read by the check above |
 | slice placement | `slice_place.tcl`, `fprs_slice.rpt` | every slice register within 2 um of its site, in bit order |
 | scan chains | `fprs_scan_chains.txt` | scan shift simulation of the final netlist |
+| spare cells (release 1.5) | `fprs_spares.tsv` | the spare check: every listed spare present, of its kind, fixed, in its cluster's box, tied and open |
 
 The [integration notes](doc/integration.rst) give the pin order, clocks,
 resets, the rename contract, the hold protocol, the power grid, the keep-out
@@ -440,9 +467,12 @@ on the grade's copy from `make grade-src`, `make grade-synth`,
 `grade-floorplan-check-bad`), the same for the clock-gated derivative
 (`signoff/fprs_lp.toml` on its copy from `make lp-src`, `make lp-synth`,
 `lp-place`, `lp-equiv`, `lp-early`, `lp-floorplan-check` and
-`lp-floorplan-check-bad`), the reset sweep and the rename contract's
-failing case. On a clean clone with an empty HOME it passed 27 of 27 steps
-in 17 minutes (run r27).
+`lp-floorplan-check-bad`), the spare stage on release 1.1's placed database
+with the spare check, the scan check with the spare list and their damaged
+copies (`make spare-placed-check` and `spare-placed-check-bad`), the reset
+sweep and the rename contract's failing case. On a clean clone with an empty
+HOME it passed 29 of 29 steps in 19.5 minutes beside a sign-off run (run
+r28).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
@@ -462,7 +492,13 @@ derivative in `build/fprs_lp` (`make lp-layout`), runs the project checks on
 it with the scan shift through a gate whose test enable is tied off and the
 register diff against release 1.2 (`make lp-checks`), then `signoff run
 signoff/fprs_lp.toml` and the derivative's hand-off with its bad cases.
-`SIGNOFF_FLAGS=--record` renews runs/signoff.csv for all four. Other targets: `make synth`, `floorplan`,
+Release 1.5's spare layout is made in `build/fprs_spare` from the ECO's final
+DEF (`make spare-layout`), and right after the ECO's hand-off come its
+project checks (`make spare-checks`: the spare check and its damaged copies,
+the equivalence with the patched synthesized netlist and release 1.2's
+checks), `signoff run signoff/fprs_spare.toml` and its hand-off with the
+abstract comparison and their bad cases. `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv for all five. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco` (the flow's last repair stage, not the
 functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `reset-sweep`, `contract-bad`, `proof-mutant98`, `proof-mutant11`,
@@ -478,7 +514,11 @@ functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `lp-equiv-synth`, `lp-early`, `lp-checks`, `lp-release-diff`,
 `lp-scan-shift`, `lp-scan-shift-gate-bad`, `lp-handoff`,
 `lp-handoff-check-bad`, `lp-leakage`, `lp-power` (the placed power figure),
-`power-table` (release 1.2's power by bank) and `runs/layout_lp.png`. Every stage follows the content
+`power-table` (release 1.2's power by bank) and `runs/layout_lp.png`, and
+for release 1.5 `spare-layout`, `spare-check`, `spare-check-bad`,
+`spare-equiv`, `spare-checks`, `spare-handoff`, `spare-handoff-check-bad`,
+`spare-abstract`, `spare-abstract-bad`, `spare-leakage`, `spare-image`,
+`spare-placed-check`, `spare-placed-check-bad` and `runs/layout_spare.png`. Every stage follows the content
 of its inputs, the GDS merge, the views and the pictures included, so a new
 checkout of a build folder redoes none of them (r19, r22).
 
