@@ -41,8 +41,9 @@ registers and not the tree's nets. The configuration lists
 ``scan_and_clock`` item shows that no spare is on any of the 209 clock nets.
 Every other check passed in that run, ``equiv``, ``rtl``, ``constrained``
 and ``crossings`` included, so the tied flops need no other handling. The
-same run gave 790 nets routed again, which the project's own comparison
-counts as 631, so the goal was set at 850.
+same run gave 790 nets routed again. The project's own comparison of the
+DEFs finds 631 released nets whose wires changed and 160 new tie nets, 791 in
+all. The goal was set at 850.
 
 ``signoff run signoff/fprs_spare.toml --record`` then gave::
 

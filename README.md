@@ -439,6 +439,29 @@ Open for the clock-gated derivative (release 1.4):
   (r26). The activity of buffers below gates is taken from the gate's output.
 - The derivative's layout ran at eight threads only.
 
+Open for the spare cells (release 1.5):
+
+- No change has used a spare yet. The hold delay that a stitched spare flop
+  needs (review row S6) and the leaf load of a spare flop's clock are for the
+  first change to meet, on release 1.5's layout with `[frozen]` keeping the
+  base layers.
+- The sign-off command's `clock_tree` item counts each added flip-flop as a
+  new sink, whatever drives its clock pin, so the 320 tied spare flops are
+  listed under `except` (review row R47). That the spares are off the tree
+  rests on the project's spare check.
+- The spare check finds a spare on a chain through its ties and open outputs
+  and through the chain list, not by tracing the chains in the layout; the
+  floorplan and scan check traces them.
+- CI places the spares on release 1.1's placed database, not on release 1.2's
+  routed one, which only `make signoff` builds (review row S4).
+- Sign-off counts 790 nets routed again. The project's own comparison of the
+  DEFs finds 631 released nets whose wires changed beside the 160 new tie
+  nets, 791 in all; the net that sign-off leaves out of that sum was not
+  traced.
+- Leakage at SS and 100 C is 0.211 mW against release 1.2's 0.208 mW (layout's
+  own report, an estimate).
+- The spare stage ran at eight threads only.
+
 There is one level, so there is no flat timing across a hierarchy to run.
 
 ## Using the repository
