@@ -377,7 +377,7 @@ covers the finding.
      - The routed spare layout needs release 1.1's flow, the ECO's route and the spare stage's route, which CI cannot build in its 20 minutes.
      - serious
      - CI places the spares on its own placed database of release 1.1 and runs the spare check, the scan check with the list and the damaged copies there, from placement and connectivity. The routed check runs in ``make signoff``.
-     - CI's ``spare-placement`` and ``spare-placement-bad`` steps, and CI's time on a clean clone (run r29)
+     - CI's ``spare-placement`` and ``spare-placement-bad`` steps (49 s), and CI's time on a clean clone: 17 minutes 33 s alone (run r29)
    * - S5
      - Release 1.2's final DEF holds 5,333 um2 of fill, not 7,500 um2 of free area, and a 14-cell cluster is 1.60 um2.
      - minor

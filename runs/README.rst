@@ -427,6 +427,19 @@ beside this table.
      - 7,834
      - `r28_spare_signoff`_
 
+   * - r29
+     - 6a51701
+     - release 1.5: releases 1.1 to 1.4 and the spare layout rebuilt from a clean clone, SIGNOFF PASS of all five with their records, and ``--release`` PASS of the spare layout
+     - 64
+     - 58,342
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,834
+     - `r29_release_1_5`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -454,3 +467,4 @@ beside this table.
 .. _r26_lp_signoff: r26_lp_signoff.rst
 .. _r27_release_1_4: r27_release_1_4.rst
 .. _r28_spare_signoff: r28_spare_signoff.rst
+.. _r29_release_1_5: r29_release_1_5.rst

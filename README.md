@@ -117,7 +117,16 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-Releases 1.1 to 1.4 are **signed off**. Release 1.4 is the clock-gated
+Releases 1.1 to 1.5 are **signed off**. Release 1.5 is release 1.2's
+routed layout with 2,560 tied-off spare cells in 160 clusters, added by a
+scripted stage that moved, removed or resized no released cell, so that a
+later change of function needs only the metal and via layers. It is a
+drop-in for release 1.2's site and was signed off in its own configuration
+(`signoff/fprs_spare.toml`, run r28). In the release's `make signoff` it
+rebuilt byte for byte beside releases 1.1 to 1.4, which came out as in r27
+(run r29).
+
+Release 1.4 is the clock-gated
 derivative of release 1.2 at 900 MHz, laid out in its own outline with
 release 1.2's ports and pin order, and signed off at 21.87 mW in the
 workload against the goal of 22.0 mW (run r26). Its layout rebuilt byte for
@@ -203,6 +212,37 @@ resets, the rename contract, the hold protocol, the power grid, the keep-out
 with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
+
+Release 1.5 is commit 6a51701 (run r29). It is release 1.2 with spare
+cells, for later changes of function in the metal and via layers alone, at
+release 1.2's site. On that commit, from a clean checkout and an empty build
+folder, `make signoff` gave `SIGNOFF PASS fprs: 31 passed`, `SIGNOFF PASS
+fprs_eco: 32 passed`, `SIGNOFF PASS fprs_spare: 32 passed`, `SIGNOFF PASS
+fprs_1ghz: 32 passed` and `SIGNOFF PASS fprs_lp: 32 passed`, each with its
+record check at 17 of 17, with every project check and the five hand-off
+checks passing, in 122 minutes, and `signoff run signoff/fprs_spare.toml
+--release` gave the same verdict. Releases 1.1 to 1.4 came out byte for
+byte as in r27, and the spare layout as in r28. CI passed 29 of 29 steps on a
+clean clone of commit 629fbf7, which changes documents only, in 17.5
+minutes with nothing else running (r29).
+
+New in release 1.5, against release 1.2:
+
+- 2,560 spare cells in 160 clusters on a 10 um grid, each cluster two
+  inverters, three buffers, two NAND2, two NOR2, an AO21, an AO22, an OAI22,
+  an XOR2, two scan flip-flops and a tie-low cell, all R-Vt and of kinds
+  that synthesis maps to; every logic cell within 11.83 um of a spare of
+  each kind (specification, Spare cells; review rows S2, S3 and S5);
+- every spare input tied low by its cluster's tie cell on M2 and above,
+  every output open, the spare flops off the tree and the chains (review row
+  S1);
+- no released cell moved, removed or resized, fill taken out only under the
+  spares, 790 nets routed again, setup +0.0678 ns and hold +0.0259 ns;
+- the same function, ports, pins, outline, keep-out, corridor, supply shapes
+  and LEF as release 1.2's, so it is a drop-in for release 1.2's site
+  (integration notes, Release 1.5);
+- views in `build/fprs_spare/handoff` named as release 1.2's, with the
+  spare list `fprs_spares.tsv`.
 
 Release 1.4 is commit 31d6619 (run r27). It is the clock-gated derivative of
 release 1.2 for the 900 MHz bin, at lower power. On that
@@ -494,8 +534,8 @@ on the grade's copy from `make grade-src`, `make grade-synth`,
 with the spare check, the scan check with the spare list and their damaged
 copies (`make spare-placed-check` and `spare-placed-check-bad`), the reset
 sweep and the rename contract's failing case. On a clean clone with an empty
-HOME it passed 29 of 29 steps in 19.5 minutes beside a sign-off run (run
-r28).
+HOME it passed 29 of 29 steps in 17.5 minutes with nothing else running
+(run r29), and in 19.5 minutes beside a sign-off run (r28).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
