@@ -439,8 +439,9 @@ highlighted in yellow and the slice registers in green (run r28).
 A cluster whose grid point fell in the keep-out, under an SRAM stack or
 where it had no room stands at the nearest point that had, so the columns
 ``c03`` and ``c04`` of rows ``r04`` to ``r11`` stand in the channel between
-the stacks, at x 39.108 and 42.628 um. ``clusters.tsv`` in the build folder
-gives each cluster's point and box.
+the stacks, at x 39.108 and 42.628 um, but for row ``r07``, whose two stand
+west and east of the stacks. ``clusters.tsv`` in the build folder gives each
+cluster's point and box.
 
 Every spare input is tied low by its own cluster's tie cell, on the net
 ``spare_rRR_cCC_tie``, and every spare output is open. A change uses a spare
