@@ -17,6 +17,27 @@ Each record check passed 17 of 17 items against ``runs/signoff.csv``, the
 spare layout's against the rows that run r28 wrote. Then
 ``signoff run signoff/fprs_spare.toml --release`` gave ``SIGNOFF PASS fprs_spare: 32 passed; not applicable: antenna, levels`` on the same build.
 
+The spare layout's frozen check and goals in that run's report::
+
+    frozen/ports: pass, 0 changes
+    frozen/pins: pass, 0 changes
+    frozen/pin_order: pass, 0 changes
+    frozen/outline: pass, 0 changes
+    frozen/placement: pass, 0 changes
+    frozen/clock_tree: pass, 0 changes
+    frozen/listed: pass, 0 frozen.except names that match no change
+    goals/bench_sustained_uops_per_cycle: pass, 1 (at least 1)
+    goals/bench_drain_uops_per_cycle: pass, 2 (at least 2)
+    goals/die_area_um2: pass, 15520 (at most 15520)
+    goals/cells_moved: pass, 0 (at most 0)
+    goals/cells_removed: pass, 0 (at most 0)
+    goals/cells_resized: pass, 0 (at most 0)
+    goals/cells_added: pass, 2560 (at most 2580)
+    goals/nets_rerouted: pass, 790 (at most 850)
+    goals/setup_slack_ns: pass, 0.067789 (at least 0.06)
+    goals/hold_slack_ns: pass, 0.025879 (at least 0.025)
+    note: clock_tree: frozen.except allows 320 changes
+
 The releases came out byte for byte as in run r27, and the spare layout as
 in run r28:
 

@@ -445,7 +445,9 @@ same 100,000, and no other of its limits was found to misstate the
 requirements.
 
 The derivative's locked limits hold the same 100,000 cells, and no other
-of its limits was found to misstate the requirements.
+of its limits was found to misstate the requirements. Release 1.5 adds no
+locked limit: its configuration includes release 1.2's, with the same
+100,000 cells, against 58,342 placed cells (r28).
 
 Open for the clock-gated derivative (release 1.4):
 
@@ -487,20 +489,20 @@ Open for the spare cells (release 1.5):
   base layers.
 - The sign-off command's `clock_tree` item counts each added flip-flop as a
   new sink, whatever drives its clock pin, so the 320 tied spare flops are
-  listed under `except` (review row R47). That the spares are off the tree
-  rests on the project's spare check.
+  listed under `except` (review row R47, run r28). That the spares are off
+  the tree rests on the project's spare check (r28, r29).
 - The spare check finds a spare on a chain through its ties and open outputs
   and through the chain list, not by tracing the chains in the layout; the
   floorplan and scan check traces them.
 - CI places the spares on release 1.1's placed database, not on release 1.2's
-  routed one, which only `make signoff` builds (review row S4).
+  routed one, which only `make signoff` builds (review row S4, r29).
 - Sign-off counts 790 nets routed again. The project's own comparison of the
   DEFs finds 631 released nets whose wires changed beside the 160 new tie
   nets, 791 in all; the net that sign-off leaves out of that sum was not
-  traced.
+  traced (r28, repeated in r29).
 - Leakage at SS and 100 C is 0.211 mW against release 1.2's 0.208 mW (layout's
-  own report, an estimate).
-- The spare stage ran at eight threads only.
+  own report, an estimate, r28).
+- The spare stage ran at eight threads only (r28, r29).
 
 There is one level, so there is no flat timing across a hierarchy to run.
 
