@@ -12,6 +12,7 @@ include tests/proofs/proofs.mk
 include eco/eco.mk
 include tools/eco.mk
 include spare/spare.mk
+include eco/metal/metal.mk
 include tools/spare.mk
 include grade/grade.mk
 include lp/lp.mk

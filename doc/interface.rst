@@ -317,7 +317,7 @@ changes only the bytes whose ``WSTRB`` bit is set.
      - ``STATUS``
      - RO
      - 0
-     - bits 6:0 entries allocated, bit 8 dispatch register holds a micro-op, bit 9 hold high in this cycle, bit 16 add latency change pending, bit 17 multiply latency change pending
+     - bits 6:0 entries allocated, bit 8 dispatch register holds a micro-op, bit 9 hold high in this cycle, bit 16 add latency change pending, bit 17 multiply latency change pending, bit 24 a counter has stopped (release 1.6)
    * - 0x020
      - ``CYCLES``
      - RW
@@ -370,6 +370,17 @@ bits set replaces those bytes with the written ones. The other bytes keep the
 value the counter had before the write, and that cycle's count is lost. A
 write with ``WSTRB`` zero changes nothing, and the counter counts as usual.
 
+``STATUS`` bit 24 tells software that a count has stopped. It is set at the
+end of every cycle in which any counter reads 0xFFFF_FFFF, the value that a
+read of the counter in that cycle returns, whether the counter counted up to
+it or software wrote it. It stays set until a core reset or a ``CONTROL``
+write with bit 1 clears it, and a clear in the same cycle as a set leaves it
+clear. A write that takes a counter below the limit leaves the flag set, and
+an AXI reset alone leaves it as it is. The flag is a register, so a read of
+``STATUS`` in the first cycle in which a counter reads 0xFFFF_FFFF returns the
+flag as it was, and a read in the next cycle returns 1. Releases 1.1 to 1.5
+read bit 24 as 0.
+
 Where requests meet
 -------------------
 
@@ -398,6 +409,20 @@ Where requests meet
      - every counter is zero and counts again from the next cycle
    * - read, or write with some ``WSTRB`` bits clear, in the cycle after an event that took the counter to 0xFFFF_FFFF or found it there
      - the read returns 0xFFFF_FFFF, and the bytes that the write keeps are 0xFF
+   * - a counter reads 0xFFFF_FFFF, no clear in that cycle
+     - ``STATUS`` bit 24 is set at the end of the cycle, whether the counter counted or was written there
+   * - clear in a cycle in which a counter reads 0xFFFF_FFFF
+     - the counters are zero and ``STATUS`` bit 24 is clear
+   * - write of 0xFFFF_FFFF to a counter
+     - the counter reads 0xFFFF_FFFF from the next cycle, and ``STATUS`` bit 24 is set at the end of that cycle
+   * - write that takes a counter below the limit while ``STATUS`` bit 24 is set
+     - the flag stays set
+   * - read of ``STATUS`` in the first cycle in which a counter reads 0xFFFF_FFFF
+     - bit 24 returns the flag as it was before that cycle; a read in the next cycle returns 1
+   * - core reset while ``STATUS`` bit 24 is set
+     - the flag is reset with the counters, at the end of the first cycle of the sequencer's reset state, and reads 0 from the next
+   * - AXI reset alone while ``STATUS`` bit 24 is set
+     - the flag keeps its value
    * - latency write while the pipe is busy
      - grants to the pipe stop; the new value takes effect once the pipe has drained (specification, Configuration changes)
    * - latency write while a change is pending
