@@ -13,6 +13,7 @@ include eco/eco.mk
 include tools/eco.mk
 include spare/spare.mk
 include eco/metal/metal.mk
+include tools/metal.mk
 include tools/spare.mk
 include grade/grade.mk
 include lp/lp.mk
