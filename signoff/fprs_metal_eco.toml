@@ -10,12 +10,17 @@ def = "build/fprs_metal_eco/final.def"
 gds = "build/fprs_metal_eco/final.gds"
 
 # release 1.5's routed layout is the start: every cell, fill included, stays
-# where it stands, and only the metal and via layers above M1 may change
+# where it stands. The clock_tree item takes the flag's flop, a spare whose
+# clock pin moved from its cluster's tie cell to a leaf of the tree, as a
+# changed sink; the spare check holds that leaf's buffer and other sinks to
+# release 1.5's. The layers item is not kept for M1, because it counts each
+# new VIA12 on a spare's M1 pin as a change of M1, and a pin on M1 cannot be
+# reached without one; the comparison of the GDS by layer judges the M1 mask.
 [frozen]
 start = "build/fprs_spare/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1"]
-reason = "release 1.6 is a change of function made with release 1.5's spare cells in the metal and via layers alone"
+except = ["spare_r00_c05_sdfh_2"]
+reason = "release 1.6 is a change of function made with release 1.5's spare cells in the metal and via layers alone; the flag's flop is a spare that now takes its clock from a leaf of the tree"
 
 [[goal]]
 figure = "cells_moved"
@@ -33,9 +38,10 @@ max = 0
 figure = "cells_added"
 max = 0
 
+# the trial run's 36 (21 released nets and 15 new ones) and a quarter more
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 45
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -108,9 +108,99 @@ METAL_MAKE = $(MAKE) BUILD_DIR=$(METAL_DIR) DESIGN_FILE=eco/metal/design.json MA
 $(METAL_DIR)/final.gds $(METAL_DIR)/fprs.sources.toml: $(METAL_FINAL) FORCE
 	+$(METAL_MAKE) $@
 
-.PHONY: metal-derive metal-layout
+# the four-state check reads the patched copy
+$(METAL_SRC)/fprs_xcheck.sum: tb/fprs_xcheck.f $(METAL_SRC)/sources.sum FORCE
+	$(input_sums)
+
+$(METAL_SRC)/fprs_xcheck.f: $(METAL_SRC)/fprs_xcheck.sum
+	sed 's|^|$(METAL_SRC)/|' tb/fprs_xcheck.f > $@
+
+.PHONY: metal-derive metal-layout metal-checks
 metal-derive: $(METAL_DERIVE)/edits.tsv
 
 metal-layout: $(METAL_BUILT) $(METAL_DIR)/reports/changes.rpt
+
+# the project's own checks on release 1.6's layout and the patched copy
+metal-checks: metal-layout $(METAL_DIR)/fprs.sources.toml $(METAL_SRC)/fprs_xcheck.f
+	status=0; \
+	$(MAKE) metal-equiv || status=1; \
+	$(METAL_MAKE) floorplan-check CHECK_DEF=$(METAL_DIR)/final.def SPARE_LIST=$(METAL_DIR)/spares.tsv || status=1; \
+	$(METAL_MAKE) slice-check || status=1; \
+	$(METAL_MAKE) check-vt || status=1; \
+	$(METAL_MAKE) scan-shift SCAN_NETLIST=$(METAL_DIR)/final.v SCAN_DIR=$(METAL_DIR)/scan || status=1; \
+	$(MAKE) xcheck XCHECK_FILES=$(METAL_SRC)/fprs_xcheck.f XCHECK_DIR=$(METAL_DIR)/xcheck || status=1; \
+	cmp -s $(METAL_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
+	  || echo "signoff/fprs.sources.toml differs from the one built from release 1.6's layout"; \
+	exit $$status
+
+endif
+ifeq ($(BUILD_DIR),build/fprs)
+
+# release 1.5's spare list with the role of each spare that the change used
+METAL_HANDOFF_LIST = $(METAL_DIR)/handoff/fprs_spares.tsv
+$(METAL_HANDOFF_LIST): $(METAL_DIR)/spares.tsv $(METAL_DIR)/used_spares.tsv
+	@mkdir -p $(@D)
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if (FNR > 1 && $$2 != "-") used[$$1] = $$7; next } \
+	  FNR == 1 { print $$0, "used"; next } { print $$0, ($$1 in used) ? used[$$1] : "-" }' \
+	  $(METAL_DIR)/used_spares.tsv $(METAL_DIR)/spares.tsv > $@
+
+# the hand-off of release 1.6, checked against its configuration's own timing,
+# and its abstract against release 1.2's
+METAL_SIGNOFF_REPORT ?= build/signoff/handoff_metal_eco/report.json
+METAL_LAYOUT_START = release 1.6, started from release 1.5, $(METAL_START) $$(md5sum < $(METAL_START) | cut -d' ' -f1), by the metal-only stage
+METAL_HANDOFF = $(METAL_MAKE) SIGNOFF_CONFIG=signoff/fprs_metal_eco.toml SIGNOFF_REPORT=$(METAL_SIGNOFF_REPORT) \
+  LAYOUT_START="$(METAL_LAYOUT_START)" HANDOFF_EXTRA=$(METAL_HANDOFF_LIST) \
+  $(if $(filter build/signoff/fprs_metal_eco/%,$(METAL_SIGNOFF_REPORT)),-o $(METAL_SIGNOFF_REPORT))
+
+.PHONY: metal-handoff metal-handoff-check-bad metal-abstract
+metal-handoff: metal-layout $(METAL_HANDOFF_LIST)
+	+$(METAL_HANDOFF) block-handoff
+	$(MAKE) metal-abstract
+
+metal-handoff-check-bad: metal-layout $(METAL_HANDOFF_LIST)
+	+$(METAL_HANDOFF) handoff-check-bad
+
+METAL_ABSTRACT = $(METAL_DIR)/handoff/fprs.lef
+metal-abstract: spare/compare_abstract.py
+	+$(ECO_MAKE) $(RELEASE_ABSTRACT)
+	+$(METAL_MAKE) $(METAL_ABSTRACT)
+	python3 spare/compare_abstract.py $(RELEASE_ABSTRACT) $(METAL_ABSTRACT)
+	cmp $(RELEASE_ABSTRACT) $(METAL_ABSTRACT) && echo "abstract: release 1.6's LEF is release 1.2's byte for byte"
+
+# leakage at the slow corner, from the layout's own power report
+$(METAL_DIR)/reports/leakage.sum: grade/leakage.tcl $(FLOW_COMMON) $(FUNC_SDC) $(METAL_DIR)/final.odb FORCE
+	$(input_sums)
+
+$(METAL_DIR)/reports/leakage.rpt: $(METAL_DIR)/reports/leakage.sum
+	LEAKAGE_DB=$(METAL_DIR)/final.odb LEAKAGE_REPORT=$@.new \
+	  $(LAYOUT) grade/leakage.tcl > $(METAL_LOGS)/leakage.log 2>&1 || (tail -20 $(METAL_LOGS)/leakage.log; false)
+	mv $@.new $@
+	@grep "^leakage:" $(METAL_LOGS)/leakage.log
+
+.PHONY: metal-leakage metal-image
+metal-leakage: metal-layout $(METAL_DIR)/reports/leakage.rpt
+
+# the spares over the whole die, the used ones marked, and the clusters that they came from
+metal-image: $(METAL_DIR)/reports/metal.png
+
+$(METAL_DIR)/reports/metal_image.sum: eco/metal/image.tcl $(METAL_DIR)/final.def $(METAL_DIR)/spares.tsv \
+    $(METAL_DIR)/used_spares.tsv $(METAL_DIR)/clusters.tsv FORCE
+	$(input_sums)
+
+$(METAL_DIR)/reports/metal.png $(METAL_DIR)/reports/metal_zoom.png &: $(METAL_DIR)/reports/metal_image.sum
+	IMAGE_DEF=$(METAL_DIR)/final.def IMAGE_FILE=$(abspath $(METAL_DIR)/reports/metal.png) \
+	  ZOOM_FILE=$(abspath $(METAL_DIR)/reports/metal_zoom.png) SPARE_LIST=$(METAL_DIR)/spares.tsv \
+	  USED_LIST=$(METAL_DIR)/used_spares.tsv SPARE_CLUSTERS=$(METAL_DIR)/clusters.tsv \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui eco/metal/image.tcl > $(METAL_LOGS)/image.log 2>&1 \
+	  || (tail -20 $(METAL_LOGS)/image.log; false)
+	@grep "^image:" $(METAL_LOGS)/image.log
+
+# the pictures of runs/
+$(METAL_DIR)/reports/layout_metal.sum: $(METAL_DIR)/reports/metal.png $(METAL_DIR)/reports/metal_zoom.png FORCE
+	$(input_sums)
+
+runs/layout_metal.png runs/layout_metal_zoom.png &: $(METAL_DIR)/reports/layout_metal.sum
+	convert $(METAL_DIR)/reports/metal.png -resize 480x -colors 64 PNG8:runs/layout_metal.png
+	convert $(METAL_DIR)/reports/metal_zoom.png -resize 480x -colors 64 PNG8:runs/layout_metal_zoom.png
 
 endif
