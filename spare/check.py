@@ -20,7 +20,11 @@ parser.add_argument("--pitch", type=float, required=True)
 parser.add_argument("--reach", type=float, required=True)
 parser.add_argument("--routed", action="store_true")
 parser.add_argument("--report", required=True)
+parser.add_argument("--used")
+parser.add_argument("--start")
 args = parser.parse_args()
+if (args.used is None) != (args.start is None):
+    parser.error("--used and --start go together")
 
 misses = 0
 lines = []
@@ -50,11 +54,17 @@ listed = {row["instance"]: row for row in read_tsv(args.spares)}
 cells = {row["kind"]: row["cell"] for row in table}
 tie_kind = "tielo"
 
-database = odb.dbDatabase.create()
-for lef in args.lef:
-    odb.read_lef(database, lef)
-odb.read_def(database.getTech(), args.def_file)
-block = database.getChip().getBlock()
+
+
+def load(def_file):
+    database = odb.dbDatabase.create()
+    for lef in args.lef:
+        odb.read_lef(database, lef)
+    odb.read_def(database.getTech(), def_file)
+    return database.getChip().getBlock()
+
+
+block = load(args.def_file)
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 
@@ -98,6 +108,12 @@ barred = sorted({cell for cell in cells.values() if any(fnmatch.fnmatchcase(cell
 verdict("dont_use", not barred, f"{len(barred)} kinds on the don't-use list {' '.join(dont_use)}{examples(barred)}")
 
 
+# a changed layout's used spares, from its list; the items below judge the unused spares alone
+used_rows = read_tsv(args.used) if args.used else []
+used = {row["instance"]: row for row in used_rows if row["kind"] != "-"}
+unused = {name: inst for name, inst in spares.items() if name not in used}
+
+
 def signal_iterms(inst, io_type):
     return [iterm for iterm in inst.getITerms()
             if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getIoType() == io_type]
@@ -106,7 +122,7 @@ def signal_iterms(inst, io_type):
 # ties: every input on its cluster's tie net, driven by the cluster's own tie cell alone
 untied = []
 foreign = []
-for name, inst in spares.items():
+for name, inst in unused.items():
     cluster, kind = expected[name]
     if kind == tie_kind:
         continue
@@ -121,14 +137,15 @@ for cluster in clusters:
     if net is None:
         continue
     for iterm in net.getITerms():
-        if iterm.getIoType() == "INPUT" and expected.get(iterm.getInst().getName(), ("",))[0] != cluster:
+        if iterm.getIoType() == "INPUT" and (expected.get(iterm.getInst().getName(), ("",))[0] != cluster
+                                             or iterm.getInst().getName() in used):
             foreign.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
 verdict("ties", not untied and not foreign,
         f"{len(untied)} spare inputs off their cluster's tie net{examples(untied)}, "
         f"{len(foreign)} other inputs on a tie net{examples(foreign)}")
 
 loaded = []
-for name, inst in spares.items():
+for name, inst in unused.items():
     if expected[name][1] == tie_kind:
         continue
     for iterm in signal_iterms(inst, "OUTPUT"):
@@ -141,23 +158,30 @@ chained = []
 with open(args.chains) as file:
     for line in file:
         member = line.strip().replace("\\", "")
-        if member in spares:
+        if member in unused:
             chained.append(member)
 
+
+
 # the clock nets, from the clock port through buffers, inverters and gates
-clock_nets = set()
-queue = [block.findBTerm("clk").getNet()]
-while queue:
-    net = queue.pop()
-    if net is None or net.getName() in clock_nets:
-        continue
-    clock_nets.add(net.getName())
-    for iterm in net.getITerms():
-        if iterm.getIoType() != "INPUT" or not re.match(r"(BUF|HB|INV|CKINV|ICG)", iterm.getInst().getMaster().getName()):
+def trace_clock(block):
+    clock_nets = set()
+    queue = [block.findBTerm("clk").getNet()]
+    while queue:
+        net = queue.pop()
+        if net is None or net.getName() in clock_nets:
             continue
-        for output in signal_iterms(iterm.getInst(), "OUTPUT"):
-            queue.append(output.getNet())
-on_tree = sorted({name for name, inst in spares.items() for iterm in inst.getITerms()
+        clock_nets.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT" or not re.match(r"(BUF|HB|INV|CKINV|ICG)", iterm.getInst().getMaster().getName()):
+                continue
+            for output in signal_iterms(iterm.getInst(), "OUTPUT"):
+                queue.append(output.getNet())
+    return clock_nets
+
+
+clock_nets = trace_clock(block)
+on_tree = sorted({name for name, inst in unused.items() for iterm in inst.getITerms()
                   if iterm.getNet() is not None and iterm.getNet().getName() in clock_nets})
 verdict("scan_and_clock", not chained and not on_tree,
         f"{len(chained)} spares on a scan chain{examples(chained)}, "
@@ -180,7 +204,7 @@ reach_text = []
 worst_reach = 0.0
 for row in table:
     points = []
-    for name, inst in spares.items():
+    for name, inst in unused.items():
         if expected[name][1] == row["kind"]:
             box = inst.getBBox()
             points.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
@@ -225,6 +249,149 @@ if args.routed:
     verdict("tie_wires", not unrouted and not on_metal1,
             f"{len(clusters) - len(unrouted)} of {len(clusters)} tie nets routed, "
             f"{len(on_metal1)} with wires or patches on M1{examples(on_metal1)}")
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def net_of(iterm):
+    return "-" if iterm is None or iterm.getNet() is None else plain(iterm.getNet().getName())
+
+
+def pin_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def place(inst):
+    return inst.getLocation(), inst.getOrient()
+
+
+def find_iterm(block, instance, pin):
+    inst = block.findInst(instance)
+    return None if inst is None else inst.findITerm(pin)
+
+
+# a metal change against its start layout: used spares, released pins and the flag flop's clock
+if args.used:
+    start = load(args.start)
+
+    roles = {"logic", "flag", "clock", "scan_enable", "scan_in", "scan_out", "hold", "replaced"}
+    bad_rows = []
+    for row in used_rows:
+        start_iterm = find_iterm(start, row["instance"], row["pin"])
+        if row["role"] not in roles or start_iterm is None or net_of(start_iterm) != plain(row["start_net"]):
+            bad_rows.append(f"{row['instance']}/{row['pin']}")
+        elif row["kind"] != "-" and (expected.get(row["instance"]) != (row["cluster"], row["kind"])
+                                     or row["instance"] not in listed):
+            bad_rows.append(f"{row['instance']}/{row['pin']}")
+        elif row["kind"] == "-" and (row["instance"] in expected or row["role"] != "replaced"):
+            bad_rows.append(f"{row['instance']}/{row['pin']}")
+    listed_pins = {(row["instance"], row["pin"]) for row in used_rows}
+    unlisted_pins = []
+    for name in used:
+        inst = block.findInst(name)
+        for iterm in [] if inst is None else signal_iterms(inst, "INPUT") + signal_iterms(inst, "OUTPUT"):
+            if (name, iterm.getMTerm().getName()) not in listed_pins:
+                unlisted_pins.append(pin_name(iterm))
+    clock_rows = [row for row in used_rows if row["role"] == "clock"]
+    released_rows = [row for row in used_rows if row["kind"] == "-"]
+    verdict("used_list", not bad_rows and not unlisted_pins and len(clock_rows) == 1
+            and len(listed_pins) == len(used_rows),
+            f"{len(used_rows)} rows, {len(used)} used spares and {len(released_rows)} released pins, "
+            f"{len(bad_rows)} rows whose role, kind, cluster or start net disagree with the start layout"
+            f"{examples(bad_rows)}, {len(unlisted_pins)} signal pins of used spares without a row{examples(unlisted_pins)}, "
+            f"{len(used_rows) - len(listed_pins)} repeated, {len(clock_rows)} clock rows")
+
+    changed = []
+    for name, inst in unused.items():
+        start_inst = start.findInst(name)
+        if start_inst is None or place(inst) != place(start_inst):
+            changed.append(name)
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND") and net_of(iterm) != net_of(
+                    start_inst.findITerm(iterm.getMTerm().getName())):
+                changed.append(pin_name(iterm))
+    verdict("unused", not changed,
+            f"{len(unused)} unused spares, {len(changed)} pins or places not as in the start layout{examples(changed)}")
+
+    misplaced = []
+    for name, row in used.items():
+        inst = block.findInst(name)
+        start_inst = start.findInst(name)
+        if (inst is None or start_inst is None or inst.getMaster().getName() != cells.get(row["kind"])
+                or inst.getPlacementStatus() not in ("FIRM", "LOCKED") or place(inst) != place(start_inst)):
+            misplaced.append(name)
+    verdict("used_cells", not misplaced,
+            f"{len(used)} used spares, {len(misplaced)} missing, of another cell, not fixed or moved{examples(misplaced)}")
+
+    still_tied = []
+    for name, row in used.items():
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        for iterm in signal_iterms(inst, "INPUT"):
+            if net_of(iterm) == "-" or re.fullmatch(r"spare_r\d+_c\d+_tie", net_of(iterm)):
+                still_tied.append(pin_name(iterm))
+    verdict("used_inputs", not still_tied,
+            f"{len(still_tied)} inputs of used spares open or on a tie net{examples(still_tied)}")
+
+    off_net = [f"{row['instance']}/{row['pin']}" for row in used_rows if row["kind"] != "-"
+               and net_of(find_iterm(block, row["instance"], row["pin"])) != plain(row["net"])]
+    verdict("used_pins", not off_net,
+            f"{len(used_rows) - len(released_rows)} listed pins of used spares, {len(off_net)} not on their listed net"
+            f"{examples(off_net)}")
+
+    # every released pin off the list must keep its start net
+    released_off = [f"{row['instance']}/{row['pin']}" for row in released_rows
+                    if net_of(find_iterm(block, row["instance"], row["pin"])) != plain(row["net"])
+                    or plain(row["net"]) == plain(row["start_net"])]
+    released_changed = []
+    for start_inst in start.getInsts():
+        name = start_inst.getName()
+        if name in expected:
+            continue
+        inst = block.findInst(name)
+        if inst is None or inst.getMaster().getName() != start_inst.getMaster().getName() or place(inst) != place(start_inst):
+            released_changed.append(name)
+            continue
+        for start_iterm in start_inst.getITerms():
+            pin = start_iterm.getMTerm().getName()
+            if (start_iterm.getSigType() in ("POWER", "GROUND") or (name, pin) in listed_pins
+                    or net_of(start_iterm) == net_of(inst.findITerm(pin))):
+                continue
+            released_changed.append(f"{name}/{pin}")
+    verdict("released", not released_off and not released_changed,
+            f"{len(released_rows)} listed released pins, {len(released_off)} not moved to their listed net"
+            f"{examples(released_off)}, {len(released_changed)} other released pins or cells not as in the start layout"
+            f"{examples(released_changed)}")
+
+    # the flag flop's leaf: the same driver and sinks as before, with the flag flop added
+    if len(clock_rows) == 1:
+        flag = clock_rows[0]["instance"]
+        leaf = plain(clock_rows[0]["net"])
+        start_clock_nets = {plain(name) for name in trace_clock(start)}
+        nets = {}
+        for side, layout in (("start", start), ("final", block)):
+            net = next((net for net in layout.getNets() if plain(net.getName()) == leaf), None)
+            if net is None:
+                nets[side] = None
+                continue
+            drivers = sorted([pin_name(iterm) for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+                             + [bterm.getName() for bterm in net.getBTerms()])
+            sinks = sorted(pin_name(iterm) for iterm in net.getITerms()
+                           if iterm.getIoType() == "INPUT" and iterm.getInst().getName() != flag)
+            nets[side] = (drivers, sinks)
+        flag_iterm = find_iterm(block, flag, clock_rows[0]["pin"])
+        on_leaf = net_of(flag_iterm) == leaf
+        same = nets["start"] is not None and nets["start"] == nets["final"]
+        sinks = len(nets["start"][1]) if nets["start"] else 0
+        verdict("flag_clock", on_leaf and same and leaf in start_clock_nets,
+                f"{flag}/{clock_rows[0]['pin']} on {net_of(flag_iterm)}, listed {leaf}, "
+                f"{'a' if leaf in start_clock_nets else 'not a'} clock net of the start layout, "
+                f"driver and {sinks} other sinks {'as' if same else 'not as'} in the start layout")
+    else:
+        verdict("flag_clock", False, f"{len(clock_rows)} clock rows in the list")
 
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares.values()) / dbu / dbu
 summary = f"spare check: {len(spares)} spares, {area:.1f} um2, {misses} missed"
