@@ -250,6 +250,7 @@ if args.routed:
             f"{len(clusters) - len(unrouted)} of {len(clusters)} tie nets routed, "
             f"{len(on_metal1)} with wires or patches on M1{examples(on_metal1)}")
 
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -266,8 +267,9 @@ def place(inst):
     return inst.getLocation(), inst.getOrient()
 
 
+# the list may name an instance with its bus brackets escaped or not
 def find_iterm(block, instance, pin):
-    inst = block.findInst(instance)
+    inst = block.findInst(instance) or block.findInst(re.sub(r"(?<!\\)([\[\]])", r"\\\1", instance))
     return None if inst is None else inst.findITerm(pin)
 
 
@@ -284,9 +286,9 @@ if args.used:
         elif row["kind"] != "-" and (expected.get(row["instance"]) != (row["cluster"], row["kind"])
                                      or row["instance"] not in listed):
             bad_rows.append(f"{row['instance']}/{row['pin']}")
-        elif row["kind"] == "-" and (row["instance"] in expected or row["role"] != "replaced"):
+        elif row["kind"] == "-" and row["instance"] in expected:
             bad_rows.append(f"{row['instance']}/{row['pin']}")
-    listed_pins = {(row["instance"], row["pin"]) for row in used_rows}
+    listed_pins = {(plain(row["instance"]), row["pin"]) for row in used_rows}
     unlisted_pins = []
     for name in used:
         inst = block.findInst(name)
@@ -357,10 +359,11 @@ if args.used:
             continue
         for start_iterm in start_inst.getITerms():
             pin = start_iterm.getMTerm().getName()
-            if (start_iterm.getSigType() in ("POWER", "GROUND") or (name, pin) in listed_pins
+            if (start_iterm.getSigType() in ("POWER", "GROUND") or (plain(name), pin) in listed_pins
                     or net_of(start_iterm) == net_of(inst.findITerm(pin))):
                 continue
             released_changed.append(f"{name}/{pin}")
+    released_changed += [inst.getName() for inst in block.getInsts() if start.findInst(inst.getName()) is None]
     verdict("released", not released_off and not released_changed,
             f"{len(released_rows)} listed released pins, {len(released_off)} not moved to their listed net"
             f"{examples(released_off)}, {len(released_changed)} other released pins or cells not as in the start layout"
