@@ -29,6 +29,11 @@ def load():
     return database.getChip().getBlock()
 
 
+# the list may name an instance with its bus brackets escaped or not
+def find_inst(block, name):
+    return block.findInst(name) or block.findInst(re.sub(r"(?<!\\)([\[\]])", r"\\\1", name))
+
+
 def write(block, case):
     odb.write_def(block, f"{args.output}/{case}.def")
     print(f"damage: {case}")
@@ -51,8 +56,8 @@ write(block, "used_spare_tied")
 block = load()
 spare = next(spare["instance"] for spare in spares if spare["cluster"] == flag_cluster
              and spare["instance"] not in used and spare["kind"] in ("nand2", "nor2", "inv", "buf"))
-released = next(row for row in rows if row["kind"] == "-")
-net = block.findInst(released["instance"]).findITerm(released["pin"]).getNet()
+released = next(row for row in rows if row["role"] == "replaced")
+net = find_inst(block, released["instance"]).findITerm(released["pin"]).getNet()
 move(block.findInst(spare).findITerm("A"), net)
 print(f"damage: {spare}/A on {net.getName()}")
 write(block, "unused_on_signal")
