@@ -943,6 +943,60 @@ V1, so that a change removes a tie without touching M1 or any layer below it.
 These figures come from the spare stage and the spare check on release 1.2's
 layout (run r28).
 
+Metal-only change
+-----------------
+
+Release 1.6 adds the count stopped flag (``STATUS`` bit 24, in the
+interface's Registers) to release 1.5's routed layout with spare cells
+alone. Every cell, fill and tie cells included, stays where it stands in
+release 1.5, so the base masks and M1 are reused and only the via and metal
+masks from V1 up are made again. The function is otherwise release 1.2's,
+and the ports, pins, outline, clock tree cells and cell name are release
+1.5's.
+
+The flag is one register with a synchronous reset, because a spare
+``SDFHx1`` has no reset pin. It is reset by the counters' own reset term
+(core reset or clear) and set while any counter reads 0xFFFF_FFFF. Release
+1.2's change already left a net for each counter that is high while the
+counter reads below the limit, so the next state is the AND of seven of them
+and the flag, gated by the reset term. A read of ``STATUS`` adds one case to
+the read data register's bit 24, whose released input stays as its old term.
+
+The change is derived from the patched RTL by script. The patched copy is
+synthesized, every net whose function release 1.5's netlist already has (or
+its complement) is taken from the layout, and the register whose next state
+only gains cases keeps its released data net and takes the AND of the fewest
+layout nets that cover the new case. That cover is found by running through
+every combination of the read decode's leaves (14, the counters left at
+random) and is proved with the whole netlist afterwards. What is left is
+mapped by synthesis onto the spare table's logic kinds alone and assigned
+to the free spare of its kind nearest the nets it connects.
+
+The flag's flop joins chain 6, one of the chains of 489 flops, so that the
+chains stay eight of 489 and eight of 490, as the scan check allows. Its
+clock is the nearest leaf of the tree and its scan enable that leaf's
+``scan_en`` net. The hop out of it had 25.6 ps of hold at the fast corner
+without delay, the least in the layout, so it takes a spare buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - spares used
+     - 15: five NAND2, three NOR2, three inverters, two AO21, one buffer and one flip-flop
+   * - clusters
+     - ``spare_r00_c04``, ``r00_c05``, ``r01_c05``, ``r01_c06`` and ``r01_c07``
+   * - released connections replaced
+     - 2: ``u_regs.rsp_rdata_q[24]$_DFFE_PP_/D`` and the scan input of ``u_regs.rsp_rdata_q[17]$_DFFE_PP_``
+   * - nets routed again
+     - 36: 21 released nets and 15 new ones
+   * - cells added, removed, moved or resized
+     - 0
+
+These figures come from the derivation, the stage and the trial sign-off on
+release 1.5's layout (run r30).
+
 Sizes and margins
 -----------------
 

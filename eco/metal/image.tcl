@@ -15,15 +15,24 @@ gui::set_display_controls "Blockages/*" visible true
 
 # the used spares in the first highlight colour, the others in the second
 set used {}
+set nets {}
 set file [open $::env(USED_LIST)]
 gets $file
 while {[gets $file line] >= 0} {
-  lassign [split $line \t] name kind cluster
+  lassign [split $line \t] name kind cluster pin start_net net role
   if {$kind ne "-"} {
     dict set used $name $cluster
   }
+  if {$role ne "clock" && $role ne "scan_enable"} {
+    dict set nets $net 1
+  }
 }
 close $file
+
+# the changed nets, the clock leaf and the scan enable aside, in the third colour
+foreach net [dict keys $nets] {
+  gui::highlight_net $net 2
+}
 
 set file [open $::env(SPARE_LIST)]
 gets $file

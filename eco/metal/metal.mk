@@ -115,16 +115,22 @@ $(METAL_SRC)/fprs_xcheck.sum: tb/fprs_xcheck.f $(METAL_SRC)/sources.sum FORCE
 $(METAL_SRC)/fprs_xcheck.f: $(METAL_SRC)/fprs_xcheck.sum
 	sed 's|^|$(METAL_SRC)/|' tb/fprs_xcheck.f > $@
 
+include eco/metal/checks.mk
+
 .PHONY: metal-derive metal-layout metal-checks
 metal-derive: $(METAL_DERIVE)/edits.tsv
 
 metal-layout: $(METAL_BUILT) $(METAL_DIR)/reports/changes.rpt
 
-# the project's own checks on release 1.6's layout and the patched copy
+# the project's own checks on release 1.6's layout and the patched copy; the
+# spare check also runs the floorplan and scan check with the change's chains
 metal-checks: metal-layout $(METAL_DIR)/fprs.sources.toml $(METAL_SRC)/fprs_xcheck.f
 	status=0; \
 	$(MAKE) metal-equiv || status=1; \
-	$(METAL_MAKE) floorplan-check CHECK_DEF=$(METAL_DIR)/final.def SPARE_LIST=$(METAL_DIR)/spares.tsv || status=1; \
+	$(MAKE) metal-spare-check || status=1; \
+	$(MAKE) metal-spare-check-bad || status=1; \
+	$(MAKE) metal-gds-compare || status=1; \
+	$(MAKE) metal-gds-compare-bad || status=1; \
 	$(METAL_MAKE) slice-check || status=1; \
 	$(METAL_MAKE) check-vt || status=1; \
 	$(METAL_MAKE) scan-shift SCAN_NETLIST=$(METAL_DIR)/final.v SCAN_DIR=$(METAL_DIR)/scan || status=1; \
