@@ -14,7 +14,9 @@ the plan of the 1.0 GHz grade, a second speed grade of release 1.2 for the
 same site. Rows L1 to L8 were found in the plan of the clock-gated
 derivative, and rows R44 to R46 while it was laid out. Rows S1 to S6 were
 found in the plan of the spare cells of release 1.5, and row R47 in its first
-sign-off run. Each finding was worked as a
+sign-off run. Rows C1 to C6 were found in the plan of release 1.6, the first
+change made with those spares in the metal and via layers alone, and row R48
+in its first sign-off run. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -387,9 +389,44 @@ covers the finding.
      - 2,673 of release 1.2's 7,833 scan-in hops carry a hold buffer, and a used spare flop stitched into a chain adds two hops with a clock from another leaf net, while a metal-only change has only the cluster's cells for delay.
      - minor
      - Each cluster has three ``BUFx2``, two of them meant for hold.
-     - none until a change uses a spare flop
+     - run r30: release 1.6's flop on chain 6 left its hop out at 25.6 ps of hold at FF without a buffer, and at 38.4 ps with ``spare_r00_c05_buf_3`` on it; the hop in has 32.5 ps
    * - R47
      - Sign-off's ``[frozen]`` item ``clock_tree`` counts each of the 320 added spare flops as a change of the tree, although their clock pins are tied low. The item takes every added flip-flop as a new sink, whatever drives its clock pin.
      - minor
      - The spare flops are listed under ``except`` (``spare_r*_sdfh_*``) with that reason. The spare check's ``scan_and_clock`` item shows that no spare is on any of the 209 clock nets.
      - run r28: ``clock_tree`` failed with 320 changes in the first run and passes with the exception; the spare check passes
+   * - C1
+     - CI's placed spare database is release 1.1's placement, which lacks release 1.2's saturation cones, so a change derived there would use about 230 spares and differ in nine registers, against two registers on release 1.5's layout.
+     - serious
+     - The derivation, the stage and their checks run in ``make signoff`` on release 1.5's routed layout. CI runs the patched copy's function checks.
+     - run r30: the register diff against release 1.2 lists ``u_regs.rsp_rdata_q[24]`` alone beside the added flag, and the derivation takes eight layout nets for the flag and three for bit 24, mapped onto 13 spares
+   * - C2
+     - Release 1.2's chains are nine of 490 flops and seven of 489, and the scan check allows a spread of one, so a flop stitched into a 490-flop chain fails it.
+     - serious
+     - The assignment looks for the flop only on hops of the chains of 489, and weighs the distance to the logic and to both ends of the hop.
+     - run r30: ``spare_r00_c05_sdfh_2`` between ``u_regs.axi_clk_en_q`` and ``u_regs.rsp_rdata_q[17]`` on chain 6; the floorplan and scan check gives chains of 489 to 490 and ``chain_cover`` 7,834 of 7,834, the scan shift passes through 16 chains with the traced list, and the copy with the flop bypassed fails ``chain_cover``
+   * - C3
+     - An ``except`` name for the used flop can match no change, which fails the frozen table, since the flop already stands in the start layout.
+     - serious
+     - The table had no ``except`` in the first run. That run printed the flop as the one ``clock_tree`` change (its clock pin moved from the tie cell to ``clkbuf_leaf_143_clk``), so the table now excepts that name alone. The spare check holds the leaf's buffer and its other 42 sinks to release 1.5's.
+     - run r30: ``clock_tree`` failed with 1 change in the first run; the spare check's ``flag_clock`` item passes and fails on the copy with the flop on another leaf
+   * - C4
+     - Every other configuration's CI step runs coverage, and CI took 17 min 33 s with about 2.5 minutes left, so one more function step of about 145 s would leave no margin.
+     - serious
+     - The new step runs with coverage and mutants, and the function steps run beside the synthesis and placement chain.
+     - CI on a clean clone (run r30)
+   * - C5
+     - Release 1.2's derivation stops on a register that the layout lacks and builds new cells from ``AND2x2``, ``OR2x2`` and L-Vt inverters, which are not spare kinds.
+     - minor
+     - A derivation of its own takes the added register as a new input, keeps the changed register's old data net and covers the added case with layout nets, and synthesis maps what is left onto the spare table's logic kinds alone.
+     - run r30: the mapping report lists 5 ``NAND2x1``, 3 ``NOR2x1``, 3 ``INVx1`` and 2 ``AO21x1``, all R-Vt
+   * - C6
+     - The spare check could not know the flop's clock, scan enable and hops or a hold buffer, the reach would count used spares, and an item that compares vias would report the vias that the router moves on M1 pins without changing the M1 mask.
+     - minor
+     - The stage writes the full list of used pins with their nets and roles, the spare check exempts only listed spares and gives reach over the unused ones, and a comparison of the GDS layer by layer judges the masks.
+     - run r30: the spare check passes on the layout and fails on a used spare left on its tie, an unused spare connected and the flop on another leaf; the GDS comparison finds 12 layers changed, M2 to M7 and V1 to V6, and fails on a copy with one cell moved
+   * - R48
+     - Sign-off's ``[frozen]`` item ``layers`` for M1 counted 33 changes, each a new ``VIA12`` on the M1 pin of a used spare or of a released cell that takes a new net. A pin on M1 cannot be reached without one.
+     - minor
+     - The table keeps ``base_layers`` and leaves ``layers`` out, with that reason. The comparison of the GDS by layer finds M1 and every layer below it unchanged.
+     - run r30: ``layer/M1`` failed with 33 changes in the first run; ``make metal-gds-compare`` passes

@@ -474,6 +474,70 @@ release 1.2's. The Liberty views' port timing is within 0.4 ps of release
 ``u_bypass.add_opnd2_q[45]$_DFFE_PP_/CLK``, which both lie at the mean clock
 arrival. The GDS, netlist and parasitics carry the spares and their ties.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the count stopped flag, ``STATUS`` bit 24 (the
+interface's Registers), made with release 1.5's spares in the metal and via
+layers alone. It is a drop-in for the same site. Every cell, fill and tie
+cells included, stands where it stands in release 1.5, and the outline,
+ports, pin shapes and order, keep-out, corridor, supply shapes and cell name
+``fprs`` are release 1.5's. ``fprs.lef`` is byte for byte release 1.2's, and
+``spare/compare_abstract.py`` checks it against release 1.2's on every
+build.
+
+Release 1.6 needs new masks for V1 to V6 and M2 to M7 only. The comparison
+of its GDS with release 1.5's, layer by layer on the flattened cell,
+finds these 12 layers changed and M1 and every layer below it unchanged
+(``make metal-gds-compare``, run r30). A chip that has release 1.5's base
+masks takes release 1.6 with those twelve.
+
+The change used 15 spares in five clusters of rows ``r00`` and ``r01``. The
+hand-off's ``fprs_spares.tsv`` is release 1.5's list with a column ``used``
+that gives each used spare's role, and ``-`` for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - spares used
+     - role
+   * - ``spare_r00_c04``
+     - ``ao21_1``
+     - read data bit 24
+   * - ``spare_r00_c05``
+     - ``inv_1``, ``inv_2``, ``nand2_1``, ``nor2_2``, ``sdfh_2``, ``buf_3``
+     - the flag's flop, its polarity, read data bit 24, hold buffer on the hop out of the flop
+   * - ``spare_r01_c05``
+     - ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``, ``ao21_1``, ``inv_1``
+     - the flag's next state
+   * - ``spare_r01_c06``
+     - ``nand2_1``
+     - the flag's next state
+   * - ``spare_r01_c07``
+     - ``nand2_2``
+     - read data bit 24
+
+The flag's flop, ``spare_r00_c05_sdfh_2``, is clocked by the leaf
+``clknet_leaf_143_clk`` (now 43 sinks) and sits on scan chain 6 between
+``u_regs.axi_clk_en_q$_DFF_P_`` and ``u_regs.rsp_rdata_q[17]$_DFFE_PP_``.
+Chain 6 now has 490 flops, so the chains are eight of 489 and eight of 490.
+``fprs_scan_chains.txt`` is traced again from the layout and counts every
+inversion on a chain, the inverters that repair put on scan hops included.
+The chip's pattern generator must take that list, not release 1.5's.
+
+Of the 2,545 spares left, every logic cell of the block still lies within
+11.83 um of a spare of each kind, at most 10.88 um for ``nand2`` (10.31 um in
+release 1.5), so a later change has the same reach. A later change starts
+from release 1.6's routed layout and its used list, never from release 1.5's.
+
+Timing, power and IR drop are release 1.5's within the rounding of the
+reports. Setup is +67.8 ps and hold +25.9 ps at sign-off, as in release 1.5,
+and the new paths have room: the counters to the flag +414.5 ps, the flag to
+the read data +845.2 ps, and the scan hops into and out of the flag +32.5 and
++38.4 ps of hold at FF (the stage's own timing, run r30). The views were
+written again from the new layout.
+
 Estimates
 ---------
 
