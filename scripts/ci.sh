@@ -63,6 +63,9 @@ step lp-equivalence after lp-placement make lp-equiv
 step lp-early after lp-placement make lp-early
 step lp-floorplan after lp-placement make lp-floorplan-check
 step lp-floorplan-bad after lp-placement make lp-floorplan-check-bad
+step metal-source make metal-src
+step metal-function after metal-source signoff run signoff/fprs_metal_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-metal-function
 step reset-sweep make reset-sweep
 step contract-bad make contract-bad
 
