@@ -141,7 +141,7 @@ for name in "${order[@]}"; do
     done
     echo "=== $name"
     cat $state/$name.log 2> /dev/null
-    read -r verdict seconds < $state/$name.result 2> /dev/null || verdict=missing
+    read -r verdict seconds 2> /dev/null < $state/$name.result || verdict=missing
     if [ "$verdict" = pass ]; then
         passed=$((passed + 1))
         echo "=== $name passed in $seconds s"
