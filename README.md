@@ -535,9 +535,19 @@ on the grade's copy from `make grade-src`, `make grade-synth`,
 `lp-floorplan-check-bad`), the spare stage on release 1.1's placed database
 with the spare check, the scan check with the spare list and their damaged
 copies (`make spare-placed-check` and `spare-placed-check-bad`), the reset
-sweep and the rename contract's failing case. On a clean clone with an empty
-HOME it passed 29 of 29 steps in 17.5 minutes with nothing else running
-(run r29), and in 19.5 minutes beside a sign-off run (r28).
+sweep, the rename contract's failing case, and the function step of release
+1.6 (`signoff/fprs_metal_eco.toml` on the copy from `make metal-src`).
+
+The patched copies are made first. The function steps then run on a second
+worker beside the chain of synthesis and placement steps, and whichever
+worker is free first takes the last of them. Each worker is pinned to its own
+share of at most eight cores, and `signoff` is given that share with `-j`,
+because it otherwise starts a job on every core. The log prints each step
+whole, in a fixed order, with its time. On a clean clone with an empty HOME,
+the 29 steps of release 1.5 took 17 minutes 19 s one after another at a
+median load average of 6. With the two workers, the 31 steps passed in 15
+minutes 12 s and in 16 minutes 46 s, while other runs raised the median load
+average to 12 and 23 (29 and 41 at the peak).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
