@@ -50,7 +50,8 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 
 # the project's own checks first, then the sign-off command on release 1.1's
 # layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv), then the same for
-# the ECO of release 1.2, its spare cells, the 1.0 GHz grade and the clock-gated derivative,
+# the ECO of release 1.2, its spare cells, the change made with them, the 1.0 GHz grade and
+# the clock-gated derivative,
 # each followed by its hand-off views, checked against its whole run's
 # figures, never timed again into its folder.
 # there is one level, so there is no flat timing across a hierarchy to run.
@@ -58,7 +59,7 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 # make, and a sign-off run sharing such a line would then run for real.
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
-signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-layout grade-layout lp-layout
+signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-layout metal-layout grade-layout lp-layout
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || echo floorplan-check >> $(SIGNOFF_FAILED)
 	$(MAKE) slice-check || echo slice-check >> $(SIGNOFF_FAILED)
@@ -83,6 +84,10 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-
 	signoff run signoff/fprs_spare.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_spare.toml >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-handoff spare-handoff-check-bad SPARE_SIGNOFF_REPORT=build/signoff/fprs_spare/report.json \
 	  || echo spare-handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) metal-checks || echo metal-checks >> $(SIGNOFF_FAILED)
+	signoff run signoff/fprs_metal_eco.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_metal_eco.toml >> $(SIGNOFF_FAILED)
+	$(MAKE) metal-handoff metal-handoff-check-bad METAL_SIGNOFF_REPORT=build/signoff/fprs_metal_eco/report.json \
+	  || echo metal-handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) grade-checks || echo grade-checks >> $(SIGNOFF_FAILED)
 	signoff run signoff/fprs_1ghz.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_1ghz.toml >> $(SIGNOFF_FAILED)
 	$(MAKE) grade-handoff grade-handoff-check-bad GRADE_SIGNOFF_REPORT=build/signoff/fprs_1ghz/report.json \
@@ -94,7 +99,7 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # each grade's views in a folder of its own, checked against its own timing run
-handoff: eco-handoff spare-handoff grade-handoff lp-handoff
+handoff: eco-handoff spare-handoff metal-handoff grade-handoff lp-handoff
 
 clean:
 	rm -rf $(BUILD_DIR)

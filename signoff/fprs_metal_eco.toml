@@ -141,3 +141,13 @@ mode = "func"
 [[rebuilt]]
 committed = "signoff/fprs.sources.toml"
 built = "build/fprs_metal_eco/fprs.sources.toml"
+
+# the spare check, seen to fail on a used spare put back on its tie net
+[[fault]]
+name = "metal_used_spare_tied"
+build = "sed -i '0,/^    - metal_count_stopped_q_qn ( spare_r00_c05_inv_1 A ) /s//    - metal_count_stopped_q_qn /; 0,/^    - spare_r00_c05_tie ( /s//    - spare_r00_c05_tie ( spare_r00_c05_inv_1 A ) ( /' build/fprs_metal_eco/final.def"
+# the damaged layout is taken as it stands, so make must not rebuild it
+command = "make -o build/fprs_metal_eco/final.def -o build/fprs_metal_eco/final.odb -o build/fprs_metal_eco/final.v -o build/fprs_metal_eco/final.spef -o build/fprs_metal_eco/scan_chains.txt metal-spare-check"
+says = "FAIL spare used_inputs"
+needs = ["build/fprs_metal_eco/final.def"]
+
