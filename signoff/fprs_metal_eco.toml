@@ -135,3 +135,9 @@ mode = "func"
 [[rebuilt]]
 committed = "signoff/fprs.sources.toml"
 built = "build/fprs_metal_eco/fprs.sources.toml"
+
+# the bench on release 1.5's STATUS, whose bit 24 reads 0
+[[fault]]
+name = "release_1_5_status"
+build = "patch -R -d build/fprs_metal_eco/src -p1 -s < eco/metal/rtl.patch"
+fails = "bench"
