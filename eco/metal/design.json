@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
