@@ -36,13 +36,12 @@
    endtask
  
    // the core sequencer and the counter events seen at the ports in every cycle until the watched
-@@ -2090,6 +2095,280 @@
+@@ -2090,6 +2095,289 @@
      axi_delay_max = 3;
    endtask
  
 +  // STATUS bit 24, set once a counter reads the limit
 +  localparam logic [11:0] STATUS = 12'h018;
-+  localparam logic [31:0] STOPPED = 32'h0100_0000;
 +
 +  // read responses in order, each with the number of writes answered before it
 +  logic [31:0] poll_data [$];
@@ -87,7 +86,6 @@
 +  task automatic test_stopped();
 +    int gap_poll, after_set, rounds, read_cycle, before_clear;
 +    int offsets_seen [int];
-+    logic [31:0] value;
 +    logic expected, zero_seen, set_seen;
 +
 +    back_to_back();
@@ -181,6 +179,17 @@
 +      set_enable(1'b1);
 +      wait_axi_idle();
 +    end
++
++    // every counter one bit short of the limit, a different bit in each, with counting off
++    for (int bit_index = 0; bit_index < 32; bit_index++) begin
++      clear_counts();
++      set_enable(1'b0);
++      for (int c = 0; c < 7; c++) axi_write_expect(counter_address(c), ~(32'd1 << ((bit_index + 5 * c) % 32)), 4'hf, OKAY);
++      wait_axi_idle();
++      expect_stopped(1'b0, $sformatf("counters one bit short of the limit, CYCLES at bit %0d", bit_index));
++    end
++    set_enable(1'b1);
++    wait_axi_idle();
 +
 +    // a clear performed before, in and after the first cycle in which CYCLES reads all ones
 +    for (int distance = 0; distance <= gap_write + 3; distance++) begin
@@ -317,7 +326,7 @@
    task automatic test_directed();
      // independent adds, one a cycle, so that released rows are written again soon
      p_mul = 0;
-@@ -2314,12 +2593,18 @@
+@@ -2314,12 +2602,18 @@
      axi_delay_max = 1;
      wait_cycles(300);
  
@@ -337,7 +346,7 @@
        while (axi_clk_en != phase[0]) @(negedge clk);
        axi_reset(8);
        wait_core_run();
-@@ -2368,6 +2653,11 @@
+@@ -2368,6 +2662,11 @@
      for (int which = 0; which < 3; which++)
        for (int phase = 0; phase < 2; phase++)
          for (int offset = 0; offset < 14; offset += 1 + which) begin
@@ -349,7 +358,7 @@
            wait_axi_idle();
            while (axi_clk_en != phase[0]) @(negedge clk);
            if (offset % 3 == 0) axi_write(12'h024, 32'h0100_0000 + offset, 4'hf);
-@@ -2566,7 +2856,7 @@
+@@ -2566,7 +2865,7 @@
      s_axi_rready = 1'b0;
      scan_en = 1'b0;
      scan_in = 16'd0;
