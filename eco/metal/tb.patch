@@ -346,7 +346,23 @@
        while (axi_clk_en != phase[0]) @(negedge clk);
        axi_reset(8);
        wait_core_run();
-@@ -2368,6 +2662,11 @@
+@@ -2345,6 +2639,15 @@
+       wait_cycles(60);
+     end
+ 
++    // a second core reset of minimum length, seen by the sequencer in its stop, reset, quiet and run states
++    for (int gap = 1; gap <= 14; gap++) begin
++      core_reset(2);
++      wait_cycles(gap);
++      core_reset(2);
++      wait_core_run();
++      wait_cycles(40);
++    end
++
+     // results issued before a core reset and presented after it
+     // background accesses stop first, since a random latency write would replace the pending 8
+     p_axi_random = 0;
+@@ -2368,6 +2671,11 @@
      for (int which = 0; which < 3; which++)
        for (int phase = 0; phase < 2; phase++)
          for (int offset = 0; offset < 14; offset += 1 + which) begin
@@ -358,7 +374,7 @@
            wait_axi_idle();
            while (axi_clk_en != phase[0]) @(negedge clk);
            if (offset % 3 == 0) axi_write(12'h024, 32'h0100_0000 + offset, 4'hf);
-@@ -2566,7 +2865,7 @@
+@@ -2566,7 +2874,7 @@
      s_axi_rready = 1'b0;
      scan_en = 1'b0;
      scan_in = 16'd0;
