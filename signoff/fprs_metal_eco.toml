@@ -142,6 +142,12 @@ mode = "func"
 committed = "signoff/fprs.sources.toml"
 built = "build/fprs_metal_eco/fprs.sources.toml"
 
+# the bench on release 1.5's STATUS, whose bit 24 reads 0
+[[fault]]
+name = "release_1_5_status"
+build = "patch -R -d build/fprs_metal_eco/src -p1 -s < eco/metal/rtl.patch"
+fails = "bench"
+
 # the spare check, seen to fail on a used spare put back on its tie net
 [[fault]]
 name = "metal_used_spare_tied"
@@ -150,4 +156,3 @@ build = "sed -i '0,/^    - metal_count_stopped_q_qn ( spare_r00_c05_inv_1 A ) /s
 command = "make -o build/fprs_metal_eco/final.def -o build/fprs_metal_eco/final.odb -o build/fprs_metal_eco/final.v -o build/fprs_metal_eco/final.spef -o build/fprs_metal_eco/scan_chains.txt metal-spare-check"
 says = "FAIL spare used_inputs"
 needs = ["build/fprs_metal_eco/final.def"]
-
