@@ -373,9 +373,10 @@ write with ``WSTRB`` zero changes nothing, and the counter counts as usual.
 ``STATUS`` bit 24 tells software that a count has stopped. It is set at the
 end of every cycle in which any counter reads 0xFFFF_FFFF, the value that a
 read of the counter in that cycle returns, whether the counter counted up to
-it or software wrote it. It stays set until a core reset or a ``CONTROL``
-write with bit 1 clears it, and a clear in the same cycle as a set leaves it
-clear. A write that takes a counter below the limit leaves the flag set, and
+it or software wrote it, and whether counting is enabled or not. It stays
+set until a core reset or a clear (a ``CONTROL`` write with bit 1 set and
+``WSTRB`` bit 0) clears it, and a clear or a core reset in the same cycle as
+a set leaves it clear. A write that takes a counter below the limit leaves the flag set, and
 an AXI reset alone leaves it as it is. The flag is a register, so a read of
 ``STATUS`` in the first cycle in which a counter reads 0xFFFF_FFFF returns the
 flag as it was, and a read in the next cycle returns 1. Releases 1.1 to 1.5
