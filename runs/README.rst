@@ -440,6 +440,19 @@ beside this table.
      - 7,834
      - `r29_release_1_5`_
 
+   * - r30
+     - 0795e9a
+     - release 1.6: the count stopped flag derived onto 15 spares of release 1.5's layout, the metal-only stage, the trial sign-off and the record; SIGNOFF PASS
+     - 64
+     - 58,342
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,834
+     - `r30_metal_signoff`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -468,3 +481,4 @@ beside this table.
 .. _r27_release_1_4: r27_release_1_4.rst
 .. _r28_spare_signoff: r28_spare_signoff.rst
 .. _r29_release_1_5: r29_release_1_5.rst
+.. _r30_metal_signoff: r30_metal_signoff.rst

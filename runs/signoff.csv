@@ -59,6 +59,21 @@ fprs_lp,setup_slack_ns,0.088096
 fprs_lp,synth_cells,40391
 fprs_lp,timed_endpoints,34466
 fprs_lp,wire_length_um,470297
+fprs_metal_eco,bench_drain_uops_per_cycle,2
+fprs_metal_eco,bench_sustained_uops_per_cycle,1
+fprs_metal_eco,cell_area_um2,7834.21
+fprs_metal_eco,core_area_um2,14975.2
+fprs_metal_eco,die_area_um2,15519.8
+fprs_metal_eco,excepted_endpoints,8
+fprs_metal_eco,exceptions,6
+fprs_metal_eco,hold_slack_ns,0.025879
+fprs_metal_eco,max_delays_ns,1.111
+fprs_metal_eco,period_ns,1.111
+fprs_metal_eco,power_mw,26.8733
+fprs_metal_eco,setup_slack_ns,0.067789
+fprs_metal_eco,synth_cells,44686
+fprs_metal_eco,timed_endpoints,33386
+fprs_metal_eco,wire_length_um,452430
 fprs_spare,bench_drain_uops_per_cycle,2
 fprs_spare,bench_sustained_uops_per_cycle,1
 fprs_spare,cell_area_um2,7834.21

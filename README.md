@@ -13,13 +13,17 @@ site with the same wiring. A clock-gated derivative of the same function at
 900 MHz, in a smaller outline of its own with the same pin edges and order,
 takes the workload power at TT below 22 mW. Release 1.5 is release 1.2's
 layout with tied-off spare cells, so that a later change of function needs
-only the metal and via layers.
+only the metal and via layers, and release 1.6 is the first such change: a
+sticky flag in `STATUS` bit 24 that tells software a counter has stopped,
+made from 15 of those spares on release 1.5's layout with new masks for V1
+to V6 and M2 to M7 alone.
 
 ![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge, and the monitor corridor from the east edge into the keep-out (run r13)](runs/layout.png)
 ![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
 ![The 1.0 GHz grade, placed and routed anew inside release 1.2's outline, pins, keep-out and corridor (run r21)](runs/layout_1ghz.png)
 ![The clock-gated derivative in its own outline: the stacks with gaps for M2 and M4, the keep-out with its corridor and the slice band (run r26)](runs/layout_lp.png)
 ![Release 1.5: release 1.2's layout with 160 clusters of spare cells (yellow) on a 10 um grid, those under the stacks moved into the channel between them, and the slice registers (green) (run r28)](runs/layout_spare.png)
+![Release 1.6: the south of release 1.5's layout between x 40 and 82 um, with the 15 spares that the change used (green) beside their clusters' other spares (yellow), and the changed nets (cyan) (run r30)](runs/layout_metal_zoom.png)
 
 The targets below are those of release 1.2, which is release 1.1's layout
 with the ECO of the counters (run r16, commit b5ecad1).
@@ -111,6 +115,24 @@ left out.
 | scan | 16 chains, every scan flop on a chain | 16 chains of 489 or 490 shifted clean; the scan check leaves out the 320 tied spare flops | r28 |
 | power | (no limit) | 26.87 mW in the workload, leakage 0.027 mW at TT and 0.211 mW at SS and 100 C against 0.208 mW (estimates) | r28 |
 
+Release 1.6 is release 1.5's routed layout with the count stopped flag
+(`STATUS` bit 24), made with 15 of its spares in the metal and via layers
+alone by a scripted stage that adds, removes, moves or resizes no cell (run
+r30). Rows that are the same as release 1.5's are left out.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| function | `STATUS` bit 24 set while a counter reads 0xFFFF_FFFF, cleared by a core reset or a clear | the final netlist is proved equal to the patched copy's synthesized netlist and to its RTL; the bench's new cases pass, release 1.5's function fails them | r30 |
+| metal-only change | no cell added, removed, moved or resized, fill and tie cells included; base layers and M1 unchanged | 0 of each; the GDS differs from release 1.5's on M2 to M7 and V1 to V6 only; the sign-off frozen check keeps `base_layers` | r30 |
+| spares used | spare kinds only, one spare to one new cell | 15 in five clusters of rows r00 and r01: five NAND2, three NOR2, three inverters, two AO21, one buffer, one flip-flop | r30 |
+| nets routed again | at most the trial's count and a margin (45) | 36: 21 released nets and 15 new ones | r30 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner; at least 60 ps | WNS +0.068 ns, as release 1.5; counters to flag +414.5 ps, flag to read data +845.2 ps | r30 |
+| hold at FF and SS, routed | at least 25 ps | WNS +0.026 ns, as release 1.5; the new scan hops +32.5 and +38.4 ps | r30 |
+| scan | 16 chains, every scan flop on a chain, lengths within one | the flag's flop on chain 6 (490); eight chains of 489 and eight of 490, shifted clean with the chain list traced from the layout | r30 |
+| clock | the flop on the nearest leaf | `clknet_leaf_143_clk`, 43 sinks, arrival within 197.4 to 199.2 ps at SS, slew at most 38.2 ps | r30 |
+| spare reach | every logic cell within 12 um of an unused spare of each kind | at most 11.83 um (`tielo`), `nand2` 10.88 um (10.31 in release 1.5) | r30 |
+| power | (no limit) | 26.87 mW in the workload, leakage 0.027 mW at TT and 0.211 mW at SS and 100 C, as release 1.5 (estimates) | r30 |
+
 The specification, interface, integration notes and design review are in
 [doc/](doc/), and each run that decided something is recorded in
 [runs/](runs/README.rst).
@@ -191,8 +213,13 @@ release, and its folder adds the spare list `fprs_spares.tsv` (instance,
 kind, cell, cluster, lower-left corner and orientation). `make
 spare-handoff` also compares its LEF with release 1.2's (pins, supply shapes
 and obstructions), and `make spare-handoff-check-bad` damages a copy of it.
-The integration notes say which views changed in release 1.2 and 1.5 and how
-the grade differs.
+Release 1.6's views in `build/fprs_metal_eco/handoff` are named as release
+1.2's, with its own `MANIFEST`, the chain list traced again from its layout,
+and `fprs_spares.tsv` with a column `used` that gives the role of each spare
+that the change used. `make metal-handoff` compares its LEF with release
+1.2's, and it is release 1.2's byte for byte.
+The integration notes say which views changed in release 1.2, 1.5 and 1.6
+and how the grade differs.
 
 | view | file | check |
 | --- | --- | --- |
@@ -206,6 +233,7 @@ the grade differs.
 | slice placement | `slice_place.tcl`, `fprs_slice.rpt` | every slice register within 2 um of its site, in bit order |
 | scan chains | `fprs_scan_chains.txt` | scan shift simulation of the final netlist |
 | spare cells (release 1.5) | `fprs_spares.tsv` | the spare check: every listed spare present, of its kind, fixed, in its cluster's box, tied and open |
+| spare cells (release 1.6) | `fprs_spares.tsv` with the column `used` | the spare check against release 1.5: every unused spare as it was, every used spare connected as the stage's list says |
 
 The [integration notes](doc/integration.rst) give the pin order, clocks,
 resets, the rename contract, the hold protocol, the power grid, the keep-out
@@ -504,6 +532,38 @@ Open for the spare cells (release 1.5):
   own report, an estimate, r28).
 - The spare stage ran at eight threads only (r28, r29).
 
+Open for the change in the metal and via layers (release 1.6):
+
+- Sign-off's `[frozen]` item `layers` cannot keep M1, because it counts each
+  new `VIA12` on an M1 pin as a change of M1 (33 in the first run), and a pin
+  on M1 cannot be reached without one. The table keeps `base_layers`, and
+  the project's comparison of the GDS by layer shows M1 and every layer
+  below it unchanged (review row R48, run r30).
+- The flag's flop is excepted from `clock_tree`, which printed it as the one
+  change. That its leaf's buffer and other sinks are as in release 1.5 rests
+  on the project's spare check (review row C3, run r30).
+- The cover of the read data bit's new case was found by running through the
+  14 leaves of the read decode with the counters left at random, so its
+  soundness rests on the proofs of the whole netlist that follow (the
+  project's and sign-off's `equiv`), not on the search.
+- The change took five clusters, not the two or three of the plan, because it
+  needed five NAND2 and a cluster has two.
+- Mutant draws with seeds 2 to 7, run for review beside the default draw that
+  sign-off judges (no survivor), left survivors in release 1.1 and 1.2 logic
+  away from the flag: seed 2 #106 and seed 5 #24 (`fprs_station.sv` line 164,
+  `timer_q`), seed 3 #11 and seed 6 #91 (`fprs_latency.sv` line 47, the
+  reset of `pending_q`, which reads as unobservable at the ports), seed 3
+  #108 and seed 6 #9 (`fprs_station.sv` line 144), seed 4 #109
+  (`fprs_wakeup.sv` line 91), seed 7 #6 (`fprs_select.sv` line 30) and seed 7
+  #18 (`fprs_station.sv` line 128). A seed-7 survivor in the core reset
+  sequencer (#15) got a test, a second minimum-length core reset in each
+  state of the sequencer.
+- No test separates a counter that reaches the limit in the core reset
+  sequencer's stop state; the model sets the flag there, as the RTL does.
+- CI runs the function steps of release 1.6, not its derivation or stage,
+  which need release 1.5's routed layout (review row C1).
+- The derivation and the stage ran at eight threads only (r30).
+
 There is one level, so there is no flat timing across a hierarchy to run.
 
 ## Using the repository
@@ -572,8 +632,17 @@ DEF (`make spare-layout`), and right after the ECO's hand-off come its
 project checks (`make spare-checks`: the spare check and its damaged copies,
 the equivalence with the patched synthesized netlist and release 1.2's
 checks), `signoff run signoff/fprs_spare.toml` and its hand-off with the
-abstract comparison and their bad cases. `SIGNOFF_FLAGS=--record` renews
-runs/signoff.csv for all five. Other targets: `make synth`, `floorplan`,
+abstract comparison and their bad cases. Release 1.6 is made in
+`build/fprs_metal_eco` from the spare layout's final DEF (`make
+metal-layout`: the patched copy from `make metal-src`, its synthesis, the
+register diff against release 1.2, the derivation, the mapping onto the spare
+kinds, the assignment to spares and the stage), and after release 1.5's
+hand-off come its checks (`make metal-checks`: its proof, the spare check
+against release 1.5 and its damaged copies, the GDS comparison by layer and
+its failing cases, and release 1.2's checks with the new chain list), then
+`signoff run signoff/fprs_metal_eco.toml` and its hand-off with the abstract
+comparison and the bad cases. `SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv for all six. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco` (the flow's last repair stage, not the
 functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `reset-sweep`, `contract-bad`, `proof-mutant98`, `proof-mutant11`,
@@ -593,7 +662,12 @@ functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 for release 1.5 `spare-layout`, `spare-check`, `spare-check-bad`,
 `spare-equiv`, `spare-checks`, `spare-handoff`, `spare-handoff-check-bad`,
 `spare-abstract`, `spare-abstract-bad`, `spare-leakage`, `spare-image`,
-`spare-placed-check`, `spare-placed-check-bad` and `runs/layout_spare.png`. Every stage follows the content
+`spare-placed-check`, `spare-placed-check-bad` and `runs/layout_spare.png`,
+and for release 1.6 `metal-src`, `metal-synth`, `metal-derive`,
+`metal-layout`, `metal-equiv`, `metal-spare-check`, `metal-spare-check-bad`,
+`metal-gds-compare`, `metal-gds-compare-bad`, `metal-checks`,
+`metal-handoff`, `metal-handoff-check-bad`, `metal-abstract`,
+`metal-leakage`, `metal-image` and `runs/layout_metal.png`. Every stage follows the content
 of its inputs, the GDS merge, the views and the pictures included, so a new
 checkout of a build folder redoes none of them (r19, r22).
 
