@@ -13,7 +13,9 @@ MUTANT108_RTL = rtl/fprs_station.sv
 MUTANT108_TASKS = station timers rebroadcast grants capture
 MUTANT109_RTL = rtl/fprs_wakeup.sv
 MUTANT109_TASKS = wakeup dispatch station readers
-PROVED_MUTANTS = 98 11 106 108 109
+MUTANT110_RTL = rtl/fprs_station.sv
+MUTANT110_TASKS = station readers
+PROVED_MUTANTS = 98 11 106 108 109 110
 
 define mutant_proof
 MUTANT$(1)_DIR = $$(PROOF_DIR)/mutant$(1)
