@@ -59,6 +59,11 @@ $(BUILD_DIR)/fprs.sources.toml: $(BUILD_DIR)/fprs.sources.sum
 # make, and a sign-off run sharing such a line would then run for real.
 SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
+# the proofs of the mutants run one task each beside the sign-off runs,
+# because the longest of them takes most of an hour
+PROOFS_LOG = $(BUILD_DIR)/proofs.log
+PROOFS_STATUS = $(BUILD_DIR)/proofs_status.txt
+
 signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-layout metal-layout grade-layout lp-layout
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) floorplan-check CHECK_DEF=$(FINAL_DEF) || echo floorplan-check >> $(SIGNOFF_FAILED)
@@ -68,11 +73,9 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) reset-sweep || echo reset-sweep >> $(SIGNOFF_FAILED)
 	$(MAKE) contract-bad || echo contract-bad >> $(SIGNOFF_FAILED)
-	$(MAKE) proof-mutant98 || echo proof-mutant98 >> $(SIGNOFF_FAILED)
-	$(MAKE) proof-mutant11 || echo proof-mutant11 >> $(SIGNOFF_FAILED)
-	$(MAKE) proof-mutant106 || echo proof-mutant106 >> $(SIGNOFF_FAILED)
-	$(MAKE) proof-mutant108 || echo proof-mutant108 >> $(SIGNOFF_FAILED)
-	$(MAKE) proof-mutant109 || echo proof-mutant109 >> $(SIGNOFF_FAILED)
+	rm -f $(PROOFS_STATUS)
+	($(MAKE) --output-sync=target -k -j $(words $(PROVED_MUTANTS)) $(addprefix proof-mutant,$(PROVED_MUTANTS)) \
+	  > $(PROOFS_LOG) 2>&1; echo $$? > $(PROOFS_STATUS)) &
 	cmp -s $(BUILD_DIR)/fprs.sources.toml signoff/fprs.sources.toml \
 	  || echo "signoff/fprs.sources.toml differs from the one built from this layout"
 	signoff run signoff/fprs.toml $(SIGNOFF_FLAGS) || echo signoff/fprs.toml >> $(SIGNOFF_FAILED)
@@ -96,6 +99,9 @@ signoff: $(FINAL_DEF) final-gds $(BUILD_DIR)/fprs.sources.toml eco-layout spare-
 	signoff run signoff/fprs_lp.toml $(SIGNOFF_FLAGS) || echo signoff/fprs_lp.toml >> $(SIGNOFF_FAILED)
 	$(MAKE) lp-handoff lp-handoff-check-bad LP_SIGNOFF_REPORT=build/signoff/fprs_lp/report.json \
 	  || echo lp-handoff >> $(SIGNOFF_FAILED)
+	while [ ! -s $(PROOFS_STATUS) ]; do sleep 10; done
+	cat $(PROOFS_LOG)
+	[ "$$(cat $(PROOFS_STATUS))" = 0 ] || echo proofs >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # each grade's views in a folder of its own, checked against its own timing run

@@ -34,7 +34,7 @@ proof-mutant$(1): $$(wildcard tests/proofs/mutant$(1)/*) tests/cases/mutant$(1)_
 	status=0; \
 	for task in $$(MUTANT$(1)_TASKS) $$(MUTANT$(1)_BAD_TASKS); do \
 	  start=$$$$(date +%s); \
-	  timeout 1800 sby -f tests/proofs/mutant$(1)/mutant$(1).sby -d $$(MUTANT$(1)_DIR)/$$$$task $$$$task > $$(MUTANT$(1)_DIR)/$$$$task.log 2>&1; \
+	  timeout 7200 sby -f tests/proofs/mutant$(1)/mutant$(1).sby -d $$(MUTANT$(1)_DIR)/$$$$task $$$$task > $$(MUTANT$(1)_DIR)/$$$$task.log 2>&1; \
 	  echo "$$$$task: $$$$(grep -o 'DONE (.*)' $$(MUTANT$(1)_DIR)/$$$$task.log | tail -1) in $$$$(( $$$$(date +%s) - start )) s"; \
 	done; \
 	for task in $$(MUTANT$(1)_TASKS); do \
