@@ -22,10 +22,11 @@ PLACE_INPUTS = $(FLOW_COMMON) flow/place.tcl flow/timing.tcl flow/scan_swap.tcl 
 # a stage reruns when the content of one of its inputs changes, not its time,
 # because its sum file is rewritten only when the sums differ. The sums also
 # run under make -n, so that a dry run shows only the stages whose inputs changed.
+# The new sums go to a file of the shell's own, because CI runs makes side by
+# side that share the SRAM view's sums.
 define input_sums
 	+@mkdir -p $(@D)
-	+@md5sum $(filter-out FORCE,$^) > $@.new
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@md5sum $(filter-out FORCE,$^) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # the layout stages leave scan_en free, so that repairs also see the scan paths,

@@ -40,7 +40,7 @@ function_step() {
 
 # chains
 layout_chain() {
-    step synthesis make synth
+    step synthesis after macro-library make synth
     step placement after synthesis make place
     step equivalence after placement make equiv
     step early after placement make early
@@ -48,90 +48,88 @@ layout_chain() {
     step floorplan-bad after placement make floorplan-check-bad
     step spare-placement after placement make spare-placed-check
     step spare-placement-bad after placement make spare-placed-check-bad
-    step grade-synthesis make grade-synth
+    step reset-sweep make reset-sweep
+    step contract-bad make contract-bad
+}
+
+# the grade's copy is release 1.2's, byte for byte, and its design file
+# differs only in the clock, so its bench, coverage and mutants would repeat
+# release 1.2's step. Only its design file is checked.
+grade_layout_chain() {
+    step grade-design after grade-source signoff run signoff/fprs_1ghz.toml -j "$threads" --only lock,design --out build/signoff/ci-grade-design
+    step grade-synthesis after macro-library make grade-synth
     step grade-placement after grade-synthesis make grade-place
     step grade-equivalence after grade-placement make grade-equiv
     step grade-early after grade-placement make grade-early
     step grade-floorplan after grade-placement make grade-floorplan-check
     step grade-floorplan-bad after grade-placement make grade-floorplan-check-bad
-    step lp-synthesis make lp-synth
+}
+
+lp_layout_chain() {
+    step lp-synthesis after macro-library make lp-synth
     step lp-placement after lp-synthesis make lp-place
     step lp-equivalence after lp-placement make lp-equiv
     step lp-early after lp-placement make lp-early
     step lp-floorplan after lp-placement make lp-floorplan-check
     step lp-floorplan-bad after lp-placement make lp-floorplan-check-bad
-    step reset-sweep make reset-sweep
-    step contract-bad make contract-bad
 }
 
-release_function_chain() {
+function_chain() {
     step function function_step fprs ci-function
-}
-
-eco_function_chain() {
     step eco-function after eco-source function_step fprs_eco ci-eco-function
-}
-
-grade_function_chain() {
-    step grade-function after grade-source function_step fprs_1ghz ci-grade-function
-}
-
-lp_function_chain() {
+    step metal-function after metal-source function_step fprs_metal_eco ci-metal-function
     step lp-function after lp-source function_step fprs_lp ci-lp-function
 }
 
-metal_function_chain() {
-    step metal-function after metal-source function_step fprs_metal_eco ci-metal-function
-}
+order=(eco-source grade-source lp-source metal-source macro-library function eco-function synthesis
+    placement equivalence early floorplan floorplan-bad spare-placement spare-placement-bad grade-design
+    grade-synthesis grade-placement grade-equivalence grade-early grade-floorplan grade-floorplan-bad
+    lp-function lp-synthesis lp-placement lp-equivalence lp-early lp-floorplan lp-floorplan-bad
+    metal-function reset-sweep contract-bad)
 
-chains=(layout release_function eco_function grade_function lp_function metal_function)
-
-order=(function eco-source eco-function synthesis placement equivalence early floorplan floorplan-bad
-    spare-placement spare-placement-bad grade-source grade-function grade-synthesis grade-placement
-    grade-equivalence grade-early grade-floorplan grade-floorplan-bad lp-source lp-function lp-synthesis
-    lp-placement lp-equivalence lp-early lp-floorplan lp-floorplan-bad metal-source metal-function
-    reset-sweep contract-bad)
-
-# two workers of at most eight cores each, from the cores that this process may use
+# the layout steps are mostly single-threaded, so their worker gets a quarter
+# of the cores, at most four, and runs its three chains side by side. The
+# function steps take the rest, because the mutant runs use every core given.
 cpus=()
 for range in $(sed -n 's/^Cpus_allowed_list:\s*//p' /proc/self/status | tr , ' '); do
     cpus+=($(seq ${range%-*} ${range#*-}))
 done
-first=$(((${#cpus[@]} + 1) / 2))
-first=$((first > 8 ? 8 : first))
+first=$(((${#cpus[@]} + 3) / 4))
+first=$((first > 4 ? 4 : first))
 second=$((${#cpus[@]} - first))
-second=$((second > 8 ? 8 : second))
 first_list=$(echo "${cpus[@]:0:first}" | tr ' ' ,)
 second_list=$(echo "${cpus[@]:first:second}" | tr ' ' ,)
 if [ "$second" -lt 1 ]; then
     second=$first
     second_list=$first_list
 fi
-echo "workers on cores $first_list and $second_list"
+echo "layout on cores $first_list, function steps on cores $second_list"
 
-# patched copies first, because the synthesis steps patch the same folders again
-taskset -cp "$first_list" $$ > /dev/null
+# patched copies and the SRAM view first, because the chains build on them
+# side by side
 step eco-source make eco-src
 step grade-source make grade-src
 step lp-source make lp-src
 step metal-source make metal-src
+step macro-library make build/fprs/lib/fakeregfile_64x64.lib
 
-# each worker is pinned to its own cores, starts on its own chain and then
-# takes the next chain that nobody has claimed
-worker() {
-    local cores=$1
-    local threads=$2
-    taskset -cp "$cores" $BASHPID > /dev/null
-    local chain
-    for chain in "$3" "${chains[@]}"; do
-        if mkdir $state/$chain.claim 2> /dev/null; then
-            ${chain}_chain
-        fi
-    done
+layout_worker() {
+    local threads=$1
+    taskset -cp "$first_list" $BASHPID > /dev/null
+    layout_chain &
+    grade_layout_chain &
+    lp_layout_chain &
+    wait
 }
 
-worker "$first_list" "$first" layout &
-worker "$second_list" "$second" release_function &
+function_worker() {
+    local threads=$1
+    taskset -cp "$second_list" $BASHPID > /dev/null
+    function_chain
+}
+
+layout_worker "$first" &
+function_worker "$second" &
 
 passed=0
 failed=0
