@@ -453,6 +453,32 @@ beside this table.
      - 7,834
      - `r30_metal_signoff`_
 
+   * - r31
+     - 0717b7a
+     - release run of release 1.6, cut off in its last sign-off by the shutdown of the machine; nothing of it was kept
+     - 64
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
+   * - r32
+     - 0717b7a
+     - release run of release 1.6 again on a new machine: the six layouts byte for byte, the proof of mutant 109 out of time, stopped in the first sign-off; CI 31 of 31 in 27 min 13 s beside it
+     - 64
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - `r32_machine_change`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -482,3 +508,4 @@ beside this table.
 .. _r28_spare_signoff: r28_spare_signoff.rst
 .. _r29_release_1_5: r29_release_1_5.rst
 .. _r30_metal_signoff: r30_metal_signoff.rst
+.. _r32_machine_change: r32_machine_change.rst

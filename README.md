@@ -397,6 +397,14 @@ Open, with no sign-off item pending (there is no signoff/pending):
   bars (r13, r14, and under the same number on the patched RTL in r16).
   `make proof-mutant98` proves that it changes no output, from the all-zero
   start that the mutant check uses.
+- On a loaded machine the sign-off command's mutant check leaves control
+  mutant 110 undecided within its minute and lists it as a survivor, within
+  the bars: in CI on release 1.1's copy, the derivative's and release 1.6's
+  (runs r32 and r33), while it proved the same mutant equivalent on the
+  copies of releases 1.2 and 1.3 and, run alone, on release 1.6's. `make
+  proof-mutant110` proves on release 1.1's RTL that it changes no output. It
+  was not run on the patched copies, whose station and issue units are the
+  same files.
 - `test=start` passes in four-state simulation from all-X only because the
   testbench then gives the power-up reset. The simulator holds the core
   reset sequencer unknown after a minimum-length pulse, while all two-state
@@ -586,10 +594,11 @@ lock,design,bench,coverage,mutants`, the same for `signoff/fprs_eco.toml` on
 the patched copy that `make eco-src` builds, synthesis, the flow through global
 placement, the equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed DEF, the floorplan and scan check with its failing
-case, the same seven steps for the 1.0 GHz grade (`signoff/fprs_1ghz.toml`
-on the grade's copy from `make grade-src`, `make grade-synth`,
-`grade-place`, `grade-equiv`, `grade-early`, `grade-floorplan-check` and
-`grade-floorplan-check-bad`), the same for the clock-gated derivative
+case, the same for the 1.0 GHz grade (`signoff/fprs_1ghz.toml` with
+`--only lock,design` on the grade's copy from `make grade-src`, `make
+grade-synth`, `grade-place`, `grade-equiv`, `grade-early`,
+`grade-floorplan-check` and `grade-floorplan-check-bad`), the same seven
+steps for the clock-gated derivative
 (`signoff/fprs_lp.toml` on its copy from `make lp-src`, `make lp-synth`,
 `lp-place`, `lp-equiv`, `lp-early`, `lp-floorplan-check` and
 `lp-floorplan-check-bad`), the spare stage on release 1.1's placed database
@@ -598,22 +607,29 @@ copies (`make spare-placed-check` and `spare-placed-check-bad`), the reset
 sweep, the rename contract's failing case, and the function step of release
 1.6 (`signoff/fprs_metal_eco.toml` on the copy from `make metal-src`).
 
-The patched copies are made first. The function steps then run on a second
-worker beside the chain of synthesis and placement steps, and whichever
-worker is free first takes the last of them. Each worker is pinned to its own
-share of at most eight cores, and `signoff` is given that share with `-j`,
-because it otherwise starts a job on every core. The log prints each step
-whole, in a fixed order, with its time. On a clean clone with an empty HOME,
-the 29 steps of release 1.5 took 17 minutes 19 s one after another at a
-median load average of 6. With the two workers, the 31 steps passed in 15
-minutes 12 s and in 16 minutes 46 s, while other runs raised the median load
-average to 12 and 23 (29 and 41 at the peak).
+The patched copies and the SRAM view are made first. The three layout chains
+(release 1.1 with the spare steps, the grade and the derivative) then run
+side by side on a quarter of the cores, at most four, and the four function
+steps run one after another on the other cores. `signoff` is given each
+worker's share with `-j`, because it otherwise starts a job on every core.
+The grade's copy, testbench and model are release 1.2's byte for byte, and
+its design file differs only in the clock, so its bench, coverage and
+mutants would repeat release 1.2's function step, and only its design file
+is checked. The log prints each step whole, in a fixed order, with its time.
+On a clean clone of commit 3a7c1cd with an empty HOME, the 32 steps passed
+in 20 minutes 8 s beside the release run, at a median load average of 15 on
+the machine's 15 cores (24 at the peak), with each function step at 293 to
+318 s (run r33). The former arrangement, two workers of eight and seven cores
+with the grade's function step, took 27 minutes 13 s on the same machine
+beside run r32, at a median load average of 8.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
 share, scan shift through every chain, the four-state check after reset,
-the reset sweep, the rename contract case, the proofs of mutants 98, 11,
-106, 108 and 109), then `signoff run signoff/fprs.toml`. It then makes the
+the reset sweep, the rename contract case), then `signoff run
+signoff/fprs.toml`. The proofs of mutants 98, 11, 106, 108, 109 and 110 run
+side by side in the background from the first sign-off run on, and their
+log and verdict come last. It then makes the
 ECO in `build/eco` (`make eco-layout`: the patched copy, its synthesis, the
 changed registers, the derived cells and the ECO stage on release 1.1's
 final DEF), runs the same checks on it with the ECO's proof (`make
@@ -646,7 +662,8 @@ runs/signoff.csv for all six. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `grt`, `route`, `eco` (the flow's last repair stage, not the
 functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `reset-sweep`, `contract-bad`, `proof-mutant98`, `proof-mutant11`,
-`proof-mutant106`, `proof-mutant108`, `proof-mutant109`, `eco-src`,
+`proof-mutant106`, `proof-mutant108`, `proof-mutant109`, `proof-mutant110`,
+`eco-src`,
 `eco-layout`, `eco-equiv`, `eco-checks`, `eco-image`, `eco-diff-repeat`,
 `handoff`, `eco-handoff`, `eco-handoff-check-bad`, and for the grade
 `grade-src`, `grade-synth`, `grade-place`, `grade-final`, `grade-layout`,
