@@ -441,7 +441,11 @@ Open, with no sign-off item pending (there is no signoff/pending):
   (a reset value in the multiply delay line) is proved by four lemmas that
   are combined by an induction written out in its README, not by the tool
   (`make proof-mutant109`). The proofs ran on the frozen RTL, not on the
-  patched copy, whose change lies outside their logic.
+  patched copy, whose change lies outside their logic. On the present
+  machine mutant 109's `readers` lemma ran into the former limit of 30
+  minutes a task in r32 and was proved in 1,809 s in r33, with the limit at
+  two hours. Its search time varies from run to run, because the search gives
+  each output a share of time by the clock.
 - Mutant 5 of the `--seed 2` draw is caught only by a test that gives a tag
   to a new producer before its old result has reached its port, which the
   rename contract does not allow. Under the contract it changes no output,
