@@ -400,8 +400,9 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - On a loaded machine the sign-off command's mutant check leaves control
   mutant 110 undecided within its minute and lists it as a survivor, within
   the bars: in CI on release 1.1's copy, the derivative's and release 1.6's
-  (runs r32 and r33), while it proved the same mutant equivalent on the
-  copies of releases 1.2 and 1.3 and, run alone, on release 1.6's. `make
+  (runs r32 and r33) and in the sign-offs of releases 1.1 and 1.6 in r33,
+  while it proved the same mutant equivalent on the copies of
+  releases 1.2 and 1.3 and, run alone, on release 1.6's. `make
   proof-mutant110` proves on release 1.1's RTL that it changes no output. It
   was not run on the patched copies, whose station and issue units are the
   same files.
