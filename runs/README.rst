@@ -479,6 +479,19 @@ beside this table.
      - –
      - `r32_machine_change`_
 
+   * - r33
+     - 3a7c1cd
+     - release 1.6: releases 1.1 to 1.5 and the change in the metal and via layers rebuilt from a clean clone, SIGNOFF PASS of all six with their records, the six proofs of mutants beside them, and ``--release`` PASS of release 1.6; CI 32 of 32 in 20 min 8 s beside it
+     - 64
+     - 58,342
+     - +0.068
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 7,834
+     - `r33_release_1_6`_
+
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
 .. _r06_first_signoff: r06_first_signoff.rst
@@ -509,3 +522,4 @@ beside this table.
 .. _r29_release_1_5: r29_release_1_5.rst
 .. _r30_metal_signoff: r30_metal_signoff.rst
 .. _r32_machine_change: r32_machine_change.rst
+.. _r33_release_1_6: r33_release_1_6.rst

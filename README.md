@@ -139,7 +139,15 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-Releases 1.1 to 1.5 are **signed off**. Release 1.5 is release 1.2's
+Releases 1.1 to 1.6 are **signed off**. Release 1.6 is release 1.5's
+routed layout with the count stopped flag (`STATUS` bit 24), made from 15 of
+its spares in the metal and via layers alone, so that it needs new masks for
+M2 to M7 and V1 to V6 only. It is a drop-in for release 1.2's site and was
+signed off in its own configuration (`signoff/fprs_metal_eco.toml`, run
+r30). In the release's `make signoff`, on a new machine, it rebuilt byte for
+byte beside releases 1.1 to 1.5, which came out as in r29 (run r33).
+
+Release 1.5 is release 1.2's
 routed layout with 2,560 tied-off spare cells in 160 clusters, added by a
 scripted stage that moved, removed or resized no released cell, so that a
 later change of function needs only the metal and via layers. It is a
@@ -240,6 +248,36 @@ resets, the rename contract, the hold protocol, the power grid, the keep-out
 with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
+
+Release 1.6 is commit 3a7c1cd (run r33). It is release 1.5 with the count
+stopped flag, for release 1.2's site, and needs new masks for M2 to M7 and V1
+to V6 alone. On that commit, from a clean checkout and an empty build folder,
+`make signoff` gave `SIGNOFF PASS fprs: 31 passed`, `SIGNOFF PASS fprs_eco:
+32 passed`, `SIGNOFF PASS fprs_spare: 32 passed`, `SIGNOFF PASS
+fprs_metal_eco: 32 passed`, `SIGNOFF PASS fprs_1ghz: 32 passed` and
+`SIGNOFF PASS fprs_lp: 32 passed`, each with its record check at 17 of 17,
+with every project check, the proofs of six mutants and the six hand-off
+checks passing, in 264 minutes, and `signoff run
+signoff/fprs_metal_eco.toml --release` gave the same verdict. Releases 1.1 to
+1.5 came out byte for byte as in r29, and release 1.6 as in r30. CI passed 32
+of 32 steps on a clean clone of the same commit in 20 minutes 8 s beside the run.
+
+New in release 1.6, against release 1.5:
+
+- `STATUS` bit 24, read only: set at the end of every cycle in which a
+  counter reads 0xFFFF_FFFF, cleared by a core reset or by a `CONTROL` write
+  with the clear bit (interface, Registers; specification, Metal-only
+  change);
+- 15 spares used in five clusters of rows r00 and r01 (five NAND2, three
+  NOR2, three inverters, two AO21, a buffer and a flip-flop), and no cell
+  added, removed, moved or resized, fill and tie cells included; 36 nets
+  routed again, setup +0.0678 ns and hold +0.0259 ns, as release 1.5;
+- the flag's flop on chain 6, clocked from `clknet_leaf_143_clk`, so that
+  the chains stay at 489 and 490, with the chain list traced from the layout;
+- a GDS that differs from release 1.5's on M2 to M7 and V1 to V6 alone, the
+  base layers and M1 unchanged (integration notes, Release 1.6);
+- views in `build/fprs_metal_eco/handoff` named as release 1.2's, the LEF
+  release 1.2's byte for byte, and `fprs_spares.tsv` with the column `used`.
 
 Release 1.5 is commit 6a51701 (run r29). It is release 1.2 with spare
 cells, for later changes of function in the metal and via layers alone, at
@@ -400,8 +438,8 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - On a loaded machine the sign-off command's mutant check leaves control
   mutant 110 undecided within its minute and lists it as a survivor, within
   the bars: in CI on release 1.1's copy, the derivative's and release 1.6's
-  (runs r32 and r33) and in the sign-offs of releases 1.1 and 1.6 in r33,
-  while it proved the same mutant equivalent on the copies of
+  (runs r32 and r33) and in r33's sign-offs of releases 1.1 and 1.6, the
+  `--release` run included, while it proved the same mutant equivalent on the copies of
   releases 1.2 and 1.3 and, run alone, on release 1.6's. `make
   proof-mutant110` proves on release 1.1's RTL that it changes no output. It
   was not run on the patched copies, whose station and issue units are the
@@ -575,6 +613,12 @@ Open for the change in the metal and via layers (release 1.6):
   sequencer's stop state; the model sets the flag there, as the RTL does.
 - CI runs the function steps of release 1.6, not its derivation or stage,
   which need release 1.5's routed layout (review row C1).
+- CI took 20 minutes 8 s on a clean clone beside the release run, at a
+  median load average of 15 on the machine's 15 cores, 8 s over the goal of
+  under 20 minutes. It was not timed on an idle machine (review row C4, run
+  r33).
+- On the present machine `make signoff` took 264 minutes from a clean
+  clone, most of it in the six sign-off runs (r33).
 - The derivation and the stage ran at eight threads only (r30).
 
 There is one level, so there is no flat timing across a hierarchy to run.
