@@ -526,7 +526,8 @@ requirements.
 The derivative's locked limits hold the same 100,000 cells, and no other
 of its limits was found to misstate the requirements. Release 1.5 adds no
 locked limit: its configuration includes release 1.2's, with the same
-100,000 cells, against 58,342 placed cells (r28).
+100,000 cells, against 58,342 placed cells (r28). Release 1.6 adds none
+either, and has the same 58,342 placed cells (r30, r33).
 
 Open for the clock-gated derivative (release 1.4):
 
