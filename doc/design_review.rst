@@ -108,7 +108,7 @@ covers the finding.
    * - R16
      - After a latency change has drained a pipe, the block grants at the new latency but nothing tells the pipe, so its results reach the window at the old latency and dependents take the wrong history age.
      - serious
-     - The latency in effect is driven on ``P_iss_latency``, which changes only while the pipe is empty.
+     - The latency in effect is driven on ``P_iss_latency``, which changes only while the pipe is empty or at a core reset.
      - ``test=latency``, the bench's pipes follow the port
    * - R17
      - ``BVALID`` or ``RVALID`` stays high for several ``axi_clk`` cycles after ``axi_rst_n`` falls, while the AXI4 rule wants them low in reset.

@@ -82,7 +82,9 @@ Once seen, each reset sequence runs to its end, so a minimum-length pulse
 still stops, resets and releases every pipeline and handshake behind it.
 Dispatch opens 8 cycles after the core reset sequencer leaves its reset
 state. The load unit must be reset by the same ``rst_n`` and cancel every load
-outstanding at the reset. A pipe may go on presenting results after a core
+outstanding at the reset. After the reset it presents no announcement or load
+data until ``disp_ready`` first rises, because the block ignores them until its
+run state. A pipe may go on presenting results after a core
 reset, because the block ignores them in its quiet state.
 
 Rename contract
@@ -102,7 +104,8 @@ While ``disp_ready`` is low, rename keeps the presented micro-op's ready bits
 and values current under the same rule. A physical tag may be given to a new
 producer accepted no earlier than the cycle after its old producer presented
 its result, and to a load no earlier than five unheld cycles after that
-result. Rename never gives one tag to two producers whose results can be in
+result. After a core reset, any tag may be given to a new producer or load
+from the first cycle of the run state. Rename never gives one tag to two producers whose results can be in
 flight together. The block relies on this contract, because its result, load
 and announcement input registers do not check a tag against the micro-op in
 the dispatch register.
@@ -127,7 +130,7 @@ latency in effect is driven on ``add_iss_latency`` and ``mul_iss_latency``.
 Each pipe must present each result at the latency shown on that port in the
 cycle in which it took the micro-op. After a write the block stops granting
 to the pipe until the pipe has drained, and the port value changes only while
-the pipe is empty. The status register shows a pending change. A value outside
+the pipe is empty or at a core reset. The status register shows a pending change. A value outside
 2 to 8 is answered with SLVERR and changes nothing.
 
 Power grid and IR drop

@@ -130,7 +130,8 @@ Dispatch, on the north edge:
      - rounding control
 
 A transfer takes place at the end of each cycle in which ``disp_valid`` and
-``disp_ready`` are both high. A micro-op with fewer than two sources is
+``disp_ready`` are both high. Until then rename may lower ``disp_valid`` or
+present another micro-op. A micro-op with fewer than two sources is
 presented with the unused source ready and its data zero.
 
 Operand ports, on the east edge, one for each pipe (``add_`` and ``mul_``):
@@ -169,7 +170,7 @@ Operand ports, on the east edge, one for each pipe (``add_`` and ``mul_``):
    * - ``P_iss_latency``
      - 4
      - out
-     - the pipe's latency in effect, 2 to 8; changes only while the pipe is empty
+     - the pipe's latency in effect, 2 to 8; changes only while the pipe is empty or at a core reset
 
 The pipe takes the micro-op at the end of a cycle in which ``P_iss_valid`` is
 high and ``pipe_hold`` is low, and presents its result ``P_iss_latency``
@@ -363,7 +364,7 @@ software. A write of ``CONTROL`` without ``WSTRB`` bit 0 changes nothing.
 The counters are 32-bit counts that stop at 0xFFFF_FFFF. A counter that
 holds 0xFFFF_FFFF keeps that value when its event occurs, and counts again
 once a write or a clear has set it below the limit. Release 1.1 wrapped the
-counters to zero. All seven can advance in one cycle. ``CYCLES`` and
+counters to zero. Up to five can advance in one cycle. ``CYCLES`` and
 ``DISPATCH_STALLS`` count in the stop, quiet and run states of the core reset
 sequencer, not in its reset state. A write to a counter with some ``WSTRB``
 bits set replaces those bytes with the written ones. The other bytes keep the
@@ -437,4 +438,4 @@ Where requests meet
    * - access during an AXI reset
      - the ready outputs are low; nothing is accepted
    * - access in the first cycle after a reset ends
-     - dispatch: ``disp_ready`` rises in the first cycle of the run state and a micro-op can be accepted in it; control port: the ready outputs rise at the first ``axi_clk`` edge after both domains run, and a handshake in that cycle is performed normally
+     - dispatch: ``disp_ready`` rises in the first cycle of the run state and a micro-op can be accepted in it; control port: the ready outputs rise at the first ``axi_clk`` edge that starts a cycle of the AXI sequencer's run state and ends a core cycle of the core sequencer's run state, and a handshake in the ``axi_clk`` cycle that this edge starts is performed normally

@@ -166,7 +166,8 @@ ready bits and values current under that rule. A physical tag is given to a
 new producer no earlier than the cycle after its old producer's result was
 presented, and to a load no earlier than five unheld cycles after it, once
 the old value has left the window. A load does not pass the dispatch register,
-so nothing marks the old value for it. Any other source may be presented as
+so nothing marks the old value for it. After a core reset, any tag may be given
+to a new producer or load from the first cycle of the run state. Any other source may be presented as
 not ready, and the insertion check then finds its value.
 
 Insertion check
@@ -430,7 +431,7 @@ changes nothing.
 The latency in effect is driven to each pipe on ``P_iss_latency``, from a
 register loaded at the end of t. The pipe presents each result at the latency
 on that port in the cycle in which it takes the micro-op. The value changes
-only while the pipe is empty. The status register tells software when a
+only while the pipe is empty or at a core reset. The status register tells software when a
 change is pending.
 
 Control port
@@ -516,7 +517,9 @@ result by c0+14 at the latest, inside the quiet state. No result issued before
 the reset is therefore forwarded after it. Loads outstanding at the reset must
 be cancelled by the load unit, which is reset by the same ``rst_n``. No
 announcement or data of a load from before the reset may be presented in the
-run state.
+run state. After the reset the load unit presents no announcement or load data
+until ``disp_ready`` first rises, because the block ignores them until its run
+state.
 
 The AXI reset sequencer is given in ``axi_clk`` cycles, where a0 is the first
 cycle in which its synchronizer's output is low while the sequencer is in run.
