@@ -47,10 +47,11 @@ set axi [at_mean_arrival axi_clk]
 # can stand 5 ps before that of the layout's own pick.
 set input_min [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
 
-# the layout also repairs output hold past the budget. The clock tree path of the
-# views spans the gated branches, and a chip that captures at its latest end sees
-# up to 45 ps less hold at an output than the block's own timing gives.
-set output_min [expr {[info exists ::env(OUTPUT_HOLD_MARGIN)] ? $::env(OUTPUT_HOLD_MARGIN) : 0}]
+# the layout also repairs output hold OUTPUT_HOLD_MARGIN ps past the budget, as a
+# negative minimum delay. The clock tree path of the views spans the gated branches,
+# and a chip that captures at its latest end sees up to 45 ps less hold at an
+# output than the block's own timing gives.
+set output_min [expr {[info exists ::env(OUTPUT_HOLD_MARGIN)] ? -$::env(OUTPUT_HOLD_MARGIN) : 0}]
 
 # dispatch
 set dispatch_in [get_ports -filter "direction == input" disp_*]
