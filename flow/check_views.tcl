@@ -746,17 +746,22 @@ proc check_harness {} {
   port_budgets chip_clk [lindex $chip_clocks end] bound
   set setup INF
   set hold INF
+  set output_hold INF
   dict for {name values} [port_figures] {
-    lassign $values - late early
+    lassign $values direction late early
     if {$late ne "INF" && ($setup eq "INF" || $late < $setup)} { set setup $late; set setup_port $name }
     if {$early ne "INF" && ($hold eq "INF" || $early < $hold)} { set hold $early; set hold_port $name }
+    if {$direction eq "output" && $early ne "INF" && ($output_hold eq "INF" || $early < $output_hold)} {
+      set output_hold $early
+      set output_hold_port $name
+    }
   }
-  if {$setup eq "INF" || $hold eq "INF"} {
+  if {$setup eq "INF" || $hold eq "INF" || $output_hold eq "INF"} {
     fail $check "no timed port in the harness"
   } elseif {$setup < 0 || $hold < 0} {
     fail $check "setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
   } else {
-    pass $check "$mode budgets met, setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port"
+    pass $check "$mode budgets met, setup [ps $setup] ps at $setup_port, hold [ps $hold] ps at $hold_port, outputs' hold [ps $output_hold] ps at $output_hold_port"
   }
 }
 

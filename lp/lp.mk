@@ -102,6 +102,16 @@ $(LP_DIR)/reports/leakage.rpt: $(LP_DIR)/reports/leakage.sum
 .PHONY: lp-leakage
 lp-leakage: lp-layout $(LP_DIR)/reports/leakage.rpt
 
+# worst output hold of the derivative's layout at each corner against the
+# budget, in the layout's own timing, for the run records
+.PHONY: lp-output-hold
+lp-output-hold: lp-layout
+	@mkdir -p $(LP_DIR)/reports $(LP_DIR)/logs
+	env -u OUTPUT_HOLD_MARGIN -u PORT_HOLD_MARGIN -u SCAN_EN_FREE BUILD_DIR=$(LP_DIR) FUNC_SDC=$(LP_FUNC_SDC) \
+	  LAYOUT_SETTINGS=lp/settings.tcl OUTPUT_HOLD_REPORT=$(LP_DIR)/reports/output_hold.rpt \
+	  $(LAYOUT) lp/output_hold.tcl > $(LP_DIR)/logs/output_hold.log 2>&1 || (tail -20 $(LP_DIR)/logs/output_hold.log; false)
+	@grep "^output hold:" $(LP_DIR)/logs/output_hold.log
+
 # the derivative's picture for runs/
 .PHONY: lp-image
 lp-image: lp-layout
