@@ -358,8 +358,8 @@ covers the finding.
    * - R46
      - The views' clock tree path spans every sink, and the derivative's gated branches widen it to 107 to 157 ps at FF against release 1.2's 94 to 116 ps. The hand-off harness, whose chip captures at the path's late end, found output hold 0.3 ps short at ``add_iss_src1_data[30]`` although sign-off gave the block +44 ps.
      - minor
-     - The derivative's layout repairs output hold 25 ps past the budget in its own stages only, and port registers keep the buffer behind their gate. Sign-off and the views time the budgets as written.
-     - the harness of ``make lp-handoff`` (run r26): hold +1.1 ps at FF
+     - The derivative's layout stages repair output hold 25 ps past the budget, a negative minimum delay on every output, on top of the flow's 25 ps hold margin, and port registers keep the buffer behind their gate. Sign-off and the views time the budgets as written.
+     - ``make lp-output-hold`` and the harness of ``make lp-handoff`` (run r34): worst output hold at FF +52.0 ps in the layout's own timing, +57.9 ps at sign-off and +20.3 ps in the harness
    * - S1
      - The released scan check counts every ``SDFH`` instance and needs each on a traced chain and each scan enable on the ``scan_en`` tree. On the spare layout it reads 7,833 of 8,153 scan flops on a chain and 320 enables off the tree.
      - serious

@@ -395,15 +395,36 @@ The figures below are those of the derivative's own layout and sign-off.
      - 21.9
    * - static IR drop within the block, VDD and VSS, 1.5 mW for each SRAM
      - 0.60% and 0.54%
-     - 0.64% and 0.66%
+     - 0.63% and 0.62%
    * - share of the 2% left to the chip's grid, VDD and VSS
      - 1.40% and 1.46%
-     - 1.36% and 1.34%
+     - 1.37% and 1.38%
+   * - worst output hold at FF against the budget: block's own timing; sign-off; hand-off harness
+     - n/a
+     - +52.0 ps; +57.9 ps; +20.3 ps
 
 The power sources of the derivative's IR drop are the crossings of its own
 M7 straps with the chip's M8 straps at the same 20 um pitch (72 points on VDD
 and 63 on VSS, ``signoff/fprs_lp.sources.toml``), and its figures are from
-run r26.
+run r34.
+
+The derivative's clock tree balances gated branches against free-running
+ones, so the clock tree path of its timing views spans 108 to 147 ps at FF,
+and a chip that captures at the late end of that path sees up to 40 ps less
+output hold than the block's own timing gives. Its layout therefore repairs
+output hold 25 ps past every output's budget, on top of its 25 ps hold
+margin, while the views and the hand-off constraints carry the budgets as
+written. The hand-off harness, a chip cell that captures at the late end of
+the views' clock tree path, meets output hold with +20.3 ps at FF and every
+port's hold with +6.9 ps, at ``ld_data[61]`` (run r34).
+
+In shift the kit's integrated clock gate loses its clock arc in the timer,
+because of a ``when`` condition on that arc, once ``scan_en`` is held at 1.
+A chip that times the hand-off netlist in shift with the kit's Liberty
+therefore finds no path from or to the 5,905 registers behind the gates;
+with the condition removed from a copy of the kit's sequential Liberty the
+hand-off netlist gives sign-off's shift figures (run r34). The shift timing
+views were made with the kit's Liberty too.
 
 Release 1.5
 -----------

@@ -491,6 +491,18 @@ beside this table.
      - 0
      - 7,834
      - `r33_release_1_6`_
+   * - r34
+     - 20c297d
+     - the derivative laid out again with its output hold margin as a negative minimum delay and signed off with its record, 21.95 mW, outputs +52.0 ps at FF in its own timing and +20.3 ps in the harness; every project check passing, the hand-off check ``netlist_shift_fast`` failing by 2.6 ps (a listed miss)
+     - 64
+     - 52,344
+     - +0.081
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 7,299
+     - `r34_lp_output_hold`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -523,3 +535,4 @@ beside this table.
 .. _r30_metal_signoff: r30_metal_signoff.rst
 .. _r32_machine_change: r32_machine_change.rst
 .. _r33_release_1_6: r33_release_1_6.rst
+.. _r34_lp_output_hold: r34_lp_output_hold.rst

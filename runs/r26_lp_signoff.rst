@@ -18,9 +18,12 @@ Between r25c and this run two things changed. The hand-off harness of r25c's
 layout found output hold at FF 0.3 ps short at ``add_iss_src1_data[30]``,
 because the views' clock tree path spans every sink (107 to 157 ps at FF,
 against 94 to 116 ps for release 1.2) and the harness's chip captures at its
-late end. The layout now repairs output hold 25 ps past the budget in its
-own stages, and port registers keep the buffer behind their gate. The
-harness then met hold with 1.1 ps, for 430 more cells and 0.09 mW. The views
+late end. The layout stages were given a 25 ps output hold margin, and port
+registers keep the buffer behind their gate. The harness then met hold with
+1.1 ps, for 430 more cells and 0.09 mW. Run r34 found that the margin was
+written as a positive minimum delay, which eased output hold by 25 ps in
+those stages in place of adding to it, so this layout held the outputs to
+the budget alone and the 1.1 ps came from the port registers' buffers. The views
 and their check also take the keep-out as the hard blockage alone, since the
 stack gaps carry soft ones.
 

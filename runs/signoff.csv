@@ -46,19 +46,19 @@ fprs_eco,timed_endpoints,33382
 fprs_eco,wire_length_um,450559
 fprs_lp,bench_drain_uops_per_cycle,2
 fprs_lp,bench_sustained_uops_per_cycle,1
-fprs_lp,cell_area_um2,7255.1
+fprs_lp,cell_area_um2,7299.37
 fprs_lp,core_area_um2,14226.7
 fprs_lp,die_area_um2,14757.7
 fprs_lp,excepted_endpoints,8
 fprs_lp,exceptions,6
-fprs_lp,hold_slack_ns,0.025069
+fprs_lp,hold_slack_ns,0.022742
 fprs_lp,max_delays_ns,1.111
 fprs_lp,period_ns,1.111
-fprs_lp,power_mw,21.872
-fprs_lp,setup_slack_ns,0.088096
+fprs_lp,power_mw,21.945
+fprs_lp,setup_slack_ns,0.081197
 fprs_lp,synth_cells,40391
 fprs_lp,timed_endpoints,34466
-fprs_lp,wire_length_um,470297
+fprs_lp,wire_length_um,463202
 fprs_metal_eco,bench_drain_uops_per_cycle,2
 fprs_metal_eco,bench_sustained_uops_per_cycle,1
 fprs_metal_eco,cell_area_um2,7834.21

@@ -21,7 +21,7 @@ to V6 and M2 to M7 alone.
 ![FPRS layout: the two payload stacks west of the monitor keep-out, the bypass slice columns along the east edge, and the monitor corridor from the east edge into the keep-out (run r13)](runs/layout.png)
 ![Release 1.2's ECO cells (yellow) beside the counters in the south, among the released cells (run r16)](runs/layout_eco.png)
 ![The 1.0 GHz grade, placed and routed anew inside release 1.2's outline, pins, keep-out and corridor (run r21)](runs/layout_1ghz.png)
-![The clock-gated derivative in its own outline: the stacks with gaps for M2 and M4, the keep-out with its corridor and the slice band (run r26)](runs/layout_lp.png)
+![The clock-gated derivative in its own outline: the stacks with gaps for M2 and M4, the keep-out with its corridor and the slice band (run r34)](runs/layout_lp.png)
 ![Release 1.5: release 1.2's layout with 160 clusters of spare cells (yellow) on a 10 um grid, those under the stacks moved into the channel between them, and the slice registers (green) (run r28)](runs/layout_spare.png)
 ![Release 1.6: the south of release 1.5's layout between x 40 and 82 um, with the 15 spares that the change used (green) beside their clusters' other spares (yellow), and the changed nets (cyan) (run r30)](runs/layout_metal_zoom.png)
 
@@ -77,26 +77,27 @@ fd6e0d4). Rows that are the same as release 1.2's are left out.
 The clock-gated derivative is release 1.2's RTL with its own patch, whose
 register banks are clock gated, synthesized and laid out anew at 900 MHz in
 an outline drawn for 50% from its own netlist, and is released as release
-1.4 with the cell name `fprs_lp` (run r26, commit d5ccfb7). Rows that are the same as
+1.4 with the cell name `fprs_lp` (run r34, commit 20c297d). Rows that are the same as
 release 1.2's are left out.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| power | at most 22.0 mW in the workload at TT | 21.87 mW (clock 3.53, registers 4.92, combinational 4.10, SRAMs 9.33, leakage 0.050), against release 1.2's 26.87 mW; placed figure before routing 21.90 mW; leakage at SS and 100 C 0.347 mW against 0.208 mW (estimates) | r26 |
-| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.088 ns | r26 |
-| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.025 ns | r26 |
+| power | at most 22.0 mW in the workload at TT | 21.95 mW (clock 3.55, registers 4.89, combinational 4.18, SRAMs 9.33, leakage 0.050), against release 1.2's 26.87 mW; placed figure before routing 21.90 mW (r26, the same placement); leakage at SS and 100 C 0.344 mW against 0.208 mW (estimates) | r34 |
+| core clock, setup at SS, routed | 1.111 ns, every mode and corner | WNS +0.081 ns | r34 |
+| hold at FF and SS, routed | met with 8 ps uncertainty | WNS +0.023 ns | r34 |
+| output hold | the budgets, with 25 ps more repaired in the layout (review row R46) | worst at FF +52.0 ps in the layout's own timing, +57.9 ps at sign-off, +20.3 ps in the hand-off harness | r34 |
 | function | release 1.2's, cycle for cycle | the locked testbench, coverage (100% of lines and branches) and mutants pass on the derivative's copy; the register diff against release 1.2 cuts only the six listed history words | r26 |
-| clock gating | gated and free-running sinks in one tree | 536 gates (399 from synthesis, 136 in the RTL and the AXI clock's) before 5,905 of 7,837 registers; insertion 192.8 to 247.5 ps at SS, skew 55.2 ps, slowest clock pin 49.3 ps at TT | r26 |
-| scan shift | 200 MHz, 16 chains, every gate's test enable on `scan_en` | 16 chains of 489 or 490 shifted clean with every functional gate enable at 0; fails with one test enable tied off | r26 |
-| cells | about 50,000 | 40,391 standard cells after synthesis (40,397 with the six SRAMs), 51,741 placed | r26 |
+| clock gating | gated and free-running sinks in one tree | 536 gates (399 from synthesis, 136 in the RTL and the AXI clock's) before 5,905 of 7,837 registers; insertion 193.8 to 242.5 ps at SS, skew 49.2 ps, slowest clock pin 50.0 ps at TT | r34 |
+| scan shift | 200 MHz, 16 chains, every gate's test enable on `scan_en` | 16 chains of 489 or 490 shifted clean with every functional gate enable at 0; fails with one test enable tied off | r34 |
+| cells | about 50,000 | 40,391 standard cells after synthesis (40,397 with the six SRAMs), 52,344 placed | r34 |
 | outline | 1.5 tall to 1 wide, 50% at the start, at most 15,520 um2 | 99.198 x 148.770 um (14,758 um2), 50.0% | r26 |
-| pins | release 1.2's ports, pin edges and pin order | the sign-off frozen check passes with 0 changes | r26 |
+| pins | release 1.2's ports, pin edges and pin order | the sign-off frozen check passes with 0 changes | r34 |
 | keep-out and corridor | 14 x 14 um at 65% and 55% of the outline, corridor on M6 to the east edge | x 57.479 to 71.479 um, y 74.824 to 88.824 um; 18 M6 tracks, clear in the DEF and open in the LEF | r26 |
-| SLVT share | at most 28% of cells | 4.1% (2,107 of 51,741) against release 1.2's 1.4% | r26 |
-| slice registers | as for release 1.2 | 1,312 of 1,312 at 0.000 um, result to operand +0.672 ns | r26 |
-| port registers | within 5% or 30 ps of their mean arrival | within 25.0 ps | r26 |
-| IR drop | 2% per rail, 1.5 mW per SRAM | 0.64% on VDD, 0.66% on VSS (estimate) | r26 |
-| DRC, LVS | no class of error beyond a stock block's | pass | r26 |
+| SLVT share | at most 28% of cells | 4.0% (2,074 of 52,344) against release 1.2's 1.4% | r34 |
+| slice registers | as for release 1.2 | 1,312 of 1,312 at 0.000 um, result to operand +0.692 ns | r34 |
+| port registers | within 5% or 30 ps of their mean arrival | within 25.3 ps | r34 |
+| IR drop | 2% per rail, 1.5 mW per SRAM | 0.63% on VDD, 0.62% on VSS (estimate) | r34 |
+| DRC, LVS | no class of error beyond a stock block's | pass | r34 |
 
 Release 1.5 is release 1.2's routed layout with 2,560 tied-off spare cells
 in 160 clusters, added by a scripted stage that moves, removes or resizes
@@ -158,10 +159,9 @@ rebuilt byte for byte beside releases 1.1 to 1.4, which came out as in r27
 
 Release 1.4 is the clock-gated
 derivative of release 1.2 at 900 MHz, laid out in its own outline with
-release 1.2's ports and pin order, and signed off at 21.87 mW in the
-workload against the goal of 22.0 mW (run r26). Its layout rebuilt byte for
-byte in the release's `make signoff` beside releases 1.1, 1.2 and 1.3 (run
-r27).
+release 1.2's ports and pin order, with every output repaired 25 ps past
+its budget, and signed off at 21.95 mW in the workload against the goal of
+22.0 mW (run r34).
 
 Both grades of release 1.2 are signed off. Release 1.2 is release 1.1's routed layout
 with a functional ECO that stops the seven counters at 0xFFFF_FFFF, for
@@ -216,6 +216,8 @@ module, SPEF and SDC design) and its files follow that name (`fprs_lp.lef`,
 `fprs_lp_func_slow.lib` and so on), while its RTL top and sign-off stay
 `fprs`. Its view check has ten more checks of the name, and
 `make lp-handoff-check-bad` damages each renamed view back to `fprs`.
+On release 1.4's layout its check `netlist_shift_fast` fails, because the
+kit's clock gate loses its clock arc in shift (open items, run r34).
 Release 1.5's views are named as release 1.2's, its `MANIFEST` names the
 release, and its folder adds the spare list `fprs_spares.tsv` (instance,
 kind, cell, cluster, lower-left corner and orientation). `make
@@ -335,7 +337,11 @@ New in release 1.4, against release 1.2:
   netlist, with release 1.2's ports, pin edges and pin order, held by the
   sign-off command's frozen check, so it is not a drop-in for release 1.2's
   site (integration notes, Release 1.4);
-- 21.87 mW in the workload against 26.87 mW, with an IR drop of 0.66%;
+- 21.95 mW in the workload against 26.87 mW, with an IR drop of 0.63%;
+- output hold repaired 25 ps past every output's budget in the layout, so
+  that the hand-off harness, whose chip captures at the late end of the
+  views' clock tree path, meets it with +20.3 ps at FF (integration notes,
+  Release 1.4; review row R46);
 - views in `build/fprs_lp/handoff` that name the cell `fprs_lp`.
 
 Release 1.3 is commit fd6e0d4 (run r22). It is the 1.0 GHz grade of
@@ -531,18 +537,31 @@ either, and has the same 58,342 placed cells (r30, r33).
 
 Open for the clock-gated derivative (release 1.4):
 
-- Its power is 21.87 mW against the goal of 22.0 mW, a margin of 0.13 mW
-  (runs r25 and r26). What is left to take power from is the tree's trunk,
+- Its power is 21.95 mW against the goal of 22.0 mW, a margin of 0.055 mW
+  (run r34). What is left to take power from is the tree's trunk,
   built for 40 ps slews at the leaves, and the 1,932 registers without gates.
 - Gating the counters was tried and put back, because per-counter clocks made
   the counter array a memory that sign-off's mutant check cannot model.
-- The clock skew over every sink is 55.2 ps against release 1.2's 14.2 ps,
+- The clock skew over every sink is 49.2 ps against release 1.2's 14.2 ps,
   because gated branches are balanced against free-running ones coarsely,
   and a gate that drives its registers without a buffer clocks them early.
-  The port registers, which the budgets count from, stay within 25.0 ps
+  The port registers, which the budgets count from, stay within 25.3 ps
   of their mean arrival. The views' clock tree path spans the whole spread,
   so the layout repairs output hold 25 ps past the budget (layout stages
-  only), and the hand-off harness's worst hold at FF is +1.1 ps.
+  only), and the hand-off harness's worst output hold at FF is +20.3 ps
+  and its worst hold +6.9 ps, at an input (r34).
+- The hand-off check `netlist_shift_fast` fails: the hand-off netlist, with
+  its shift constraints and the kit's Liberty, gives a worst hold of 25.3 ps
+  at FF against sign-off's 22.7 ps, 2.6 ps apart where the check allows 2%.
+  The kit's integrated clock gate has a `when` condition on its clock arc,
+  and with `scan_en` held at 1 the timer drops that arc, so in that session
+  the registers behind the gates launch and capture nothing in shift
+  (20,276 of 24,363 register data pins without a hold check, against 8,124
+  with the condition taken out of a copy of the kit's Liberty, which then
+  gives sign-off's 22.7 ps; r34). The shift views are made the same way, so
+  they likely lack the shift arcs of ports on gated registers (not
+  measured). The functional views and checks agree with sign-off. Mending
+  it changes the shift views of every release, and it is not done here.
 - The three SRAMs of a stack stand 4.32 um apart, where the plan had them
   abut, so that routes cross the stacks on M2 and M4 as well as M6 (run r24).
 - Mutant 2 of the `--seed 3` draw on the derivative (`add_hist_result_q[2]`
@@ -553,12 +572,12 @@ Open for the clock-gated derivative (release 1.4):
   caught by the testbench's own runs (fault `age_matrix_gate_widened`) and
   not by the mutant check, which proves such mutants equal in function.
 - Survivor 98 is the same mutant as release 1.2's, on the derivative's copy.
-- Leakage at SS and 100 C is 0.347 mW against release 1.2's 0.208 mW
-  (layout's own report, an estimate), because 4.1% of the cells are SLVT and
+- Leakage at SS and 100 C is 0.344 mW against release 1.2's 0.208 mW
+  (layout's own report, an estimate), because 4.0% of the cells are SLVT and
   the hold repair added cells. No leakage limit is specified.
 - The placed power figure builds a trial tree in memory without the
-  derivative's gate buffering, and differs from sign-off's by 0.03 mW
-  (r26). The activity of buffers below gates is taken from the gate's output.
+  derivative's gate buffering, and differs from sign-off's by 0.05 mW
+  (r26's placement, which r34 kept, against r34's sign-off). The activity of buffers below gates is taken from the gate's output.
 - The derivative's layout ran at eight threads only.
 
 Open for the spare cells (release 1.5):
@@ -724,7 +743,7 @@ functional ECO), `final`, `views`, `equiv`, `early`, `scan-shift`, `xcheck`,
 `lp-src`, `lp-synth`, `lp-place`, `lp-final`, `lp-layout`, `lp-equiv`,
 `lp-equiv-synth`, `lp-early`, `lp-checks`, `lp-release-diff`,
 `lp-scan-shift`, `lp-scan-shift-gate-bad`, `lp-handoff`,
-`lp-handoff-check-bad`, `lp-leakage`, `lp-power` (the placed power figure),
+`lp-handoff-check-bad`, `lp-leakage`, `lp-output-hold` (the worst output hold against the budget), `lp-power` (the placed power figure),
 `power-table` (release 1.2's power by bank) and `runs/layout_lp.png`, and
 for release 1.5 `spare-layout`, `spare-check`, `spare-check-bad`,
 `spare-equiv`, `spare-checks`, `spare-handoff`, `spare-handoff-check-bad`,
