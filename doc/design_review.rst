@@ -414,7 +414,7 @@ covers the finding.
      - Every other configuration's CI step runs coverage, and CI took 17 min 33 s with about 2.5 minutes left, so one more function step of about 145 s would leave no margin.
      - serious
      - The new step runs with coverage and mutants. The three layout chains run side by side on a quarter of the cores and the function steps on the rest, and the grade's function step checks only its design file, because its copy and testbench are release 1.2's byte for byte.
-     - CI on a clean clone of commit 3a7c1cd: 32 of 32 steps in 20 min 8 s beside the release run at a median load average of 15 on 15 cores, ``metal-function`` with coverage 3 of 3 and mutants 2 of 2 in 293 s (run r33). The former arrangement took 27 min 13 s beside run r32.
+     - CI on a clean clone of commit 3a7c1cd: 32 of 32 steps in 20 min 8 s beside the release run at a median load average of 15 on 15 cores, ``metal-function`` with coverage 3 of 3 and mutants 2 of 2 in 293 s (run r33); on a clean clone of commit f78f770 with nothing else running, 32 of 32 in 10 min 25 s (run r35). The former arrangement took 27 min 13 s beside run r32.
    * - C5
      - Release 1.2's derivation stops on a register that the layout lacks and builds new cells from ``AND2x2``, ``OR2x2`` and L-Vt inverters, which are not spare kinds.
      - minor

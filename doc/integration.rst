@@ -376,6 +376,11 @@ derivative's own. ``make lp-handoff`` writes the views into
 cell, and the view check also fails on any view that names ``fprs`` or a
 second cell.
 
+Release 1.4 is commit f78f770, whose layout replaces that of commit 31d6619
+(runs r34 and r35). ``fprs_lp.lef``, the scan chain list, the Liberty list
+and the SRAM's view are the same as before; the GDS, netlist, parasitics,
+timing views, constraints and the keep-out and slice reports are new.
+
 The figures below are those of the derivative's own layout and sign-off.
 
 .. list-table::
@@ -418,10 +423,10 @@ written. The hand-off harness, a chip cell that captures at the late end of
 the views' clock tree path, meets output hold with +20.3 ps at FF and every
 port's hold with +6.9 ps, at ``ld_data[61]`` (run r34).
 
-In shift the kit's integrated clock gate loses its clock arc in the timer,
-because of a ``when`` condition on that arc, once ``scan_en`` is held at 1.
-A chip that times the hand-off netlist in shift with the kit's Liberty
-therefore finds no path from or to the 5,905 registers behind the gates;
+In shift the kit's integrated clock gate loses its clock arc in the timer
+that the view checks use, because of a ``when`` condition on that arc, once
+``scan_en`` is held at 1. Timed that way in shift with the kit's Liberty, the
+hand-off netlist has no path from or to the 5,905 registers behind the gates;
 with the condition removed from a copy of the kit's sequential Liberty the
 hand-off netlist gives sign-off's shift figures (run r34). The shift timing
 views were made with the kit's Liberty too.

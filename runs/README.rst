@@ -503,6 +503,18 @@ beside this table.
      - 0
      - 7,299
      - `r34_lp_output_hold`_
+   * - r35
+     - f78f770
+     - release 1.4: the six configurations rebuilt from a clean clone on another machine, SIGNOFF PASS of all six with their records, the six proofs, ``--release`` PASS of release 1.4; release 1.4's hand-off check ``netlist_shift_fast`` failing as in r34; CI 32 of 32 in 10 min 25 s with nothing else running
+     - 64
+     - 52,344
+     - +0.081
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 7,299
+     - `r35_release_1_4`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -536,3 +548,4 @@ beside this table.
 .. _r32_machine_change: r32_machine_change.rst
 .. _r33_release_1_6: r33_release_1_6.rst
 .. _r34_lp_output_hold: r34_lp_output_hold.rst
+.. _r35_release_1_4: r35_release_1_4.rst

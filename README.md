@@ -161,7 +161,9 @@ Release 1.4 is the clock-gated
 derivative of release 1.2 at 900 MHz, laid out in its own outline with
 release 1.2's ports and pin order, with every output repaired 25 ps past
 its budget, and signed off at 21.95 mW in the workload against the goal of
-22.0 mW (run r34).
+22.0 mW (run r34). In its release's `make signoff`, on another machine, it
+rebuilt byte for byte beside releases 1.1 to 1.3, 1.5 and 1.6, which came
+out as in r33, and one check of its hand-off failed (run r35, open items).
 
 Both grades of release 1.2 are signed off. Release 1.2 is release 1.1's routed layout
 with a functional ECO that stops the seven counters at 0xFFFF_FFFF, for
@@ -312,16 +314,23 @@ New in release 1.5, against release 1.2:
 - views in `build/fprs_spare/handoff` named as release 1.2's, with the
   spare list `fprs_spares.tsv`.
 
-Release 1.4 is commit 31d6619 (run r27). It is the clock-gated derivative of
-release 1.2 for the 900 MHz bin, at lower power. On that
-commit, from a clean checkout and an empty build folder, `make signoff`
-gave `SIGNOFF PASS fprs: 31 passed`, `SIGNOFF PASS fprs_eco: 32 passed`,
-`SIGNOFF PASS fprs_1ghz: 32 passed` and `SIGNOFF PASS fprs_lp: 32 passed`,
-each with its record check at 17 of 17, with every project check and the
-four hand-off checks passing, in 99 minutes, and `signoff run
-signoff/fprs_lp.toml --release` gave the same verdict. Releases 1.1, 1.2
-and 1.3 came out byte for byte as in r22, and the derivative as in r26. CI
-passed 27 of 27 steps on a clean clone of the same commit in 17 minutes.
+Release 1.4 is commit f78f770 (run r35). It is the clock-gated derivative of
+release 1.2 for the 900 MHz bin, at lower power. Its layout replaces that of
+commit 31d6619 (run r27), whose outputs were repaired only to their budgets,
+so its views and md5 sums are new. On commit f78f770, from a clean checkout
+and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs: 31
+passed`, `SIGNOFF PASS fprs_eco: 32 passed`, `SIGNOFF PASS fprs_spare: 32
+passed`, `SIGNOFF PASS fprs_metal_eco: 32 passed`, `SIGNOFF PASS fprs_1ghz:
+32 passed` and `SIGNOFF PASS fprs_lp: 32 passed`, each with its record check
+at 17 of 17, with every project check and the proofs of six mutants passing,
+in 112 minutes. The hand-offs of releases 1.2, 1.3, 1.5 and 1.6 passed, and
+release 1.4's passed every check but `netlist_shift_fast`, so `make signoff`
+ended with status 2 (open items). `make lp-handoff-check-bad` passed on the
+same build, and `signoff run signoff/fprs_lp.toml --release` gave `SIGNOFF
+PASS fprs_lp: 32 passed`. Releases 1.1 to 1.3, 1.5 and 1.6 came out byte for
+byte as in r29, r30 and r33, and release 1.4 as in r34. CI passed 32 of 32
+steps on a clean clone of the same commit in 10 minutes 25 s with nothing
+else running.
 
 New in release 1.4, against release 1.2:
 
@@ -445,7 +454,7 @@ Open, with no sign-off item pending (there is no signoff/pending):
   mutant 110 undecided within its minute and lists it as a survivor, within
   the bars: in CI on release 1.1's copy, the derivative's and release 1.6's
   (runs r32 and r33) and in r33's sign-offs of releases 1.1 and 1.6, the
-  `--release` run included, while it proved the same mutant equivalent on the copies of
+  `--release` run included (not in r35, on another machine), while it proved the same mutant equivalent on the copies of
   releases 1.2 and 1.3 and, run alone, on release 1.6's. `make
   proof-mutant110` proves on release 1.1's RTL that it changes no output. It
   was not run on the patched copies, whose station and issue units are the
@@ -486,10 +495,10 @@ Open, with no sign-off item pending (there is no signoff/pending):
   (a reset value in the multiply delay line) is proved by four lemmas that
   are combined by an induction written out in its README, not by the tool
   (`make proof-mutant109`). The proofs ran on the frozen RTL, not on the
-  patched copy, whose change lies outside their logic. On the present
-  machine mutant 109's `readers` lemma ran into the former limit of 30
+  patched copy, whose change lies outside their logic. On the machine of
+  runs r32 and r33 mutant 109's `readers` lemma ran into the former limit of 30
   minutes a task in r32 and was proved in 1,809 s in r33, with the limit at
-  two hours. Its search time varies from run to run, because the search gives
+  two hours; on the machine of r35 it took 544 s. Its search time varies from run to run, because the search gives
   each output a share of time by the clock.
 - Mutant 5 of the `--seed 2` draw is caught only by a test that gives a tag
   to a new producer before its old result has reached its port, which the
@@ -633,12 +642,8 @@ Open for the change in the metal and via layers (release 1.6):
   sequencer's stop state; the model sets the flag there, as the RTL does.
 - CI runs the function steps of release 1.6, not its derivation or stage,
   which need release 1.5's routed layout (review row C1).
-- CI took 20 minutes 8 s on a clean clone beside the release run, at a
-  median load average of 15 on the machine's 15 cores, 8 s over the goal of
-  under 20 minutes. It was not timed on an idle machine (review row C4, run
-  r33).
-- On the present machine `make signoff` took 264 minutes from a clean
-  clone, most of it in the six sign-off runs (r33).
+- On the present machine `make signoff` took 112 minutes from a clean
+  clone, most of it in the six sign-off runs (r35).
 - The derivation and the stage ran at eight threads only (r30).
 
 There is one level, so there is no flat timing across a hierarchy to run.
@@ -685,12 +690,10 @@ The grade's copy, testbench and model are release 1.2's byte for byte, and
 its design file differs only in the clock, so its bench, coverage and
 mutants would repeat release 1.2's function step, and only its design file
 is checked. The log prints each step whole, in a fixed order, with its time.
-On a clean clone of commit 3a7c1cd with an empty HOME, the 32 steps passed
-in 20 minutes 8 s beside the release run, at a median load average of 15 on
-the machine's 15 cores (24 at the peak), with each function step at 293 to
-318 s (run r33). The former arrangement, two workers of eight and seven cores
-with the grade's function step, took 27 minutes 13 s on the same machine
-beside run r32, at a median load average of 8.
+On a clean clone of commit f78f770 with an empty HOME and nothing else
+running, the 32 steps passed in 10 minutes 25 s, the longest step being the
+derivative's early sign-off at 247 s (run r35). Beside a release run, on the
+machine before this one, the same steps took 20 minutes 8 s (run r33).
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS, runs the
 project checks (floorplan and scan targets, slice displacement, SLVT
