@@ -77,7 +77,7 @@ fd6e0d4). Rows that are the same as release 1.2's are left out.
 The clock-gated derivative is release 1.2's RTL with its own patch, whose
 register banks are clock gated, synthesized and laid out anew at 900 MHz in
 an outline drawn for 50% from its own netlist, and is released as release
-1.4 with the cell name `fprs_lp` (run r34, commit 20c297d). Rows that are the same as
+1.4 with the cell name `fprs_lp` (laid out in run r34 from commit 20c297d; release commit f78f770). Rows that are the same as
 release 1.2's are left out.
 
 | target | specification | measured | run |
@@ -161,9 +161,10 @@ Release 1.4 is the clock-gated
 derivative of release 1.2 at 900 MHz, laid out in its own outline with
 release 1.2's ports and pin order, with every output repaired 25 ps past
 its budget, and signed off at 21.95 mW in the workload against the goal of
-22.0 mW (run r34). In its release's `make signoff`, on another machine, it
-rebuilt byte for byte beside releases 1.1 to 1.3, 1.5 and 1.6, which came
-out as in r33, and one check of its hand-off failed (run r35, open items).
+22.0 mW (run r34). In its release's `make signoff` (run r35) it came out
+byte for byte as in r34, beside releases 1.1 to 1.3, 1.5 and 1.6, which came
+out as in r33 on the machine before this one, and one check of its hand-off
+failed (open items).
 
 Both grades of release 1.2 are signed off. Release 1.2 is release 1.1's routed layout
 with a functional ECO that stops the seven counters at 0xFFFF_FFFF, for
