@@ -16,7 +16,8 @@ derivative, and rows R44 to R46 while it was laid out. Rows S1 to S6 were
 found in the plan of the spare cells of release 1.5, and row R47 in its first
 sign-off run. Rows C1 to C6 were found in the plan of release 1.6, the first
 change made with those spares in the metal and via layers alone, and row R48
-in its first sign-off run. Each finding was worked as a
+in its first sign-off run. Row R49 was found when release 1.4 was laid out
+again with its output hold margin. Each finding was worked as a
 concrete case, and the plan was fixed where it held. The test or run column
 names the bench run (``test=NAME``), the RTL assertion or the flow run that
 covers the finding.
@@ -430,3 +431,8 @@ covers the finding.
      - minor
      - The table keeps ``base_layers`` and leaves ``layers`` out, with that reason. The comparison of the GDS by layer finds M1 and every layer below it unchanged.
      - run r30: ``layer/M1`` failed with 33 changes in the first run; ``make metal-gds-compare`` passes
+   * - R49
+     - The kit's integrated clock gate carries a ``when`` condition on its clock arc, and with ``scan_en`` held at 1 the timer of the view checks drops that arc, so in shift no path of the 5,905 registers behind the derivative's gates is timed on the hand-off netlist, and the shift timing views are written the same way.
+     - serious
+     - Not mended: a mend would change the shift views of every release. The hand-off check that found it stays in and fails, and the README's open items and the integration notes for release 1.4 say so.
+     - run r34: ``netlist_shift_fast`` fails (25.3 ps against sign-off's 22.7 ps); a probe by hand found 20,276 of 24,363 register data pins without a hold check, and 8,124 with the condition taken out of a copy of the kit's Liberty; failing again in run r35

@@ -571,7 +571,8 @@ Open for the clock-gated derivative (release 1.4):
   gives sign-off's 22.7 ps; r34). The shift views are made the same way, so
   they likely lack the shift arcs of ports on gated registers (not
   measured). The functional views and checks agree with sign-off. Mending
-  it changes the shift views of every release, and it is not done here.
+  it changes the shift views of every release, and it is not done here
+  (review row R49).
 - The three SRAMs of a stack stand 4.32 um apart, where the plan had them
   abut, so that routes cross the stacks on M2 and M4 as well as M6 (run r24).
 - Mutant 2 of the `--seed 3` draw on the derivative (`add_hist_result_q[2]`
