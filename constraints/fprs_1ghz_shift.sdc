@@ -15,11 +15,44 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # mode
-if {![info exists ::env(SCAN_EN_FREE)]} {
-    # shift holds scan_en high, which also opens the AXI clock gate through its test enable.
-    # The shift views leave it free, so that they carry its setup and hold arcs.
-    set_case_analysis 1 [get_ports scan_en]
+# shift holds scan_en high at every pin that it reaches through its buffers and
+# inverters, except the test enables of the clock gates. In shift those are high
+# and every gate is open, but held high in the timer they make it drop the kit's
+# clock gate's rising clock arc, and with it every register behind the gate. Left
+# free, each gate passes the clock and is timed with either value.
+proc scan_enable_loads {} {
+    set loads {0 {} 1 {}}
+    set front [list [get_nets scan_en] 1]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach {net value} $front {
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set instance [get_cells -of_objects $pin]
+                if {[get_property $instance is_buffer] || [get_property $instance is_inverter]} {
+                    set out_value [expr {[get_property $instance is_inverter] ? 1 - $value : $value}]
+                    foreach out [get_pins -of_objects $instance -filter "direction == output"] {
+                        lappend next [get_nets -of_objects $out] $out_value
+                    }
+                } elseif {![get_property $instance is_clock_gate]} {
+                    dict lappend loads $value $pin
+                }
+            }
+        }
+        set front $next
+    }
+    return $loads
 }
+if {![info exists ::env(SCAN_EN_FREE)]} {
+    set scan_loads [scan_enable_loads]
+    # the scan multiplexers and the other logic that scan_en drives take its shift value
+    set_case_analysis 1 [dict get $scan_loads 1]
+    if {[llength [dict get $scan_loads 0]] > 0} {
+        # the loads behind an odd number of inverters take the opposite value
+        set_case_analysis 0 [dict get $scan_loads 0]
+    }
+}
+# The shift views leave scan_en free altogether, so that they carry its setup
+# and hold arcs.
 
 # drivers and loads
 if {![info exists ::env(VIEWS_WITHOUT_DRIVERS)]} {

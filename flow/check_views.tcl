@@ -792,8 +792,9 @@ proc check_plain_sdc {file name} {
   }
 }
 
-# hand-off netlist, parasitics and constraints against the sign-off figures,
-# read from the hand-off folder and the kit's Liberty alone
+# hand-off netlist, parasitics and constraints against the sign-off figures and
+# the endpoints that sign-off times, read from the hand-off folder and the kit's
+# Liberty alone
 proc check_netlist {} {
   global views_dir cell corner mode
   set name netlist_${mode}_$corner
@@ -886,13 +887,65 @@ proc check_netlist {} {
     return
   }
   set signed [expr {[dict get $figures $key] * 1000.0}]
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd [expr {$side eq "hold" ? "min" : "max"}]]]
+  set path_delay [expr {$side eq "hold" ? "min" : "max"}]
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
   set gap [expr {abs($slack - $signed)}]
+
+  # every endpoint that sign-off times in this mode and corner, as its timing
+  # run lists them, must have a path here too: a worst figure alone cannot show
+  # registers that this session leaves out
+  set facts [file join [file dirname $::env(SIGNOFF_REPORT)] timing $mode [expr {$corner eq "fast" ? "FF" : "SS"}] sta.tsv]
+  if {![file exists $facts]} {
+    fail $name "no sign-off timing list $facts beside the sign-off report"
+    return
+  }
+  set endpoints {}
+  foreach line [split [read_text $facts] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne $path_delay} continue
+    if {[llength $fields] < 6 || ![string is double -strict [lindex $fields 4]] || [lindex $fields 5] eq ""} {
+      fail $name "unread line in the sign-off timing list: $line"
+      return
+    }
+    dict set endpoints [lindex $fields 5] 1
+  }
+  if {[dict size $endpoints] == 0} {
+    fail $name "no $side endpoint in the sign-off timing list of $mode at [file tail [file dirname $facts]]"
+    return
+  }
+  set untimed {}
+  foreach endpoint [dict keys $endpoints] {
+    set object [get_pins -quiet $endpoint]
+    if {$object eq ""} {
+      set object [get_ports -quiet $endpoint]
+    }
+    if {$object eq "" || [get_property $object slack_$path_delay] eq "INF"} {
+      lappend untimed $endpoint
+    }
+  }
+  # register data pins without a path, counted for the run records
+  set data_pins [all_registers -edge_triggered -data_pins]
+  set open_pins 0
+  foreach pin $data_pins {
+    if {[get_property $pin slack_$path_delay] eq "INF"} {
+      incr open_pins
+    }
+  }
+
   set text "worst $side [ps $slack] ps, sign-off [ps $signed] ps, off by [ps $gap] ps, every port constrained"
-  if {$gap <= 0.02 * abs($signed)} {
-    pass $name $text
+  set coverage "$open_pins of [llength $data_pins] register data pins without a $side path"
+  set misses {}
+  if {$untimed ne {}} {
+    lappend misses "[llength $untimed] of the [dict size $endpoints] $side endpoints that sign-off times have no $side path,\
+                    such as [lindex [lsort $untimed] 0]"
+  }
+  if {$gap > 0.02 * abs($signed)} {
+    lappend misses "$text, over 2%"
+  }
+  if {$misses eq {}} {
+    pass $name "$text, all [dict size $endpoints] $side endpoints that sign-off times timed, $coverage"
   } else {
-    fail $name "$text, over 2%"
+    fail $name "[join $misses {; }]; $coverage"
   }
 }
 

@@ -194,6 +194,7 @@ $(CHECK_DIR)/harness_%.log: $(CHECK_DIR)/harness_%.sum
 	$(call check_session,harness,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(TIMER) -no_splash -exit)
 
 # the hand-off netlist, parasitics and plain constraints against sign-off's figures
+# and the endpoints that its timing run lists
 NETLIST_VIEWS = $(addprefix $(VIEW_PREFIX),.v .spef _libraries.txt) $(VIEWS_DIR)/fakeregfile_64x64.lib
 NETLIST_CHECK_INPUTS = $(NETLIST_VIEWS) $(SIGNOFF_REPORT) flow/check_views.tcl
 
@@ -234,8 +235,8 @@ BAD_VIEWS_DIR = $(VIEWS_DIR)/bad
 BAD_CHECK_DIR = $(BAD_VIEWS_DIR)/check
 BAD_CHECKS = lef liberty_func_slow netlist_func_slow gds
 
-# the four checks on one damaged folder, each of which must end with 1, and
-# the lines that they must print
+# the checks named in the fourth argument on one damaged folder, each of which
+# must end with 1, and the lines that they must print
 define bad_sessions
 	cp $(CHECK_DIR)/block_func_slow.tsv $(1)/check/
 	-@CHECK=lef VIEWS_DIR=$(1) CHECK_DIR=$(1)/check $(LAYOUT) flow/check_views.tcl \
@@ -245,11 +246,14 @@ define bad_sessions
 	-@CHECK=netlist MODE=func CORNER=slow VIEWS_DIR=$(1) CHECK_DIR=$(1)/check SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  $(TIMER) -no_splash -exit flow/check_views.tcl > $(1)/check/netlist_func_slow.log 2>&1; \
 	  echo "exit $$?" >> $(1)/check/netlist_func_slow.log
+	$(if $(filter netlist_shift_fast,$(4)),-@CHECK=netlist MODE=shift CORNER=fast VIEWS_DIR=$(1) CHECK_DIR=$(1)/check \
+	  SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(TIMER) -no_splash -exit flow/check_views.tcl > $(1)/check/netlist_shift_fast.log 2>&1; \
+	  echo "exit $$?" >> $(1)/check/netlist_shift_fast.log)
 	-@$(PYTHON_EXE) flow/check_gds.py $(1)/gds $(FINAL_DEF) $(PLATFORM_DIR)/KLayout/asap7.lyt $(VIEW_CELL) \
 	  > $(1)/check/gds.log 2>&1; echo "exit $$?" >> $(1)/check/gds.log
-	$(call check_summary,$(addprefix $(1)/check/,$(addsuffix .log,$(BAD_CHECKS))),$(1)/check/check.rpt)
+	$(call check_summary,$(addprefix $(1)/check/,$(addsuffix .log,$(4))),$(1)/check/check.rpt)
 	@cat $(1)/check/check.rpt
-	@for log in $(BAD_CHECKS); do \
+	@for log in $(4); do \
 	  grep -qx 'exit 1' $(1)/check/$$log.log || { echo "the $$log check did not end with 1 on $(2)"; exit 1; }; \
 	done
 	@missed=0; while read -r line; do \
@@ -263,7 +267,7 @@ endef
 # fprs, or with a second cell fprs beside it, and every other check on them passes
 BAD_NAMES_DIR = $(BAD_VIEWS_DIR)/names
 
-handoff-check-bad: $(addprefix $(VIEW_PREFIX),.lef _keepout.rpt _func_slow.lib _func.sdc .gds) \
+handoff-check-bad: $(addprefix $(VIEW_PREFIX),.lef _keepout.rpt _func_slow.lib _func.sdc _shift.sdc .gds) \
     $(NETLIST_CHECK_INPUTS) $(CHECK_DIR)/block_func_slow.log \
     $(BAD_VIEWS_CASE)/damage.py $(BAD_VIEWS_CASE)/damage_gds.py flow/check_gds.py \
     $(if $(VIEW_RENAMED),$(BAD_VIEWS_CASE)/damage_names.py $(BAD_VIEWS_CASE)/expected_name_failures)
@@ -272,10 +276,10 @@ handoff-check-bad: $(addprefix $(VIEW_PREFIX),.lef _keepout.rpt _func_slow.lib _
 	python3 $(BAD_VIEWS_CASE)/damage.py $(VIEWS_DIR) $(BAD_VIEWS_DIR) $(VIEW_CELL)
 	python3 $(BAD_VIEWS_CASE)/damage_gds.py $(VIEWS_DIR) $(BAD_VIEWS_DIR)/gds $(VIEW_CELL)
 	cd $(BAD_VIEWS_DIR) && ln -sf $(addprefix ../,$(notdir $(NETLIST_VIEWS))) .
-	$(call bad_sessions,$(BAD_VIEWS_DIR),the damaged views,$(BAD_VIEWS_CASE)/expected_failures)
+	$(call bad_sessions,$(BAD_VIEWS_DIR),the damaged views,$(BAD_VIEWS_CASE)/expected_failures,$(BAD_CHECKS) netlist_shift_fast)
 ifneq ($(VIEW_RENAMED),)
 	@mkdir -p $(BAD_NAMES_DIR)/check $(BAD_NAMES_DIR)/gds
 	python3 $(BAD_VIEWS_CASE)/damage_names.py $(VIEWS_DIR) $(BAD_NAMES_DIR) $(VIEW_CELL)
 	cd $(BAD_NAMES_DIR) && ln -sf ../../$(VIEW_CELL)_libraries.txt ../../fakeregfile_64x64.lib .
-	$(call bad_sessions,$(BAD_NAMES_DIR),the renamed copies,$(BAD_VIEWS_CASE)/expected_name_failures)
+	$(call bad_sessions,$(BAD_NAMES_DIR),the renamed copies,$(BAD_VIEWS_CASE)/expected_name_failures,$(BAD_CHECKS))
 endif

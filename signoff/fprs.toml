@@ -60,8 +60,9 @@ modes = ["shift"]
 input_ns = [0.0, 1.110]
 output_ns = [0.0, 1.110]
 
+# scan_en is timed in shift to the clock gates' test enables, which the constraints leave free
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_en", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 

@@ -40,6 +40,14 @@ if removed != 2:
     sys.exit(f"damage: disp_valid in {removed} input delays of the constraints, expected 2")
 (bad / f"{cell}_func.sdc").write_text(sdc + "set budget 445\n")
 
+# scan_en held at its port in shift, so that the clock gates' test enables are held too
+sdc = (views / f"{cell}_shift.sdc").read_text()
+sdc, held = re.subn(r"^set_case_analysis 1 \[get_pins \{[^}]*\}\]$", "set_case_analysis 1 [get_ports {scan_en}]", sdc,
+                    flags=re.M)
+if held != 1:
+    sys.exit(f"damage: {held} pin lists held at 1 in the shift constraints, expected 1")
+(bad / f"{cell}_shift.sdc").write_text(sdc)
+
 # disp_valid's setup arc 20% longer
 lib = (views / f"{cell}_func_slow.lib").read_text()
 pin = re.search(r'\n    pin\("disp_valid"\) \{\n.*?\n    \}\n', lib, re.S)
@@ -52,4 +60,4 @@ scaled = re.sub(r"-?\d+\.\d+|-?\d+(?=[,\"])",
 arc = "timing_type : setup_rising;" + scaled
 start = pin.start() + setup.start()
 (bad / f"{cell}_func_slow.lib").write_text(lib[:start] + arc + lib[start + len(setup.group(0)):])
-print(f"damage: {cell}.lef, {cell}_func.sdc and {cell}_func_slow.lib written to {bad}")
+print(f"damage: {cell}.lef, {cell}_func.sdc, {cell}_shift.sdc and {cell}_func_slow.lib written to {bad}")
