@@ -432,7 +432,7 @@ covers the finding.
      - The table keeps ``base_layers`` and leaves ``layers`` out, with that reason. The comparison of the GDS by layer finds M1 and every layer below it unchanged.
      - run r30: ``layer/M1`` failed with 33 changes in the first run; ``make metal-gds-compare`` passes
    * - R49
-     - The kit's integrated clock gate carries a ``when`` condition on its clock arc, and with ``scan_en`` held at 1 the timer of the view checks drops that arc, so in shift no path of the 5,905 registers behind the derivative's gates is timed on the hand-off netlist, and the shift timing views are written the same way.
+     - The hand-off shift constraints held ``scan_en`` at 1 at its port. The kit's integrated clock gate has conditional arcs from ``CLK`` to ``GCLK``, and with its test enable held at 1 the timer of the view checks disables the one arc that carries the rising clock, so on the hand-off netlist no register behind a clock gate launched or captured a path in shift: the 155 behind the AXI clock gate in every release, and in release 1.4 the 5,905 behind its gates. The netlist check compared worst figures alone, so it passed wherever sign-off's worst shift hold lay outside those registers.
      - serious
-     - Not mended: a mend would change the shift views of every release. The hand-off check that found it stays in and fails, and the README's open items and the integration notes for release 1.4 say so.
-     - run r34: ``netlist_shift_fast`` fails (25.3 ps against sign-off's 22.7 ps); a probe by hand found 20,276 of 24,363 register data pins without a hold check, and 8,124 with the condition taken out of a copy of the kit's Liberty; failing again in run r35
+     - The shift constraints hold ``scan_en`` at 1 at every pin that it reaches through its buffers and inverters except the clock gates' test enables, which stay free, so every gate passes the clock; sign-off gives ``scan_en`` the scan ports' budget in shift. The netlist check fails on any endpoint that the sign-off run's timing of its mode and corner lists and the hand-off session leaves without a path, and the damaged views hold ``scan_en`` at the port again, which ``netlist_shift_fast`` must find.
+     - run r36: on run r35's hand-offs the new check fails ``netlist_shift_slow`` and ``netlist_shift_fast`` of all five (release 1.2: 359 of 16,683 hold endpoints without a path; release 1.4: 12,601 of 17,225) and passes the func checks; after the mend every hand-off check passes, release 1.4's ``netlist_shift_fast`` at 22.7 against sign-off's 22.7 ps with 8,124 of 24,363 register data pins without a hold path against 20,276 before, and each bad case finds the port held again

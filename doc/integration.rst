@@ -230,6 +230,22 @@ an SRAM row nor reads and writes one row at one edge. The SRAMs are not
 scanned. Shift is timed at 5.0 ns (200 MHz) with the scan ports at a 2.0 ns
 budget. In the functional mode ``scan_en`` must be held at 0.
 
+The hand-off shift constraints (``fprs_shift.sdc``) hold ``scan_en`` at 1 at
+each pin that it reaches through its buffers (the scan multiplexers of the
+flip-flops and the gates that hold the SRAM enables low), not at the port. The
+test enables of the clock gates stay free: the kit's integrated clock gate
+has conditional arcs from ``CLK`` to ``GCLK``, and a timer that sees its test
+enable held at 1 drops the gate's rising clock arc (OpenSTA does), and with
+it every path from and to the registers behind the gate. Left free, every
+gate passes the clock in the timer with either value. A chip's test timing
+that holds ``scan_en`` at the block's port instead leaves every register
+behind a clock gate untimed in shift: the 155 behind the AXI clock gate in
+release 1.2 (run r36), and the 5,905 behind the 536 gates of release 1.4.
+It should
+read the block's shift constraints or hold the same pins. Sign-off reads the
+same constraints, so it times ``scan_en`` into the gates' test enables at the
+scan ports' 2.0 ns budget.
+
 The shift views (``fprs_shift_slow.lib`` and ``fprs_shift_fast.lib``) give the
 chip's test timing the setup and hold of ``scan_in`` and ``scan_en`` and the
 clock to output of ``scan_out``, and every other port as timed in shift. They
@@ -249,6 +265,11 @@ sign-off's figures for the grade's own configuration from a timing run of
 its own in ``build/signoff/handoff_eco`` or ``build/signoff/handoff_1ghz``,
 or from the whole sign-off run when ``make signoff`` calls it, and takes the
 core period from the grade's own constraints.
+
+Every release's views are those of commit 4d7075b (run r36). Against the
+views of each release's own commit, only the shift constraints are new
+(Scan); the parasitics carry the date of their build in their header and the
+GDS its time stamps, and are otherwise the same.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +291,7 @@ core period from the grade's own constraints.
      - as for ``func``, against the routed block's shift timing and the shift budgets (2.0 ns for the scan ports and ``scan_en`` in a 5.0 ns cycle)
    * - ``fprs_func.sdc``, ``fprs_shift.sdc``
      - the project's constraints of each mode applied to the routed block and written as plain SDC, every object by name and every budget against a named register clock pin
-     - read by a reader that knows only SDC commands; with the netlist, the parasitics, the SRAM view and the kit's Liberty alone, every port has a budget and the timer gives sign-off's worst setup and hold of each mode within 2%
+     - read by a reader that knows only SDC commands; with the netlist, the parasitics, the SRAM view and the kit's Liberty alone, every port has a budget, every endpoint that sign-off's timing of the mode and corner lists has a path, and the timer gives sign-off's worst setup and hold of each mode within 2%
    * - ``fprs.v``, ``fprs.spef``
      - the final netlist, and parasitics extracted from the final DEF as sign-off extracts them
      - as above
@@ -376,10 +397,12 @@ derivative's own. ``make lp-handoff`` writes the views into
 cell, and the view check also fails on any view that names ``fprs`` or a
 second cell.
 
-Release 1.4 is commit f78f770, whose layout replaces that of commit 31d6619
-(runs r34 and r35). ``fprs_lp.lef``, the scan chain list, the Liberty list
-and the SRAM's view are the same as before; the GDS, netlist, parasitics,
-timing views, constraints and the keep-out and slice reports are new.
+Release 1.4 is the layout of commit f78f770, which replaces that of commit
+31d6619 (runs r34 and r35), with the views of commit 4d7075b (run r36).
+Against commit 31d6619, ``fprs_lp.lef``, the scan chain list, the Liberty
+list and the SRAM's view are the same; the GDS, netlist, parasitics, timing
+views, constraints and the keep-out and slice reports are new. Against
+commit f78f770, only ``fprs_lp_shift.sdc`` is new (Scan).
 
 The figures below are those of the derivative's own layout and sign-off.
 
@@ -422,14 +445,6 @@ margin, while the views and the hand-off constraints carry the budgets as
 written. The hand-off harness, a chip cell that captures at the late end of
 the views' clock tree path, meets output hold with +20.3 ps at FF and every
 port's hold with +6.9 ps, at ``ld_data[61]`` (run r34).
-
-In shift the kit's integrated clock gate loses its clock arc in the timer
-that the view checks use, because of a ``when`` condition on that arc, once
-``scan_en`` is held at 1. Timed that way in shift with the kit's Liberty, the
-hand-off netlist has no path from or to the 5,905 registers behind the gates;
-with the condition removed from a copy of the kit's sequential Liberty the
-hand-off netlist gives sign-off's shift figures (run r34). The shift timing
-views were made with the kit's Liberty too.
 
 Release 1.5
 -----------

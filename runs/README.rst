@@ -515,6 +515,18 @@ beside this table.
      - 0
      - 7,299
      - `r35_release_1_4`_
+   * - r36
+     - 4d7075b
+     - shift constraints that hold ``scan_en`` at its loads and leave the clock gates' test enables free, and a netlist check that fails on any endpoint of sign-off left without a path; on r35's views the new check fails the shift checks of all five hand-offs; ``make signoff`` on a clean clone: SIGNOFF PASS of all six with their records, every project check, the six hand-off checks with their bad cases and the six proofs, every layout as in r35, only the shift constraints new among the views; ``--release`` of release 1.4; CI 32 of 32 in 694 s beside the run
+     - 64
+     - 52,344
+     - +0.081
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 7,299
+     - `r36_shift_constraints`_
 
 .. _r01_entries: r01_entries.rst
 .. _r05_first_route: r05_first_route.rst
@@ -549,3 +561,4 @@ beside this table.
 .. _r33_release_1_6: r33_release_1_6.rst
 .. _r34_lp_output_hold: r34_lp_output_hold.rst
 .. _r35_release_1_4: r35_release_1_4.rst
+.. _r36_shift_constraints: r36_shift_constraints.rst

@@ -166,3 +166,14 @@ them as well; that was not measured. The functional timing is not affected,
 as ``netlist_func_fast`` shows. The
 mend is outside this change, because it would change the shift views of
 every release; it is listed in the README's open items.
+
+Correction (run r36): the shift views are written in the layout tool with
+``scan_en`` free, and that tool's timer keeps the gate's arc, so they carry
+the shift arcs of every port, and ``liberty_shift_slow`` and
+``liberty_shift_fast`` pass. What left the gated registers untimed was the
+shift constraints, which held ``scan_en`` at its port, read with the
+hand-off netlist in OpenSTA's ``sta``. The 8,124 pins without a hold check
+are the scan multiplexers' 7,837 ``SE`` pins, 284 SRAM pins that shift
+holds constant, the two reset synchronizers' first stages and one register
+with a tied input, not the functional data pins. Run r36 holds ``scan_en`` at its
+loads instead and leaves the gates' test enables free.

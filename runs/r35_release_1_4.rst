@@ -20,7 +20,7 @@ Each record check passed 17 of 17 items against ``runs/signoff.csv``, the
 derivative's against the rows that run r34 wrote. Every project check
 passed, the hand-offs of releases 1.2, 1.3, 1.5 and 1.6 passed with their
 bad cases, and release 1.4's hand-off passed every check but
-``netlist_shift_fast`` (the README's open items and run r34 give the cause).
+``netlist_shift_fast`` (run r36 gives the cause and the mend).
 Because that target failed, ``make signoff`` did not go on to
 ``lp-handoff-check-bad``; it ran on the same build after the run and passed,
 with every damage of the views found. Then ``signoff run

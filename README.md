@@ -140,7 +140,10 @@ The specification, interface, integration notes and design review are in
 
 ## Status
 
-Releases 1.1 to 1.6 are **signed off**. Release 1.6 is release 1.5's
+Releases 1.1 to 1.6 are **signed off**, with the hand-off views of commit
+4d7075b: on it, one `make signoff` from a clean checkout gave `SIGNOFF PASS`
+for all six configurations, and every project check, hand-off check and
+proof passed (run r36). Release 1.6 is release 1.5's
 routed layout with the count stopped flag (`STATUS` bit 24), made from 15 of
 its spares in the metal and via layers alone, so that it needs new masks for
 M2 to M7 and V1 to V6 only. It is a drop-in for release 1.2's site and was
@@ -161,10 +164,10 @@ Release 1.4 is the clock-gated
 derivative of release 1.2 at 900 MHz, laid out in its own outline with
 release 1.2's ports and pin order, with every output repaired 25 ps past
 its budget, and signed off at 21.95 mW in the workload against the goal of
-22.0 mW (run r34). In its release's `make signoff` (run r35) it came out
-byte for byte as in r34, beside releases 1.1 to 1.3, 1.5 and 1.6, which came
-out as in r33 on the machine before this one, and one check of its hand-off
-failed (open items).
+22.0 mW (run r34). In the release run of commit 4d7075b (run r36), whose
+change is the shift constraints of every release's hand-off, it came out
+byte for byte as in r34 beside releases 1.1 to 1.3, 1.5 and 1.6, and every
+hand-off check passed.
 
 Both grades of release 1.2 are signed off. Release 1.2 is release 1.1's routed layout
 with a functional ECO that stops the seven counters at 0xFFFF_FFFF, for
@@ -219,8 +222,13 @@ module, SPEF and SDC design) and its files follow that name (`fprs_lp.lef`,
 `fprs_lp_func_slow.lib` and so on), while its RTL top and sign-off stay
 `fprs`. Its view check has ten more checks of the name, and
 `make lp-handoff-check-bad` damages each renamed view back to `fprs`.
-On release 1.4's layout its check `netlist_shift_fast` fails, because the
-kit's clock gate loses its clock arc in shift (open items, run r34).
+The netlist check of each mode and corner also fails on any endpoint that
+the sign-off run's timing lists and the hand-off session leaves without a
+path, and the damaged copies hold `scan_en` at its port in the shift
+constraints, which that check must find. The shift constraints hold
+`scan_en` at its loads and leave the clock gates' test enables free, because
+a timer that sees a test enable of the kit's clock gate held drops the
+gate's rising clock arc (integration notes, Scan; review row R49).
 Release 1.5's views are named as release 1.2's, its `MANIFEST` names the
 release, and its folder adds the spare list `fprs_spares.tsv` (instance,
 kind, cell, cluster, lower-left corner and orientation). `make
@@ -240,7 +248,7 @@ and how the grade differs.
 | abstract | `fprs.lef` | die size, every pin's layer and rectangle as in the final DEF, pin order, nothing on M8 or M9, keep-out open on M1 to M5, monitor corridor open on M6 and clear in the routed DEF, strap segments over the keep-out as unobstructed supply pins; for the 1.0 GHz grade, every pin, supply and obstruction shape equal to release 1.2's |
 | timing of func, SS and FF | `fprs_func_slow.lib`, `fprs_func_fast.lib` | each port within 2% or 5 ps of the routed block's timing; a harness meets the port budgets |
 | timing of shift, SS and FF | `fprs_shift_slow.lib`, `fprs_shift_fast.lib` | as for func, with `scan_en` free and the shift budgets |
-| constraints | `fprs_func.sdc`, `fprs_shift.sdc` | plain SDC; with the netlist, parasitics, SRAM view and the kit's Liberty alone, every port has a budget and sign-off's worst setup and hold come out within 2% |
+| constraints | `fprs_func.sdc`, `fprs_shift.sdc` | plain SDC; with the netlist, parasitics, SRAM view and the kit's Liberty alone, every port has a budget, every endpoint that sign-off times in the mode and corner has a path, and sign-off's worst setup and hold come out within 2% |
 | netlist and parasitics | `fprs.v`, `fprs.spef` | as above |
 | SRAM view and library list | `fakeregfile_64x64.lib`, `fprs_libraries.txt` | read by the check above |
 | slice placement | `slice_place.tcl`, `fprs_slice.rpt` | every slice register within 2 um of its site, in bit order |
@@ -253,6 +261,34 @@ resets, the rename contract, the hold protocol, the power grid, the keep-out
 with the monitor corridor and supply shapes, scan and how each view was made.
 
 ## Release
+
+The hand-off of every release is that of commit 4d7075b (run r36). That
+commit changes the shift constraints alone: they hold `scan_en` at 1 at its
+loads and leave the clock gates' test enables free, so that timing of the
+hand-off with the kit's Liberty sees every register behind a gate in shift,
+and sign-off gives `scan_en` the scan ports' budget in shift (review row
+R49). On that commit, from a clean checkout and an empty build folder, `make
+signoff` gave `SIGNOFF PASS fprs: 31 passed`, `SIGNOFF PASS fprs_eco: 32
+passed`, `SIGNOFF PASS fprs_spare: 32 passed`, `SIGNOFF PASS
+fprs_metal_eco: 32 passed`, `SIGNOFF PASS fprs_1ghz: 32 passed` and
+`SIGNOFF PASS fprs_lp: 32 passed`, each with its record check at 17 of 17,
+with every project check, the six hand-off checks with their bad cases and
+the proofs of six mutants passing, in 144 minutes, and `signoff run
+signoff/fprs_lp.toml --release` gave `SIGNOFF PASS fprs_lp: 32 passed`.
+Every layout came out byte for byte as in r35. Of the views only the shift
+constraints are new; the SPEF's header carries the date of its build and
+the GDS its time stamps, so their md5 sums change in every build.
+
+| release | shift constraints | md5 |
+| --- | --- | --- |
+| 1.2 | `fprs_shift.sdc` | e9e456bfce35f4b8705b940b165c4aad |
+| 1.3 | `fprs_shift.sdc` | b03ae13f5729b1b0a87a352ef8625e17 |
+| 1.4 | `fprs_lp_shift.sdc` | a879ead06849cb54052fb588c6e88c1c |
+| 1.5 | `fprs_shift.sdc` | e9e456bfce35f4b8705b940b165c4aad |
+| 1.6 | `fprs_shift.sdc` | 16207e43a410a2586672c8d82aae2e56 |
+
+CI passed 32 of 32 steps on a clean clone of commit 4d7075b in 694 s,
+beside the release run.
 
 Release 1.6 is commit 3a7c1cd (run r33). It is release 1.5 with the count
 stopped flag, for release 1.2's site, and needs new masks for M2 to M7 and V1
@@ -315,23 +351,13 @@ New in release 1.5, against release 1.2:
 - views in `build/fprs_spare/handoff` named as release 1.2's, with the
   spare list `fprs_spares.tsv`.
 
-Release 1.4 is commit f78f770 (run r35). It is the clock-gated derivative of
+Release 1.4 is the layout of commit f78f770 (runs r34 and r35) with the
+hand-off of commit 4d7075b (run r36). It is the clock-gated derivative of
 release 1.2 for the 900 MHz bin, at lower power. Its layout replaces that of
 commit 31d6619 (run r27), whose outputs were repaired only to their budgets,
-so its views and md5 sums are new. On commit f78f770, from a clean checkout
-and an empty build folder, `make signoff` gave `SIGNOFF PASS fprs: 31
-passed`, `SIGNOFF PASS fprs_eco: 32 passed`, `SIGNOFF PASS fprs_spare: 32
-passed`, `SIGNOFF PASS fprs_metal_eco: 32 passed`, `SIGNOFF PASS fprs_1ghz:
-32 passed` and `SIGNOFF PASS fprs_lp: 32 passed`, each with its record check
-at 17 of 17, with every project check and the proofs of six mutants passing,
-in 112 minutes. The hand-offs of releases 1.2, 1.3, 1.5 and 1.6 passed, and
-release 1.4's passed every check but `netlist_shift_fast`, so `make signoff`
-ended with status 2 (open items). `make lp-handoff-check-bad` passed on the
-same build, and `signoff run signoff/fprs_lp.toml --release` gave `SIGNOFF
-PASS fprs_lp: 32 passed`. Releases 1.1 to 1.3, 1.5 and 1.6 came out byte for
-byte as in r29, r30 and r33, and release 1.4 as in r34. CI passed 32 of 32
-steps on a clean clone of the same commit in 10 minutes 25 s with nothing
-else running.
+so its views and md5 sums are new. On commit 4d7075b its layout came out
+byte for byte as in r34 and r35, and its sign-off, hand-off and
+`--release` passed (above).
 
 New in release 1.4, against release 1.2:
 
@@ -472,6 +498,19 @@ Open, with no sign-off item pending (there is no signoff/pending):
 - The shift views are written with `scan_en` free, so they also time the
   functional ports in shift. The func views have `scan_in` and `scan_out`
   arcs with `scan_en` at 0, and none for `scan_en`.
+- The netlist check of the hand-off takes the endpoints that sign-off
+  times from the sign-off run's timing folder (`timing/MODE/CORNER/sta.tsv`),
+  a list whose layout the sign-off command does not document; a line that
+  the check cannot read fails it. The check finds what the hand-off session
+  leaves out against sign-off, not what both leave untimed. In release
+  1.4's shift session at FF those are 8,124 of 24,363 register data pins:
+  the flip-flops' 7,837 scan enable pins and 284 SRAM pins, which the
+  constraints hold constant, the two reset synchronizers' first stages,
+  which have no hold check, and one register whose input is tied (r36).
+- The shift constraints hold `scan_en` at its loads by name. A chip that
+  holds it at the block's port in constraints of its own leaves the
+  registers behind the clock gates untimed in OpenSTA (integration notes,
+  Scan).
 - Before r11 the sign-off command timed `func` with `scan_en` free, because
   the layout's setting reached it (r08). Only the layout stages see it now.
 - Some RTL names are abbreviations (`add_hist1_q`, `add_pay1_q`,
@@ -560,19 +599,6 @@ Open for the clock-gated derivative (release 1.4):
   so the layout repairs output hold 25 ps past the budget (layout stages
   only), and the hand-off harness's worst output hold at FF is +20.3 ps
   and its worst hold +6.9 ps, at an input (r34).
-- The hand-off check `netlist_shift_fast` fails: the hand-off netlist, with
-  its shift constraints and the kit's Liberty, gives a worst hold of 25.3 ps
-  at FF against sign-off's 22.7 ps, 2.6 ps apart where the check allows 2%.
-  The kit's integrated clock gate has a `when` condition on its clock arc,
-  and with `scan_en` held at 1 the timer drops that arc, so in that session
-  the registers behind the gates launch and capture nothing in shift
-  (20,276 of 24,363 register data pins without a hold check, against 8,124
-  with the condition taken out of a copy of the kit's Liberty, which then
-  gives sign-off's 22.7 ps; r34). The shift views are made the same way, so
-  they likely lack the shift arcs of ports on gated registers (not
-  measured). The functional views and checks agree with sign-off. Mending
-  it changes the shift views of every release, and it is not done here
-  (review row R49).
 - The three SRAMs of a stack stand 4.32 um apart, where the plan had them
   abut, so that routes cross the stacks on M2 and M4 as well as M6 (run r24).
 - Mutant 2 of the `--seed 3` draw on the derivative (`add_hist_result_q[2]`
@@ -645,7 +671,7 @@ Open for the change in the metal and via layers (release 1.6):
 - CI runs the function steps of release 1.6, not its derivation or stage,
   which need release 1.5's routed layout (review row C1).
 - On the present machine `make signoff` took 112 minutes from a clean
-  clone, most of it in the six sign-off runs (r35).
+  clone in r35 and 144 minutes in r36, most of it in the six sign-off runs.
 - The derivation and the stage ran at eight threads only (r30).
 
 There is one level, so there is no flat timing across a hierarchy to run.
