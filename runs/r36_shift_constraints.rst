@@ -204,3 +204,5 @@ its reference register included.
 
 CI (``.ci/run``) passed 32 of 32 steps on a clean clone of commit 4d7075b
 with an empty HOME in 694 s, beside this run.
+It passed 32 of 32 again on a clean clone of commit 983c57c, which changes
+documents only, in 749 s with nothing else running.
