@@ -155,6 +155,16 @@ After
      - 9,077 of 25,311
      - 360 of 16,686
 
+The hand-off checks of releases 1.4 and 1.2, then their bad cases, as
+``make signoff`` printed them::
+
+    pass netlist_shift_fast: worst hold 22.7 ps, sign-off 22.7 ps, off by 0.0 ps, every port constrained, all 17761 hold endpoints that sign-off times timed, 8124 of 24363 register data pins without a hold path
+    FAIL netlist_shift_fast: 13137 of the 17761 hold endpoints that sign-off times have no hold path, such as add_iss_dst_tag[0]; worst hold 25.3 ps, sign-off 22.7 ps, off by 2.6 ps, every port constrained, over 2%; 20276 of 24363 register data pins without a hold path
+    pass netlist_shift_fast: worst hold 25.9 ps, sign-off 25.9 ps, off by 0.0 ps, every port constrained, all 16684 hold endpoints that sign-off times timed, 8119 of 24351 register data pins without a hold path
+    FAIL netlist_shift_fast: 360 of the 16684 hold endpoints that sign-off times have no hold path, such as s_axi_arready; 8428 of 24351 register data pins without a hold path
+
+No new layout was made, so the layout pictures of the releases stand.
+
 ``netlist_shift_slow`` passes too, with every setup endpoint timed (1,046.4
 against 1,046.4 ps for release 1.2, 957.7 against 957.7 ps for release
 1.4). In release 1.4's shift session at FF, a probe by hand found the 8,124

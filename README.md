@@ -77,7 +77,7 @@ fd6e0d4). Rows that are the same as release 1.2's are left out.
 The clock-gated derivative is release 1.2's RTL with its own patch, whose
 register banks are clock gated, synthesized and laid out anew at 900 MHz in
 an outline drawn for 50% from its own netlist, and is released as release
-1.4 with the cell name `fprs_lp` (laid out in run r34 from commit 20c297d; release commit f78f770). Rows that are the same as
+1.4 with the cell name `fprs_lp` (laid out in run r34 from commit 20c297d; layout of commit f78f770, hand-off of commit 4d7075b, run r36). Rows that are the same as
 release 1.2's are left out.
 
 | target | specification | measured | run |
